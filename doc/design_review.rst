@@ -1,0 +1,97 @@
+..
+   =====================================================================
+   design_review.rst    Findings of the scatter engine design review
+   =====================================================================
+
+##############################
+Scatter Engine Design Review
+##############################
+
+The plan of the scatter engine was reviewed before design work by reviewers outside its authorship, who were given
+only the requirements and the plan. They worked concrete cases through it, recomputed its budgets, and reported only
+the faults that they could show with a failing case. Every fix listed here is part of the specification.
+
+
+=============
+1  Findings
+=============
+
+The twelve findings are listed in Table 1, with the severity that the reviewers gave each. The testbench runs are
+those of the specification, section 9. The models are the protocol models of the specification, section 8, and the
+trial placement records are kept in runs/.
+
+.. table:: Table 1. Design review findings
+
+   ======  ==============================================  =======  ============================================  ==================================
+   ID      Failing case                                    Sev.     Fix                                           Covered by
+   ======  ==============================================  =======  ============================================  ==================================
+   DR-1    A rank packet of nine beats fills the           High     Commands are limited to eight beats, so a     +test=commands
+           eight-entry command FIFO, which commits only             rank packet carries at most fourteen words.
+           on the last beat. host_cmd_tready stays low              A longer command is dropped up to its last
+           and the command never completes. Committing              beat and posts DISCARD. The committed
+           several entries at once also moved the Gray              pointer advances one entry per host cycle.
+           pointer by more than one step.
+
+   DR-2    A core reset with two beats of a five-beat      High     An in-packet flag, cleared only by            +test=core_reset, +test=host_reset
+           command in the FIFO makes the remaining three            host_rst_n, drops the rest of a cut command.
+           beats a new command after the sweep. A host              The decoder is reset with the core side of
+           reset while the decoder executes a command               the FIFO. What a cut command has written is
+           makes it take the next beat 0 as data.                   specified.
+
+   DR-3    A counter armed at 3 of 4 gets +1 in two        High     The whole word, armed bit included, is        Counter-bank model,
+           consecutive cycles. The second update is                 forwarded. Arms and sets pass the pipeline    +test=counters, +test=protocol
+           forwarded with armed still set and fires                 as updates of 0 and fire when the threshold
+           again. An arm written straight into the RAM is           is already met. The value saturates.
+           lost under a write-back in flight, an arm at
+           the threshold never fires, and a sum can wrap
+           below the threshold.
+
+   DR-4    An update taken at edge t reads at t+1 and      High     The bank port alternates read and write       Counter-bank model, +test=counters
+           writes back at t+3. A different counter of the           slots, and a counter held in the sum or
+           bank taken at t+2 reads at t+3 on the same               write-back register is forwarded instead of
+           single port, and the same counter taken at t+2           read.
+           reads a stale word.
+
+   DR-5    A ready that depends on the same cycle's        High     Each north port has a two-entry skid          Port timing in the trial placement
+           counter number is a path from north port to              register with ready from a flip-flop. The     record, first-header figure of
+           north port of 580 + 580 + 35 = 1195 ps against           latency budget gains one edge, and the first  +test=workload
+           a period of 1162.8 ps.                                   header is valid after edge 13 against the
+                                                                    bound of 20.
+
+   DR-6    A stride of eight on lane 0 is followed one     High     The crossbar holds a fenced descriptor until  Message model, +test=fences,
+           cycle later by a fenced descriptor on lane 1.            every lane has written the last header of     +test=protocol
+           The fenced header enters the queue after two             the jobs before it, resend jobs included.
+           of the stride's headers and leaves ahead of              Every header of a fenced descriptor waits in
+           the other six.                                           the queue, as the message model showed that
+                                                                    marking only the first is not enough.
+
+   DR-7    A single-class collective used one bank and     Medium   Both ports carry every class. Consecutive     +test=workload, at least 1.98
+           one port. A k = 1 list was read at one                   list addresses alternate between the list     headers per cycle
+           descriptor a cycle, and a long stride ran in             RAMs. Strides of more than eight
+           one lane. Each gave one header a cycle.                  destinations are split between two lanes.
+
+   DR-8    With port 0 stalled, the clock gate of queue    Medium   Every clock gate's enable is ORed with its    +test=core_reset with a port
+           bank 0 is closed. A core reset gives its head,           domain's synchronized reset, which lasts at   stalled and its bank full,
+           tail and free-list registers no edge, and 128            least two cycles.                             four-state reset simulation
+           stale headers leave after the sweep.
+
+   DR-9    LIST_DONE arrives about 20 cycles after the     Medium   No hardware guard, because only the           +test=resend
+           fire, and the host reuses the list's                     completion counter knows when every header
+           addresses. A nack that arrives a network round           has been answered. The host must not rewrite
+           trip later resends from the new descriptor.              a list until its completion counter has
+                                                                    fired, reported by an arm with notify.
+
+   DR-10   Five or six lanes share four single-port rank   Medium   LANES is 3 or 4. With 3, the fourth lane and  Trial placement record (synthesis
+           replicas, so two lanes on one replica get half           replica serve resends.                        count and LANES setting)
+           a lookup a cycle each.
+
+   DR-11   A 24-bit adder in RVT is about 575 ps at SS.    Medium   The adder is LVT or SLVT, and each bank's     Counter-loop timing at SS in the
+           With the RAM's 240 ps and the forward, the               RAM and sum register are placed together      trial placement record
+           counter loop takes about 910 ps of 1128 ps,              with low skew.
+           too little margin for wire and OCV.
+
+   DR-12   With both list RAMs facing east, the 267 pins   Low      The list RAMs face each other across the      Congestion map and layout picture
+           of the west one face the blocked M1 to M4 of             scheduler. Bus layers are taken from the      of the trial placement record
+           the other. A 128-bit bus across an 84 um pin             trial congestion map.
+           edge cannot be kept under 60 um.
+   ======  ==============================================  =======  ============================================  ==================================

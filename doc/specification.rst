@@ -1,0 +1,556 @@
+..
+   =====================================================================
+   specification.rst    Scatter engine design specification
+   =====================================================================
+
+############################
+Scatter Engine Specification
+############################
+
+The triggered-operation scatter engine (``scatter_engine``) runs the rounds of MPI collectives inside a 400 Gb/s
+HPC fabric NIC without the host. It is implemented flat, as one level, on the ASAP7 kit at 860 MHz, with about
+50,000 placed instances and fourteen SRAM macros. Ports, registers, bit layouts and the outcome of every conflict
+are given in the interface specification (``interface.rst``).
+
+
+=============
+1  Function
+=============
+
+The host loads lists of scatter descriptors into two list RAMs and arms each list on one of 512 counters. Counter
+events from the NIC's receive path and acks from the network add to counters. A counter that reaches its threshold
+while armed fires its list. The list scheduler reads the fired list two descriptors a cycle and hands them through
+the list-to-lane crossbar to the expansion lanes. Each lane turns a descriptor into one destination rank per cycle,
+from an explicit list, a stride, or the k-way dissemination pattern with k up to 3, maps the rank to a node ID in
+its own replica of the rank table, and builds a 128-bit header. Headers wait in a shared multi-queue by destination
+class, behind ordering fences, and leave on two transmit ports.
+
+Acks carry a count and add it to the completion counter named in the header, which can fire the next round's list.
+A nack names a sent header, which is sent again after a programmed delay. A finished list, a fired counter with its
+notify bit, and a discarded command each post a host event. The dissemination pattern is that of "Hardware
+Acceleration of Barrier Communication for Large Scale Parallel Computer", section II.A, with the distance of each
+round computed by the host, as in section III of that paper.
+
+The main figures of the block are given in Table 1.
+
+.. table:: Table 1. Main figures
+
+   ==========================  ==============================================
+   Item                        Value
+   ==========================  ==============================================
+   Core clock                  860 MHz (1.1628 ns)
+   Host clock                  500 MHz (2.0 ns), asynchronous
+   Counters                    512, 24-bit value and threshold
+   Descriptors                 512 of 128 bits, in two list RAMs
+   Rank table                  512 node IDs of 16 bits, four replicas
+   Expansion lanes             LANES = 4, or 3 after trial synthesis
+   Destination classes         4
+   Header queue                2 banks of 128 headers
+   Header rate                 2 per cycle, 1.72 G headers/s
+   First-header latency        14 cycles planned, 20 at most
+   Macros                      14
+   Standard cells              about 50,000
+   Core                        about 170 x 145 um
+   ==========================  ==============================================
+
+
+========================
+2  Units and Pipeline
+========================
+
+2.1  Units
+----------
+
+The RTL units are listed in Table 2, one module to a file. SRAMs, clock gates and synchronizers are used only
+through their wrappers.
+
+.. table:: Table 2. Units
+
+   ======================  ===================================================================
+   Unit                    Function
+   ======================  ===================================================================
+   host_interface          Host-clock side, command FIFO (129 bits x 8), event FIFO
+                           (64 bits x 8), reset crossing
+   command_decoder         Executes committed commands, writes list RAMs, rank replicas and the
+                           resend delay, passes arms and sets to the counter unit
+   counter_unit            Port skid registers, arbitration of events, acks and host updates,
+                           four counter_bank pipelines, fire queue (16), clear sweep
+   list_scheduler          Runs fired lists at two descriptors a cycle, re-reads descriptors
+                           for resends, posts LIST_DONE
+   lane_crossbar           Hands descriptors and resend jobs to idle lanes, splits long
+                           strides, holds fenced descriptors
+   expansion_lane (x 4)    Destination generator, rank lookup, header build
+   header_queue            Lane-to-bank arbiter, two queue_bank multi-queues, fences,
+                           transmit registers
+   resend_unit             Nack FIFO (16) with due times
+   Wrappers                list_ram, counter_ram, rank_ram, queue_ram, clock_gate,
+                           synchronizer, async_fifo
+   ======================  ===================================================================
+
+The top-level parameter ``LANES`` is planned at 4 and is set to 3 or 4 from the trial synthesis. Four lane
+instances are always present, each beside its own rank replica. With ``LANES`` = 4 every lane expands descriptors
+and resend jobs go to any idle lane. With ``LANES`` = 3, lanes 0 to 2 expand descriptors and lane 3 takes only
+resend jobs. Five or six lanes are not used, because four single-port replicas give one lookup per lane per cycle
+for at most four lanes.
+
+2.2  Counter unit
+-----------------
+
+Counters are held in four banks, with bank = counter[1:0] and row = counter[8:2]. A counter word holds the value
+(24 bits, saturating), the threshold (24 bits), the list head (9 bits), armed and notify, in 59 of the RAM's 64
+bits. Each bank is a single-port RAM with a read, add and write-back pipeline, and its port alternates between a
+read slot and a write slot. An update needs a read slot unless its counter is in the sum or the write-back register,
+from which the whole word, armed bit included, is forwarded. A bank therefore takes the same counter every cycle
+and different counters every second cycle. The add takes its operand from the RAM's registered output or from a
+forward, and this loop closes in one cycle (section 5.2).
+
+Arms and sets from the host enter the same pipeline as updates that add 0. An arm on a counter already at its
+threshold therefore fires at once, and no update in flight is overwritten. A fire clears the armed bit in the word
+that is written back and forwarded, and pushes (list head, counter) into the fire queue. A full fire queue stalls
+the banks. The counter-event and ack ports each have a two-entry skid register at the pin, whose ready comes from a
+flip-flop (section 5.1). After a core reset, a sweep writes every row of the four banks in 128 cycles.
+
+2.3  List scheduler and crossbar
+--------------------------------
+
+Descriptor addresses are 9 bits. Bit 0 selects the list RAM (even or odd) and bits [8:1] the row. A list occupies
+consecutive addresses, so its descriptors alternate between the RAMs and one list is read at two descriptors a
+cycle. The scheduler runs lists in fire order, and takes resend jobs from the resend unit, for which it reads the
+named descriptor again. Host writes wait for list reads.
+
+The scheduler offers two jobs a cycle, and slot 0 is older than slot 1. The crossbar takes slot 1 only together
+with or after slot 0, and hands each job to an idle lane. A stride of more than eight destinations is split between
+two lanes, one taking the even and the other the odd steps, each with a step of twice the stride, reduced mod N. A
+fenced descriptor is held in the crossbar until every lane has written the last header of every job handed before
+it, resend jobs included.
+
+2.4  Expansion lanes
+--------------------
+
+A lane generates one destination rank per cycle. Every rank field is below N, so each next rank needs one add and
+one conditional subtract. The lane reads rank-table entry (base + rank) mod 512 from its replica, at word address
+bits [8:2] and entry bits [1:0], and builds the header. A rank-table write takes all four replicas in its cycle,
+and a lookup in that cycle waits one cycle.
+
+2.5  Header queue
+-----------------
+
+Both ports carry every class. Each port has its own queue bank of 128 entries, built from two two-port RAMs side by
+side, in which the four classes share the entries through linked lists and a free list held in flip-flops. The
+lane-to-bank arbiter writes up to two headers a cycle, one into each bank, and port b drains bank b by round robin
+over the classes that are not held by a fence. Order within a class holds within a bank, and across banks it is free
+except at fences.
+
+A fenced descriptor reaches a lane only when every earlier header is in the queue (section 2.3). Each of its
+headers, not only the first, is marked as fenced, and a fenced header waits at the head of its class until every
+header that entered either bank before it has left. Marking only the first header would let a later header of the
+same descriptor, written into the other bank, leave ahead of earlier headers. A resent header joins its class
+queue at the tail and is never marked.
+
+2.6  Host interface, decoder and resend unit
+--------------------------------------------
+
+The command and event FIFOs cross between the clock domains with Gray-coded pointers. The command FIFO commits a
+command only with its last beat, and then advances its committed pointer by one entry per host cycle. A command of
+more than eight beats is never stored. The host side drops its beats up to the last one and stores a single entry
+that stands for it, from which the decoder posts the DISCARD event. The decoder executes one command at a time, in
+order. The resend unit holds up to 16 nacks, each with the due time given by the resend delay at the time it was
+taken, and passes them to the scheduler in order once due.
+
+2.7  First-header latency
+-------------------------
+
+The first-header latency is budgeted in Table 3, in clock edges after the edge at which the event is taken into the
+port register. The header is valid on the port after edge 13 and is taken at edge 14, which is the figure that the
+sustained workload reports. The bound is 20, so 6 edges are left for wire stages found at placement.
+
+.. table:: Table 3. First-header latency
+
+   ====  ==========================================
+   Edge  Register loaded
+   ====  ==========================================
+   0     Event port register
+   1     Skid output, bank request
+   2     Counter RAM read
+   3     Sum register
+   4     Fire decision and write-back
+   5     Fire queue
+   6     List RAM read
+   7     Lane input register, through the crossbar
+   8     First destination rank
+   9     Rank RAM read
+   10    Header register
+   11    Queue RAM write
+   12    Queue RAM read
+   13    Transmit register, valid on the port
+   ====  ==========================================
+
+2.8  Throughput
+---------------
+
+Every stage of the header path passes at least two headers a cycle, as shown in Table 4.
+
+.. table:: Table 4. Rate of each stage
+
+   ======================  ============================  ====================================
+   Stage                   Rate per core cycle           Set by
+   ======================  ============================  ====================================
+   List RAM read           2 descriptors                 One read from each list RAM
+   Crossbar                2 jobs                        Two job slots
+   Expansion lanes         4 headers (3 with LANES = 3)  One destination per lane
+   Lane-to-bank arbiter    2 headers                     One write into each bank
+   Queue banks             2 headers                     One write and one read per bank
+   Transmit ports          2 headers                     One header per port
+   ======================  ============================  ====================================
+
+A k = 1 descriptor gives one header, so for such lists the two list reads set the rate at two headers a cycle.
+Larger descriptors keep a lane busy for several cycles, and the lanes then deliver up to ``LANES`` headers a cycle,
+of which the queue takes two. A single class still reaches both ports, because either bank takes any class, and a
+single long stride reaches two a cycle because it is split between two lanes. Two headers a cycle at 860 MHz are
+1.72 G headers/s. The sustained workload must show at least 1.98 headers per cycle, which leaves 1% for the start
+and the end of the run.
+
+
+=============
+3  Memories
+=============
+
+The fourteen macros are the kit's, each behind a wrapper, as listed in Table 5.
+
+.. table:: Table 5. Memories
+
+   ===========  ======================  =====  =============  ==========  ================================
+   Wrapper      Kit macro               Count  Size (um)      Area (um2)  Use
+   ===========  ======================  =====  =============  ==========  ================================
+   list_ram     fakeram_256x128         2      16.72 x 84.00  1,404.5     Descriptors, even and odd
+                                                                          addresses
+   counter_ram  fakeram7_128x64         4      16.72 x 21.60  361.2       Counter banks
+   rank_ram     fakeram7_128x64         4      16.72 x 21.60  361.2       Rank-table replicas
+   queue_ram    fakeregfile_128x64      4      8.36 x 33.60   280.9       Header queue banks, two macros
+                                                                          side by side for 128 bits
+   Total                                14                    6,821.8
+   ===========  ======================  =====  =============  ==========  ================================
+
+The macros' Liberty has a typical view only. Timing through them is derated by 10%, which makes the 218 ps
+clock-to-output time 240 ps. Timing, power and IR figures that include the macros are therefore estimates. The
+kit's fakeram7_128x64 model is an empty stub and its fakeregfile_128x64 model has the wrong ports, so the project
+keeps its own models of all three macros in ``tb/models/``. The write masks of the register files are tied high.
+
+All signal pins of each macro lie on one edge, on M4, which is the west edge in R0. Only R0 and MY are used, so the
+pin edge faces west or east. The macros block M1 to M4, and their supply pins are M4 stripes across the macro.
+
+
+=============================
+4  Clocks, Resets and Modes
+=============================
+
+4.1  Clocks
+-----------
+
+The core clock is the NIC's 781 MHz datapath clock (400 Gb/s over 512 bits) plus 10% for header insertion, which
+gives 859.4 MHz, set at 860 MHz. The clocks are named as their ports in both modes, as given in Table 6.
+
+.. table:: Table 6. Clocks
+
+   ========  =====================  ======================  =================  ================
+   Clock     Mode func              Mode shift              Setup uncertainty  Hold uncertainty
+   ========  =====================  ======================  =================  ================
+   core_clk  1.1628 ns (860 MHz)    10 ns (100 MHz)         35 ps              10 ps
+   host_clk  2.0 ns (500 MHz)       10 ns (100 MHz)         60 ps              10 ps
+   ========  =====================  ======================  =================  ================
+
+The two clocks are asynchronous. Every path between them passes through a synchronizer or an asynchronous FIFO,
+and keeps a maximum-delay bound in the constraints rather than a false path.
+
+4.2  Resets
+-----------
+
+Registers are reset synchronously, because no ASAP7 scan flip-flop has an asynchronous reset. Each reset port is
+synchronized in its own domain by a two-stage synchronizer. The enable of every clock gate is its functional enable
+ORed with its domain's synchronized reset, which lasts at least two cycles, so that registers behind a closed gate
+still see the reset.
+
+Each asynchronous FIFO is reset as a whole when either domain's reset is asserted. Each side holds its own reset
+ORed with the other side's, brought over by a synchronizer, and neither side's port is ready until both sides are
+out of reset. The command decoder is reset together with the FIFO's core side, and the resend delay by the core
+reset alone. The host side keeps an in-packet flag that only ``host_rst_n`` clears, so that after a reset from the
+core side it drops the rest of a command that was cut.
+
+A core reset alone clears the counters, the fire queue, the lanes, the header queue, the resend FIFO, both FIFOs,
+the decoder and the resend delay, and keeps the list RAMs and rank tables. The counters are cleared by the
+128-cycle sweep, and the event, ack and command ports stay not ready until it ends. A host reset alone resets both
+FIFOs and the decoder, and keeps everything else, so traffic on the core ports goes on. The state and the ports
+after each reset, and what a command cut by a reset has written, are specified in the interface specification,
+section 12.
+
+4.3  Modes and scan
+-------------------
+
+The block has the two modes of Table 7.
+
+.. table:: Table 7. Modes
+
+   ======  ===========  ==============================================================
+   Mode    scan_enable  Clocks
+   ======  ===========  ==============================================================
+   func    0            core_clk at 860 MHz, host_clk at 500 MHz
+   shift   1            Both at 100 MHz
+   ======  ===========  ==============================================================
+
+Scan is full. Every flip-flop outside the RAMs and the synchronizers' first stages is on one of 16 chains, each
+chain in one clock domain, with 14 chains on core_clk and 2 on host_clk. No chain ends on a synchronizer's first
+stage. Clock gates are instantiated through ``clock_gate`` around the kit's ICGx1 cell, with ``scan_enable`` on the
+test enable, so every gated register is clocked in shift mode. The scan ports stand in the RTL top, with
+``scan_out`` tied low, and the chains are stitched after placement.
+
+
+===================
+5  Timing Budgets
+===================
+
+5.1  Ports
+----------
+
+The port budgets are given in Table 8. Minimum port delays are 0 ps, every input is driven by BUFx4_ASAP7_75t_R and
+every output drives 10 fF. The budgets count from the mean clock arrival at the port registers, so each
+interface's registers are kept close to that mean.
+
+.. table:: Table 8. Port budgets
+
+   =========================  ==========  ===============  ===========  ================
+   Interface                  Period      Outside (max)    Uncertainty  Left inside
+   =========================  ==========  ===============  ===========  ================
+   Host commands and events   2000 ps     800 ps           60 ps        1140 ps
+   Counter events and acks    1162.8 ps   580 ps           35 ps        547.8 ps
+   Transmit ports             1162.8 ps   465 ps           35 ps        662.8 ps
+   Scan ports (shift mode)    10000 ps    3000 ps          35 or 60 ps  6940 ps or more
+   =========================  ==========  ===============  ===========  ================
+
+Every data and handshake port is registered at the pin. A ready that depended on the same cycle's counter number would run
+from one north port to another in the same cycle, leaving 1162.8 - 35 - 580 - 580 = -32.2 ps. The counter-event and
+ack ports therefore drive ready from a flip-flop, and a second skid entry takes the word that arrives in the cycle in
+which ready falls. On the transmit side, ``tx0_ready`` and ``tx1_ready`` arrive at 465 ps and have 662.8 ps to load
+the transmit register and advance the bank's read.
+
+5.2  Counter loop
+-----------------
+
+The add of a counter from its registered value, or from a forward of the update before, closes in one cycle. Its
+budget at SS is given in Table 9. The delays are planning estimates, and the placed figures are recorded in runs/.
+
+.. table:: Table 9. Counter loop
+
+   ============================================  =========
+   Step                                          Delay
+   ============================================  =========
+   RAM clock to output, 218 ps derated by 10%    240 ps
+   Forward select, 3 to 1                        60 ps
+   24-bit add, LVT                               420 ps
+   Total                                         720 ps
+   Available, 1162.8 - 35                        1128 ps
+   Left for saturation, setup, wire and OCV      408 ps
+   ============================================  =========
+
+In RVT the adder alone is about 575 ps, which would leave about 250 ps. The adder is therefore mapped to LVT or
+SLVT, and each bank's RAM and sum register are placed together with low skew between them.
+
+
+============================
+6  Floorplan and Clocking
+============================
+
+6.1  Core size
+--------------
+
+The core is sized at 52% utilization including the macros, as derived in Table 10. The sizes of the floorplan are
+taken again from the trial synthesis, whose figures are in runs/.
+
+.. table:: Table 10. Core size
+
+   =================================================  ==================
+   Item                                               Value
+   =================================================  ==================
+   Macros (Table 5)                                   6,822 um2
+   Standard cells, 50,000 at 0.12 um2                 6,000 um2
+   Total                                              12,822 um2
+   Core at 52% utilization                            about 24,700 um2
+   Outline                                            about 170 x 145 um
+   Aspect ratio (limit 1.4)                           1.17
+   =================================================  ==================
+
+The origin is the south-west corner. The padding of clock gates and pin-dense cells and the hold buffers at the
+macro pins (section 6.4) are not in the cell estimate, and the trial placement shows what they add.
+
+6.2  Regions
+------------
+
+The regions follow the data flow from west and north to east, as given in Table 11.
+
+.. table:: Table 11. Regions
+
+   =========  ==================================================  =============================================
+   Region     Contents                                            Place
+   =========  ==================================================  =============================================
+   Host       host_interface, command_decoder                     West band, about 35 um wide
+   Lists      Both list RAMs upright, facing each other across    West centre
+              the list_scheduler
+   Counters   counter_unit, four counter RAMs, resend_unit        North centre, RAMs in two columns of two
+                                                                  facing the logic between them
+   Lanes      lane_crossbar, lanes, each beside its rank RAM      Centre, lanes stacked south to north
+   Queue      header_queue, four queue RAMs in a column,          East band
+              transmit registers
+   =========  ==================================================  =============================================
+
+The west list RAM is placed in MY and the east one in R0, so that both pin edges face the scheduler between them.
+The buses run on M2 to M5 where they can, and the congestion map of the trial placement decides what uses M6 and M7.
+The queue RAM column is 134.4 um tall, and one side of it is crossed by the two 128-bit transmit buses. Over the
+macros M5 to M7 are free, and the 260 transmit signals need about 22 um of the column's height on M6 with a quarter
+of its tracks reserved (260 x 0.064 um / 0.75).
+
+6.3  Pins
+---------
+
+The ports are placed by edge as given in Table 12. The counter-event and ack pins sit above the counter unit, with
+their skid registers at the pins, and the transmit pins beside the queue banks.
+
+.. table:: Table 12. Pins by edge
+
+   =====  ==================================================================  ====
+   Edge   Ports                                                               Pins
+   =====  ==================================================================  ====
+   West   host_clk, host_rst_n, host_cmd_*, host_event_*                      199
+   North  counter_event_*, ack_*                                              68
+   East   tx0_*, tx1_*                                                        260
+   South  core_clk and core_rst_n at the west corner, scan_enable, scan_in,   35
+          scan_out
+   =====  ==================================================================  ====
+
+The densest edge is the east one, with 260 pins on 145 um, or one pin per 0.56 um (one M4 track in eleven).
+
+6.4  Macros and hold channels
+-----------------------------
+
+Each macro input needs about 50 ps of hold at every corner. There are about 1,180 such inputs, the
+clock pins and the tied write masks apart (276 on the list RAMs, 584 on the counter and rank RAMs, 320 on the
+queue RAMs), and each needs one to five hold buffers. A channel of at least 10 um is left along every pin edge. At
+five buffers of 0.058 um2 (HB1xp67) each, the worst case is about 340 um2 spread over 475 um of pin edges, or less
+than 1.5 um of depth at 52%, so most of the channel is left for the pin escape of up to 3.2 pins per um on the list
+RAMs.
+
+6.5  Clock tree
+---------------
+
+The core clock enters on the south edge at the west corner, where the NIC's clock spine ends, while most of its
+loads sit east. A trunk of large buffers runs on M6 and M7 from the port to a tree root at the centroid of the
+core-clock sinks, measured on the placed trial, and the tree is built below it. The root lies east of the core
+centre, which is already 157.5 um from the corner in Manhattan distance, so the trunk is at least about 160 um
+long. The budget is given
+in Table 13.
+
+.. table:: Table 13. Core clock budget
+
+   ===================================  ========
+   Item                                 Value
+   ===================================  ========
+   Trunk, port to root                  120 ps
+   Tree, root to sinks                  200 ps
+   Insertion delay                      320 ps
+   Insertion limit                      350 ps
+   Margin                               30 ps
+   Skew limit                           80 ps
+   ===================================  ========
+
+The trunk and the upper levels of the tree need SLVT buffers, and SLVT is held within 25% of all cells. The host
+clock enters on the west edge and feeds only the host band.
+
+6.6  Manufacturability rules
+----------------------------
+
+The manufacturability rules are applied by one Tcl script in the flow, after the floorplan, from the installed
+kit. They only restrict layers, remove tracks and add padding, so the kit's decks still apply. The script:
+
+- builds the M6 and M7 track grids with every fourth track left out, which is reserved for the NIC's datapath
+  crossing the block,
+- routes core clock nets above the last buffer level on M6 and M7, apart from pin access,
+- pads clock gates, and every cell with six or more signal pins, by one site (0.054 um) on each side.
+
+A separate check reads the routed block and confirms the three rules.
+
+
+=================
+7  Power Grid
+=================
+
+The grid uses the layers of Table 14. M6 and M7 carry no straps, so that their unreserved tracks are left for the
+clock trunk and the buses.
+
+.. table:: Table 14. Power grid
+
+   ========  ===============================================================
+   Layer     Use
+   ========  ===============================================================
+   M1, M2    Rails along the cell rows
+   M5        Straps, crossing the macros to reach their M4 supply pins
+   M6, M7    Via stacks from M5 to M8 only, on unreserved tracks
+   M8, M9    Mesh, with the supply pins on M9
+   ========  ===============================================================
+
+Static IR drop is held to 3% per rail at SS, or 18.9 mV on VDD and on VSS at 0.63 V. The block is one level,
+so the whole 3% is its own, measured from its M9 supply pins, and the grid above them is budgeted at integration.
+The macros are taken at 2.0 mW per 256x128 and 1.0 mW per 128x64, or 16 mW and 25.4 mA for the fourteen. Cell
+power comes from the activity of the sustained workload. IR figures are estimates, because the macro power is a
+stated figure and their views are typical only.
+
+
+======================
+8  Protocol Checking
+======================
+
+The fences, the nack resend and the completion counters are the block's ordering and replay rules. They are
+model-checked in Murphi before their RTL is written, with one model of the messages and one of the counter-bank
+pipeline, cycle by cycle. The models, their sizes, what they leave out and what they found are described in
+``protocol_checking.rst``. Each counterexample is played by the testbench run ``+test=protocol``, and ``make model``
+runs the models outside CI.
+
+
+=================
+9  Verification
+=================
+
+A Python reference model in ``model/`` generates the cases in ``tests/cases/``, which the testbench plays and
+compares as multisets of headers and host events. The self-checking testbench is written from this specification
+and the interface specification by an author other than the RTL's. Its runs are listed in Table 15, and each ends
+in BENCH PASS.
+
+.. table:: Table 15. Testbench runs
+
+   ======================  ========================================================================
+   Run                     Content
+   ======================  ========================================================================
+   +test=workload          Sustained single-class k = 1 workload with every port ready, starting
+                           with one uncontended event. Prints the first-header latency and the
+                           headers per cycle
+   +test=expansion         Explicit lists, split and unsplit strides, and dissemination with k = 1,
+                           2 and 3 at wrapping group sizes, against the model's cases
+   +test=rounds            Multi-round collectives through completion counters, with NOTIFY and
+                           LIST_DONE events, against the model's cases
+   +test=fences            Fences across lanes, and a fence with a resend
+   +test=resend            A nack resent after the programmed delay, a nack for a header still
+                           queued, and a list rewritten after its NOTIFY with a nack in flight
+   +test=commands          8- and 9-beat commands, an unknown opcode, rank packets, a control
+                           write, back-to-back commands of eight beats
+   +test=counters          Back-to-back events across a threshold, an arm after the threshold, an
+                           arm racing an event, SET, saturation, an event and an ack on one counter
+                           in one cycle
+   +test=core_reset        Core reset alone in mid-traffic, in a multi-beat command, and with a port
+                           stalled and its bank full, with an access in the first cycle after
+   +test=host_reset        Host reset alone in mid-traffic and in a multi-beat command, with an
+                           access in the first cycle after
+   +test=stress +seed=1    Random traffic and random back-pressure on every port
+   +test=stress +seed=2    The same with another seed
+   +test=protocol          Each counterexample of the protocol models
+   ======================  ========================================================================
+
+Short scripts of the project cover what sign-off does not: a scan shift simulation through every chain, a
+four-state simulation in which no control output is unknown after reset, and the check of the manufacturability
+rules on the routed block. The flow's runs, from the trial placement on, are recorded in runs/.
