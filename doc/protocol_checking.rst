@@ -1,0 +1,370 @@
+=========================
+Protocol model checking
+=========================
+
+The fences, the nack resend and the completion counters are the ordering and
+replay rules of the engine. They are checked in two Murphi models before their
+RTL is written. ``model/messages.m`` holds the messages between the counter
+unit, the list scheduler, the crossbar, the lanes, the header queue and the
+network. ``model/counter_bank.m`` holds one counter bank pipeline cycle by cycle.
+Both are built and run by ``make model`` (``model/Makefile``) with rumur, whose
+generated C is compiled with ``-O2 -mcx16`` and run at 4 threads. Idle fields
+are left undefined in both models, and every read of an undefined field is an
+error of the run.
+
+1. Message model
+================
+
+1.1 Contents
+------------
+
+Each component of the model is a small state machine, and each interface is a
+message slot or queue. The components are listed below.
+
+=====================  ==========================================================
+Component              Behaviour in the model
+=====================  ==========================================================
+Counter unit           three counters; event, ack and host ARM are applied at
+                       once and fire when armed with value at or above threshold
+Fire queue             two entries; a full queue stalls the counter unit
+Ack port               one word; acks go to the counters, nacks to the resend
+                       unit
+Resend unit            FIFO of nacks, issued in order after any delay
+List scheduler         one fired list at a time; re-reads the descriptor of a
+                       resend
+Crossbar               descriptors in list order to an idle lane, fenced ones
+                       held; resend jobs to any idle lane, oldest first
+Lanes (2)              one job each, one header a step into either bank
+Header queue           two banks of two class FIFOs; each port sends the head of
+                       any class that is not held by a fence
+Network                answers every sent header once with an ack or a nack;
+                       may also nack a header that is still queued
+=====================  ==========================================================
+
+The scenario is fixed and the start state chooses the class of every
+descriptor. Counter 0 is armed on list 0 with threshold 1, and one counter
+event on counter 0 is waiting at the port. List 0 holds descriptor 0 (two
+headers) and descriptor 1 (fenced, two headers), and in the first size also
+descriptor 2 (one header, fenced or not, by start state). Every header of list
+0 carries completion counter 1. The host arms counter 1 on list 1, with the
+header count of list 0 as threshold, at any point of the run, before or after
+the acks. List 1 holds descriptor 3 (one header) on counter 2, which is never
+armed.
+
+1.2 Sizes
+---------
+
+The model is run at two sizes, which differ as follows.
+
+==================  ===========  =====  =====  =======  ===========
+Run                 Descriptors  Lanes  Banks  Classes  Nacks
+==================  ===========  =====  =====  =======  ===========
+messages            4            2      2      2        1
+messages_two_nacks  3            2      2      2        2
+==================  ===========  =====  =====  =======  ===========
+
+Four descriptors with two nacks did not finish in 24 minutes (over 227 million
+states), so the nack count and the third descriptor of list 0 are split
+between the two runs.
+
+1.3 Left out
+------------
+
+The model leaves out the following, which the testbench covers.
+
+- Timing. Every component takes its step at any time, so every relative speed
+  is covered, but the resend delay and the latency bound are not checked.
+- Stride splitting over two lanes, descriptors with no destination, lanes that
+  take a second job while busy, and more than two lanes.
+- Queue and FIFO capacity. The queues are deeper than the model can fill, so
+  back-pressure from a full bank is not covered.
+- Header contents other than descriptor, rank and class, and the LIST_DONE and
+  NOTIFY events other than their count.
+- A nack for a header that is still in a lane, and a nack of a resent header
+  that is still queued.
+
+1.4 Properties
+--------------
+
+The properties below are checked in every reachable state.
+
+============================  ====================================================
+Property                      Check
+============================  ====================================================
+Fence order                   when a header of a fenced descriptor leaves, every
+                              header of every job handed to the lanes in an
+                              earlier step, resend jobs included, has left
+No lost header                in the final state every header of both lists has
+                              been acked exactly once
+No duplicated header          each header is sent once plus once for each nack of
+                              it
+Rounds                        each list fires and is expanded exactly once, and
+                              list 1 fires only after the last ack of list 0
+Deadlock freedom              every state that is not the final state has a step
+                              (rumur ``--deadlock-detection stuck``)
+Unexpected messages           a second fire of a list, a resend from a list that
+                              never fired, an ack of an acked or unsent header, a
+                              job for a busy lane, a counter past its round, and a
+                              queue or FIFO overflow are errors
+============================  ====================================================
+
+2. Counter bank model
+=====================
+
+2.1 Contents
+------------
+
+One rule is one clock edge of one bank. At every edge the arbiter offers any
+update (add, ARM, SET or none), and the fire queue takes the pending fire or
+not. The model holds the RAM rows, the RAM output register, the slot phase and
+the four pipeline registers, and next to them a serial reference that applies
+every accepted update in acceptance order. The pipeline stages are listed
+below, with t the edge that loads the request register (edge 1 of the latency
+table in the specification).
+
+=====  ==========================  ==================================================
+Edge   Register                    Content
+=====  ==========================  ==================================================
+t      request                     granted update, accepted as in section 5.2
+t+1    address, RAM output         update and registered forward selects; RAM read
+                                   in a read slot
+t+2    sum                         word from the RAM output or a forward, after the
+                                   saturating add, the SET value or the ARM fields
+t+3    write-back                  word with armed cleared if it fires, fire flag,
+                                   dirty flag
+t+4    RAM, fire queue             write-back word written in the next write slot;
+                                   fire pushed
+=====  ==========================  ==================================================
+
+2.2 Sizes and left out
+----------------------
+
+The bank holds two counters (rows). The value and threshold are 2 bits wide and
+the value saturates at 2, which stands for 2^24 - 1. Adds are of 1 and 2, SET
+values are 0 to 2, ARM thresholds are 1 and 2, and there are two list heads.
+The notify bit is left out, because it travels with the list head. The clear
+sweep, the other three banks and the arbitration between events, acks and host
+updates are left out. The free choice of the offered update at every edge
+covers every order that the arbiter can give.
+
+2.3 Properties
+--------------
+
+The properties below are checked at every edge.
+
+==========================  ======================================================
+Property                    Check
+==========================  ======================================================
+No lost update              the word that enters the sum register equals the
+                            update applied to the serial reference, so each
+                            update sees the previous one of its counter
+Fire once per arm           the fire flag equals the fire of the serial
+                            reference, so a counter fires exactly when an update
+                            leaves it armed at or above threshold, and never
+                            without
+Write-back                  a dirty write-back word is never replaced by another
+                            counter, and a pending fire is never lost
+Drained bank                with the pipeline empty, every RAM row equals the
+                            serial reference
+RAM output                  the add never uses a RAM output that was not read for
+                            it (an undefined read is an error)
+==========================  ======================================================
+
+3. Results
+==========
+
+The runs of ``make model`` gave the figures below, at 4 threads with rumur
+2025.02.02. Each run must end within 300 s, or the make fails.
+
+==================  ===========  ========  ======
+Run                 States       Time (s)  Result
+==================  ===========  ========  ======
+messages            16,690,688   115.0     pass
+messages_two_nacks  7,508,884    53.3      pass
+counter_bank        2,156,274    55.9      pass
+==================  ===========  ========  ======
+
+Each rule that the checked models use in place of the first wording of the
+plan is a switch at the top of its model. ``make model`` also sets each switch
+false and fails unless the run then gives the counterexample of section 4. The
+make was also seen to fail on a run stopped by a 5 s limit, on a checked model
+with a switch already set false, and without rumur installed.
+
+4. Counterexamples and directed tests
+=====================================
+
+Each counterexample below is a case of the testbench run ``+test=protocol``.
+The traces are the shortest ones (single thread). In the test descriptions the
+rank table is loaded with node ID equal to rank, every descriptor uses group
+size 512 and base 0, acks are sent only where stated, and "before" means in an
+earlier cycle, on either port.
+
+4.1 Fence held in the crossbar (CROSSBAR_HOLDS_FENCE)
+-----------------------------------------------------
+
+Without the crossbar hold, descriptor 0 goes to lane 0 and fenced descriptor 1
+to lane 1 in the same step. Lane 1 writes the first header of descriptor 1 while
+no header of descriptor 0 is in the queue yet, so the queue has nothing to make
+it wait for, and it leaves first. This is the fault that the plan's crossbar
+rule fixes, kept as a check of the model.
+
+Test. Write list 16 with descriptor 16 (stride, start 0, stride 1, count 8,
+class 0) and descriptor 17 (explicit, ranks 100 and 101, fence, last, class 1),
+both on completion counter 5. ARM counter 1 with threshold 1 and head 16, then
+send one event of 1 on counter 1, with both ports ready. Expected: all ten
+headers, and no header of descriptor 17 before the last header of descriptor
+16.
+
+4.2 Every header of a fenced descriptor waits (FENCE_EVERY_HEADER)
+------------------------------------------------------------------
+
+With only the first header fenced, descriptor 0 writes both its headers into
+bank 0 and fenced descriptor 1 writes its first header into bank 0 too, where
+it waits. Its second header goes into bank 1, is not fenced, and leaves on port
+1 while both headers of descriptor 0 still wait in bank 0. The first header
+alone cannot hold headers in the other bank, so every header of a fenced
+descriptor must wait.
+
+Test. Write list 32 with descriptor 32 (explicit, ranks 0 to 7, class 0) and
+descriptor 33 (explicit, ranks 8 to 15, fence, last, class 0). Hold
+``tx0_ready`` at 0 and ``tx1_ready`` at 1, ARM counter 2 with threshold 1 and
+head 32, and send one event of 1 on counter 2. Release ``tx0_ready`` 200 cycles
+later. Expected: all sixteen headers, and no header of descriptor 33 before the
+last header of descriptor 32. The test must also see at least one header of
+descriptor 32 on port 0 after the release, or it has not reached the case. The
+test is repeated with the ports swapped.
+
+4.3 Fence waits for earlier resend jobs (CROSSBAR_WAITS_FOR_RESENDS)
+--------------------------------------------------------------------
+
+With the crossbar waiting only for lanes that hold descriptors, descriptor 0
+writes both headers, both leave, and the first is nacked. The resend job goes
+to lane 0. Fenced descriptor 1 is handed to lane 1 at once, because lane 0
+holds only a resend job. Lane 1 writes its first header before the resent
+header enters the queue, and the fenced header leaves first, although the
+resend job was handed before it.
+
+Test. The resend lane must stay busy while the fenced descriptor is handed, so
+the queue is filled first.
+
+1. Write list 0 with descriptor 0 (explicit, rank 10, class 0, last, counter
+   3), list 16 with descriptor 16 (stride, start 0, stride 1, count 256, class
+   2, last, counter 4) and list 40 with descriptor 40 (explicit, rank 20,
+   fence, last, class 1, counter 5). Set the resend delay to 0. ARM counter 0
+   on list 0, counter 1 on list 16 and counter 2 on list 40, each with
+   threshold 1.
+2. Send an event on counter 0 and receive the header of rank 10 without acking
+   it.
+3. Hold both ports not ready. Send an event on counter 1 and wait 600 cycles,
+   so both queue banks are full.
+4. Send a nack for descriptor 0, rank 10. Wait 50 cycles, then send an event on
+   counter 2. Wait 50 cycles and make both ports ready.
+
+Expected: 258 headers after the release, the resent header (resend = 1) before
+the header of descriptor 40, and the header of descriptor 40 not before the
+last header of descriptor 16.
+
+4.4 Forward from the sum register clears armed (FORWARD_CLEARS_ARMED)
+---------------------------------------------------------------------
+
+The trace is an add of 1 to an unarmed counter at 0, an ARM with threshold 1
+in the next cycle and another add of 1 in the cycle after, all on one counter.
+The ARM leaves the counter at 1 and armed, so it fires, but that fire is only
+decided at the next edge. The second add takes the sum register's word with
+armed still set, and the counter would fire a second time.
+
+Test. ARM counter 6 with threshold 2 and head 48 (notify set), where list 48
+holds one explicit descriptor of one rank. Then hold ``counter_event_valid`` at 1
+for three cycles with events of 1 on counter 6. Expected: exactly one NOTIFY,
+one LIST_DONE and one header. Repeat with an ack of count 1 on counter 6 sent in
+the same cycles as the events, which must also give exactly one fire.
+
+4.5 Forward from the write-back register (FORWARD_FROM_WRITE_BACK)
+------------------------------------------------------------------
+
+The trace is an add of 1, an idle cycle and an add of 1 on one counter. The
+second update reads the RAM while the first is in the write-back register,
+before its write slot, and so it reads 0 and the counter ends at 1.
+
+Test. ARM counter 9 with threshold 2 on a one-header list. Send events of 1 on
+counter 9 with ``counter_event_valid`` at 1, 0, 1 in three cycles. Expected: one
+fire. Repeat with two and three idle cycles between the events, and with an
+event on counter 13 (same bank) in the gap.
+
+4.6 Write-back waits for a write slot (WRITE_BACK_WAITS_FOR_SLOT)
+-----------------------------------------------------------------
+
+The trace is two adds of 1 in consecutive cycles on one counter. The second is
+accepted without a read slot and reaches the write-back register one edge after
+the first, which is a read slot. If the write is dropped there, the RAM keeps 1
+while the counter must hold 2.
+
+Test. On unarmed counter 10, send two events of 1 in consecutive cycles, wait 20
+cycles, then ARM counter 10 with threshold 2 on a one-header list. Expected: the
+list fires at the ARM. Repeat with three and four consecutive events and
+thresholds 3 and 4.
+
+4.7 A new counter only into a read slot (ACCEPT_ON_READ_PHASE)
+--------------------------------------------------------------
+
+The trace is one add accepted into the request register when the next edge is a
+write slot. The RAM cannot be read at that edge, and the add uses a RAM output
+that was never read for it.
+
+Test. ARM counters 0, 4 and 8 (all in bank 0) with threshold 1 on one-header
+lists. Send one event on each in consecutive cycles, starting once at an even
+and once at an odd cycle after ``counter_event_ready`` rises. Expected: three
+fires each time.
+
+5. Decisions
+============
+
+5.1 Fences and resends
+----------------------
+
+The plan left the following open, and the message model checks each choice.
+
+- A job is handed before a fenced descriptor if the crossbar handed it in an
+  earlier cycle, descriptor or resend. A nack taken, or a resend job handed,
+  after the fenced descriptor is not ordered against it, because it may arrive
+  after the fenced headers have left.
+- The crossbar holds a fenced descriptor, that is not a resend, until every
+  lane is idle (every header of every job it took is in the queue). Lanes that
+  hold resend jobs count (section 4.3).
+- Every header of a fenced descriptor, not only the first, waits at the head of
+  its class until every header that entered either bank before it has left
+  (section 4.2). The lane sets ``header_fence`` on each of them. A queue can do
+  this with an entry stamp, letting a fenced head leave only when no class head
+  of either bank is older. A fenced descriptor then drains about one header a
+  cycle, and later descriptors are not held.
+- A resend job is never held by a fence in the crossbar, and its header carries
+  no fence. It joins the tail of its class and may wait there behind a fenced
+  header, which cannot deadlock.
+- A nack for a header that is still queued gives two sends. The count of acks
+  stays exact only if one of the two copies is acked, so a testbench that nacks
+  a queued header must not also ack the original.
+- A header of a fenced descriptor may leave in the same cycle as the last
+  earlier header, on the other port.
+
+5.2 Counter bank
+----------------
+
+The plan left the following open, and the bank model checks each choice.
+
+- The RAM port alternates read and write slots. With the read at t+1 the
+  write-back is at t+4, because t+1 and t+3 fall into the same slot.
+- An update enters the request register if the register is empty and the next
+  edge is a read slot, or if the register holds the same counter. A different
+  counter therefore waits up to one cycle for its slot, which can add one edge
+  to the first-header latency.
+- The forward selects are formed while the update is in the request register
+  and are registered, so the add starts from the RAM output, a 3:1 mux and the
+  adder. The write-back forward covers a word that is still dirty.
+- The word forwarded from the sum register has armed cleared when it fires.
+- The write-back register keeps a dirty word until the next write slot.
+- A fire that the fire queue does not take stops the whole bank for that edge
+  (stage registers, slot phase and RAM port), and the arbiter grants nothing to
+  it.
+- ARM writes threshold, list head, notify and armed and keeps the value. SET
+  writes the value. Both pass as updates that add 0 and fire at once when they
+  leave the counter armed at or above threshold.
