@@ -24,21 +24,21 @@ message slot or queue. The components are listed below.
 =====================  ==========================================================
 Component              Behaviour in the model
 =====================  ==========================================================
-Counter unit           three counters; event, ack and host ARM are applied at
-                       once and fire when armed with value at or above threshold
-Fire queue             two entries; a full queue stalls the counter unit
-Ack port               one word; acks go to the counters, nacks to the resend
+Counter unit           three counters, updated at once by an event, ack or host
+                       ARM, firing when armed at or above threshold
+Fire queue             two entries, stalling the counter unit when full
+Ack port               one word, acks to the counters and nacks to the resend
                        unit
 Resend unit            FIFO of nacks, issued in order after any delay
-List scheduler         one fired list at a time; re-reads the descriptor of a
+List scheduler         one fired list at a time, descriptor read again for a
                        resend
 Crossbar               descriptors in list order to an idle lane, fenced ones
-                       held; resend jobs to any idle lane, oldest first
+                       held, and resend jobs to any idle lane, oldest first
 Lanes (2)              one job each, one header a step into either bank
-Header queue           two banks of two class FIFOs; each port sends the head of
-                       any class that is not held by a fence
-Network                answers every sent header once with an ack or a nack;
-                       may also nack a header that is still queued
+Header queue           two banks of two class FIFOs, each port sending the head
+                       of any class that no fence holds
+Network                one ack or nack for every sent header, in any order, and
+                       possibly a nack for a header that is still queued
 =====================  ==========================================================
 
 The scenario is fixed and the start state chooses the class of every
@@ -63,14 +63,14 @@ messages            4            2      2      2        1
 messages_two_nacks  3            2      2      2        2
 ==================  ===========  =====  =====  =======  ===========
 
-Four descriptors with two nacks did not finish in 24 minutes (over 227 million
-states), so the nack count and the third descriptor of list 0 are split
-between the two runs.
+A run with four descriptors and two nacks was stopped after 24 minutes with
+over 227 million states explored, so the nack count and the third descriptor
+of list 0 are split between the two runs.
 
 1.3 Left out
 ------------
 
-The model leaves out the following, which the testbench covers.
+The model leaves out the following.
 
 - Timing. Every component takes its step at any time, so every relative speed
   is covered, but the resend delay and the latency bound are not checked.
@@ -126,13 +126,13 @@ table in the specification).
 Edge   Register                    Content
 =====  ==========================  ==================================================
 t      request                     granted update, accepted as in section 5.2
-t+1    address, RAM output         update and registered forward selects; RAM read
+t+1    address, RAM output         update and registered forward selects, RAM read
                                    in a read slot
 t+2    sum                         word from the RAM output or a forward, after the
                                    saturating add, the SET value or the ARM fields
 t+3    write-back                  word with armed cleared if it fires, fire flag,
                                    dirty flag
-t+4    RAM, fire queue             write-back word written in the next write slot;
+t+4    RAM, fire queue             write-back word written in the next write slot,
                                    fire pushed
 =====  ==========================  ==================================================
 
@@ -179,16 +179,16 @@ The runs of ``make model`` gave the figures below, at 4 threads with rumur
 ==================  ===========  ========  ======
 Run                 States       Time (s)  Result
 ==================  ===========  ========  ======
-messages            16,690,688   115.0     pass
-messages_two_nacks  7,508,884    53.3      pass
-counter_bank        2,156,274    55.9      pass
+messages            16,690,688   110.3     pass
+messages_two_nacks  7,508,884    50.9      pass
+counter_bank        2,156,274    56.9      pass
 ==================  ===========  ========  ======
 
-Each rule that the checked models use in place of the first wording of the
-plan is a switch at the top of its model. ``make model`` also sets each switch
-false and fails unless the run then gives the counterexample of section 4. The
-make was also seen to fail on a run stopped by a 5 s limit, on a checked model
-with a switch already set false, and without rumur installed.
+Each rule that the checked models add to the first description of the
+architecture is a switch at the top of its model. ``make model`` also sets each
+switch false and fails unless the run then gives the counterexample of section
+4. The make was also seen to fail on a run stopped by a 5 s limit, on a checked
+model with a switch already set false, and without rumur installed.
 
 4. Counterexamples and directed tests
 =====================================
@@ -197,7 +197,8 @@ Each counterexample below is a case of the testbench run ``+test=protocol``.
 The traces are the shortest ones (single thread). In the test descriptions the
 rank table is loaded with node ID equal to rank, every descriptor uses group
 size 512 and base 0, acks are sent only where stated, and "before" means in an
-earlier cycle, on either port.
+earlier cycle, on either port. Each repeat of a counter test starts with a SET
+of its counters to 0 and new ARMs.
 
 4.1 Fence held in the crossbar (CROSSBAR_HOLDS_FENCE)
 -----------------------------------------------------
@@ -205,8 +206,8 @@ earlier cycle, on either port.
 Without the crossbar hold, descriptor 0 goes to lane 0 and fenced descriptor 1
 to lane 1 in the same step. Lane 1 writes the first header of descriptor 1 while
 no header of descriptor 0 is in the queue yet, so the queue has nothing to make
-it wait for, and it leaves first. This is the fault that the plan's crossbar
-rule fixes, kept as a check of the model.
+it wait for, and it leaves first. This is the fault that the crossbar hold
+fixes, kept as a check of the model.
 
 Test. Write list 16 with descriptor 16 (stride, start 0, stride 1, count 8,
 class 0) and descriptor 17 (explicit, ranks 100 and 101, fence, last, class 1),
@@ -322,13 +323,14 @@ fires each time.
 5.1 Fences and resends
 ----------------------
 
-The plan left the following open, and the message model checks each choice.
+The architecture did not fix the following, and the message model checks each
+choice.
 
 - A job is handed before a fenced descriptor if the crossbar handed it in an
   earlier cycle, descriptor or resend. A nack taken, or a resend job handed,
   after the fenced descriptor is not ordered against it, because it may arrive
   after the fenced headers have left.
-- The crossbar holds a fenced descriptor, that is not a resend, until every
+- The crossbar holds a fenced descriptor (never a resend job) until every
   lane is idle (every header of every job it took is in the queue). Lanes that
   hold resend jobs count (section 4.3).
 - Every header of a fenced descriptor, not only the first, waits at the head of
@@ -349,7 +351,8 @@ The plan left the following open, and the message model checks each choice.
 5.2 Counter bank
 ----------------
 
-The plan left the following open, and the bank model checks each choice.
+The architecture did not fix the following, and the bank model checks each
+choice.
 
 - The RAM port alternates read and write slots. With the read at t+1 the
   write-back is at t+4, because t+1 and t+3 fall into the same slot.

@@ -1,18 +1,19 @@
--- ----------------------------------------------------------------------------
--- counter_bank.m : counter bank pipeline, cycle by cycle
--- ----------------------------------------------------------------------------
+-- =============================================================================
+-- counter_bank.m
+-- Murphi model of the counter bank pipeline, cycle by cycle
+-- =============================================================================
 
 const
   ROW_COUNT  : 2;
   VALUE_MAX  : 2;     -- stands for 2^24 - 1
   HEAD_COUNT : 2;
 
-  -- Rule switches. All are true in the checked model. Each one set false
-  -- brings back a rule that fails (see doc/protocol_checking.rst).
-  FORWARD_CLEARS_ARMED     : true;
-  FORWARD_FROM_WRITE_BACK  : true;
-  WRITE_BACK_WAITS_FOR_SLOT: true;
-  ACCEPT_ON_READ_PHASE     : true;
+  -- Rule switches, all true in the checked model. Each one set false gives
+  -- a known counterexample.
+  FORWARD_CLEARS_ARMED      : true;
+  FORWARD_FROM_WRITE_BACK   : true;
+  WRITE_BACK_WAITS_FOR_SLOT : true;
+  ACCEPT_ON_READ_PHASE      : true;
 
 type
   Row    : 0..ROW_COUNT-1;

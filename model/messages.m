@@ -1,23 +1,24 @@
--- ----------------------------------------------------------------------------
--- messages.m : fences, nack resends and completion rounds
--- ----------------------------------------------------------------------------
+-- =============================================================================
+-- messages.m
+-- Murphi model of fences, nack resends and completion rounds
+-- =============================================================================
 
 const
-  LANE_COUNT  : 2;
-  BANK_COUNT  : 2;
-  CLASS_COUNT : 2;
-  DESC_COUNT  : 4;
-  ORIG_COUNT  : 6;
-  ROUND_ACKS  : 5;
+  LANE_COUNT      : 2;
+  BANK_COUNT      : 2;
+  CLASS_COUNT     : 2;
+  DESC_COUNT      : 4;
+  ORIG_COUNT      : 6;
+  ROUND_ACKS      : 5;
+  FIRE_DEPTH      : 2;
 
-  -- Size: make runs the model twice, with a third descriptor in list 0 and
-  -- one nack, and without it and two nacks.
+  -- Size. make runs the model twice, with a third descriptor in list 0 and
+  -- one nack, and without that descriptor and with two nacks.
   LATE_DESCRIPTOR : true;
   NACK_LIMIT      : 1;
-  FIRE_DEPTH  : 2;
 
-  -- Rule switches. All are true in the checked model. Each one set false
-  -- brings back a rule that fails (see doc/protocol_checking.rst).
+  -- Rule switches, all true in the checked model. Each one set false gives
+  -- a known counterexample.
   CROSSBAR_HOLDS_FENCE       : true;
   CROSSBAR_WAITS_FOR_RESENDS : true;
   FENCE_EVERY_HEADER         : true;
@@ -43,7 +44,6 @@ type
 
   Header : record
     state    : HeaderState;
-    bank     : Bank;
     fence    : boolean;
     wait     : array [Inst] of boolean;
     answered : boolean;
@@ -504,7 +504,6 @@ ruleset l: Lane; b: Bank do
     if queue[b][c].count = ORIG_COUNT + NACK_LIMIT then error "queue overflow"; end;
 
     header[i].state := H_QUEUED;
-    header[i].bank := b;
     header[i].answered := false;
     header[i].fence := !is_resend_job(j) & desc_fence(j) & (FENCE_EVERY_HEADER | r = 0);
     if header[i].fence then
@@ -589,7 +588,6 @@ ruleset b: Bank; c: Class do
     else
       header[i].state := H_SENT;
     end;
-    undefine header[i].bank;
     undefine header[i].fence;
     undefine header[i].wait;
     undefine header[i].answered;
@@ -616,7 +614,7 @@ ruleset i: Inst; kind: boolean do
   end;
 end;
 
--- A nack may name a header that is still queued; both copies are then sent.
+-- A nack may name a header that is still queued. Both copies are then sent.
 ruleset i: Inst do
   rule "network nacks a queued header"
     header[i].state = H_QUEUED & !header[i].answered & !ack_port.valid &
