@@ -13,11 +13,13 @@ module queue_bank (
   input  logic [61:0]     write_header,
   input  logic [1:0]      write_epoch,
   output logic            write_ready,
-  output logic [6:0]      write_entry,
   output logic [7:0]      entry_count,
 
-  output logic [3:0][6:0] head_entry,
-  input  logic [3:0]      class_held,
+  output logic [3:0][7:0] class_count,
+  input  logic [3:0]      held_after_read,
+  input  logic [3:0]      held_after_idle,
+  output logic            read_valid,
+  output logic [1:0]      read_class,
 
   output logic            leave_valid,
   output logic [1:0]      leave_epoch,
@@ -33,13 +35,14 @@ module queue_bank (
   // Entries are first taken in order from fill, then from the free list, so
   // the link array needs no reset. The free list and the class queues share
   // the link array. An entry released in a cycle is not taken in that cycle.
-  logic [127:0][6:0] link;
+  logic [6:0]        link [128];
   logic [7:0]        fill;
   logic              fresh;
   logic [6:0]        free_head;
   logic [6:0]        free_tail;
   logic [7:0]        free_count;
   logic              take_free;
+  logic [6:0]        write_entry;
 
   assign fresh       = !fill[7];
   assign write_entry = fresh ? fill[6:0] : free_head;
@@ -49,27 +52,61 @@ module queue_bank (
   // ---------------------------------------------------------------------------
   // Class selection
   // ---------------------------------------------------------------------------
-  logic [3:0][6:0] tail_entry;
+  // The class to read is chosen one cycle ahead from the next state of the
+  // queues and the holds, so the read address and the head update start
+  // from registers. The choice is made both for a read in this cycle and for
+  // none, because whether the read goes depends on the late tx_ready.
+  logic [6:0]      head_entry [4];
+  logic [6:0]      tail_entry [4];
   logic [3:0]      occupied;
-  logic [3:0]      eligible;
+  logic [3:0]      occupied_after_read;
+  logic [3:0]      occupied_after_idle;
   logic [1:0]      turn;
-  logic [1:0]      read_class;
   logic            read_any;
   logic            read_go;
   logic [6:0]      read_entry;
+  logic [6:0]      read_link;
   logic            pending;
   logic            tx_load;
-
-  assign eligible = occupied & ~class_held;
+  logic            any_after_read;
+  logic [1:0]      class_after_read;
+  logic            any_after_idle;
+  logic [1:0]      class_after_idle;
 
   always_comb begin
-    read_any = 1'b0;
-    read_class = turn;
+    any_after_read = 1'b0;
+    class_after_read = read_class + 2'd1;
+    any_after_idle = 1'b0;
+    class_after_idle = turn;
     for (int k = 3; k >= 0; k--) begin
-      if (eligible[2'(turn + 2'(k))]) begin
-        read_any = 1'b1;
-        read_class = 2'(turn + 2'(k));
+      if (occupied_after_read[2'(read_class + 2'd1 + 2'(k))] && !held_after_read[2'(read_class + 2'd1 + 2'(k))]) begin
+        any_after_read = 1'b1;
+        class_after_read = 2'(read_class + 2'd1 + 2'(k));
       end
+      if (occupied_after_idle[2'(turn + 2'(k))] && !held_after_idle[2'(turn + 2'(k))]) begin
+        any_after_idle = 1'b1;
+        class_after_idle = 2'(turn + 2'(k));
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      turn <= 2'd0;
+      read_any <= 1'b0;
+    end else if (read_go) begin
+      turn <= read_class + 2'd1;
+      read_any <= any_after_read;
+    end else begin
+      read_any <= any_after_idle;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (read_go) begin
+      read_class <= class_after_read;
+    end else begin
+      read_class <= class_after_idle;
     end
   end
 
@@ -77,14 +114,7 @@ module queue_bank (
   assign tx_load    = pending && (!tx_valid || tx_ready);
   assign read_go    = read_any && !reset && (!pending || tx_load);
   assign read_entry = head_entry[read_class];
-
-  always_ff @(posedge clk) begin
-    if (reset) begin
-      turn <= 2'd0;
-    end else if (read_go) begin
-      turn <= read_class + 2'd1;
-    end
-  end
+  assign read_valid = read_go;
 
   // ---------------------------------------------------------------------------
   // Class queues
@@ -98,13 +128,16 @@ module queue_bank (
     assign dequeue = read_go && read_class == 2'(class_index);
     assign single  = head_entry[class_index] == tail_entry[class_index];
 
+    assign occupied_after_idle[class_index] = enqueue || occupied[class_index];
+    assign occupied_after_read[class_index] = enqueue || (occupied[class_index] && !(read_class == 2'(class_index) && single));
+
     always_ff @(posedge clk) begin
       if (reset) begin
         occupied[class_index] <= 1'b0;
-      end else if (enqueue) begin
-        occupied[class_index] <= 1'b1;
-      end else if (dequeue && single) begin
-        occupied[class_index] <= 1'b0;
+        class_count[class_index] <= 8'd0;
+      end else begin
+        occupied[class_index] <= read_go ? occupied_after_read[class_index] : occupied_after_idle[class_index];
+        class_count[class_index] <= class_count[class_index] + {7'd0, enqueue} - {7'd0, dequeue};
       end
     end
 
@@ -115,7 +148,7 @@ module queue_bank (
       if (dequeue && single) begin
         head_entry[class_index] <= write_entry;
       end else if (dequeue) begin
-        head_entry[class_index] <= link[read_entry];
+        head_entry[class_index] <= read_link;
       end else if (enqueue && !occupied[class_index]) begin
         head_entry[class_index] <= write_entry;
       end
@@ -126,26 +159,52 @@ module queue_bank (
   // Link array and free list
   // ---------------------------------------------------------------------------
   // Two links can change in a cycle: the old tail of the class written, and
-  // the old tail of the free list, which takes the entry just read.
-  logic       link_class;
-  logic [6:0] link_class_entry;
-  logic       link_free;
+  // the old tail of the free list, which takes the entry just read. Both
+  // writes are registered and land in the array a cycle later, to keep the
+  // arbiter and tx_ready off the array's enables, so a read of either entry
+  // in that cycle takes the registered value. When the old class tail is read
+  // in the same cycle as the write, its new link is never used, because a
+  // released entry gets its link again when the free list grows.
   logic       free_restart;
+  logic       class_link_valid;
+  logic [6:0] class_link_entry;
+  logic [6:0] class_link_value;
+  logic       free_link_valid;
+  logic [6:0] free_link_entry;
+  logic [6:0] free_link_value;
+  logic [6:0] free_link;
 
-  assign link_class       = write_valid && occupied[write_class] && !(read_go && read_class == write_class && head_entry[write_class] == tail_entry[write_class]);
-  assign link_class_entry = tail_entry[write_class];
-  assign free_restart     = free_count == 8'd0 || (free_count == 8'd1 && take_free);
-  assign link_free        = read_go && !free_restart;
+  assign free_restart = free_count == 8'd0 || (free_count == 8'd1 && take_free);
+
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      class_link_valid <= 1'b0;
+      free_link_valid <= 1'b0;
+    end else begin
+      class_link_valid <= write_valid && occupied[write_class];
+      free_link_valid <= read_go && !free_restart;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    class_link_entry <= tail_entry[write_class];
+    class_link_value <= write_entry;
+    free_link_entry <= free_tail;
+    free_link_value <= read_entry;
+  end
 
   always_ff @(posedge clk) begin
     for (int entry = 0; entry < 128; entry++) begin
-      if (link_class && link_class_entry == 7'(entry)) begin
-        link[entry] <= write_entry;
-      end else if (link_free && free_tail == 7'(entry)) begin
-        link[entry] <= read_entry;
+      if (class_link_valid && class_link_entry == 7'(entry)) begin
+        link[entry] <= class_link_value;
+      end else if (free_link_valid && free_link_entry == 7'(entry)) begin
+        link[entry] <= free_link_value;
       end
     end
   end
+
+  assign read_link = (class_link_valid && class_link_entry == read_entry) ? class_link_value : link[read_entry];
+  assign free_link = (free_link_valid && free_link_entry == free_head) ? free_link_value : link[free_head];
 
   always_ff @(posedge clk) begin
     if (reset) begin
@@ -165,7 +224,7 @@ module queue_bank (
     if (read_go && free_restart) begin
       free_head <= read_entry;
     end else if (take_free) begin
-      free_head <= link[free_head];
+      free_head <= free_link;
     end
     if (read_go) begin
       free_tail <= read_entry;
