@@ -1,0 +1,3251 @@
+// ============================================================================
+// scatter_engine_tb.sv
+// Self-checking top-level testbench of the scatter engine
+// ============================================================================
+
+module scatter_engine_tb;
+
+  // The clock delays come from a plusarg, so the simulator cannot see that they are not zero
+  // verilator lint_off ZERODLY
+
+  // ==========================================================================
+  // Settings
+  // ==========================================================================
+
+  localparam real HOST_PERIOD_NS        = 2.0;
+  localparam real HOST_PHASE_NS         = 0.3711;
+  localparam int  CORE_RESET_HOLD       = 40;
+  localparam int  HOST_RESET_HOLD       = 16;
+  localparam int  RESET_SETTLE          = 6;
+  localparam int  SWEEP_CYCLES          = 128;
+  localparam int  READY_TIMEOUT         = 2000;
+  localparam int  CASE_START_IDLE       = 64;
+  localparam int  CASE_QUIET            = 2000;
+  localparam int  DRAIN_QUIET           = 100;
+  localparam int  FIRST_HEADER_BOUND    = 20;
+  localparam real HEADERS_PER_CYCLE_MIN = 1.98;
+  localparam int  MAX_ERRORS            = 5;
+  localparam int  NEVER                 = 32'h7FFF_FFFF;
+  localparam int  COMMAND_SETTLE        = 100;
+  localparam int  CASE_LINES            = 16384;
+
+  // Host beats are offered once the host side has surely seen the core reset
+  localparam int  OFFER_DELAY           = 24;
+
+  // Single-header lists that probes and races fire
+  localparam int  PROBE_LIST            = 500;
+  localparam int  LIST_A                = 501;
+  localparam int  LIST_B                = 502;
+  localparam int  LIST_C                = 503;
+  localparam int  LIST_D                = 504;
+
+  localparam int OP_DESCRIPTOR_WRITE = 1;
+  localparam int OP_ARM              = 2;
+  localparam int OP_SET              = 3;
+  localparam int OP_CONTROL_WRITE    = 4;
+  localparam int OP_RANK_WRITE       = 5;
+
+  localparam int EVENT_LIST_DONE = 1;
+  localparam int EVENT_NOTIFY    = 2;
+  localparam int EVENT_DISCARD   = 3;
+
+  localparam int KIND_EXPLICIT      = 0;
+  localparam int KIND_STRIDE        = 1;
+  localparam int KIND_DISSEMINATION = 2;
+  localparam int KIND_RESERVED      = 3;
+
+  localparam int ACK_NONE   = 0;
+  localparam int ACK_AUTO   = 1;
+  localparam int ACK_RANDOM = 2;
+  localparam int ACK_PORT0  = 3;
+
+  localparam int STREAM_TEST       = 0;
+  localparam int STREAM_COMMAND    = 1;
+  localparam int STREAM_HOST_EVENT = 2;
+  localparam int STREAM_EVENT      = 3;
+  localparam int STREAM_ACK        = 4;
+  localparam int STREAM_TX0        = 5;
+  localparam int STREAM_TX1        = 6;
+  localparam int STREAM_POLICY     = 7;
+
+  // ==========================================================================
+  // Design under test
+  // ==========================================================================
+
+  logic         core_clk            = 1'b0;
+  logic         core_rst_n          = 1'b0;
+  logic         host_clk            = 1'b0;
+  logic         host_rst_n          = 1'b0;
+  logic [127:0] host_cmd_tdata      = '0;
+  logic         host_cmd_tvalid     = 1'b0;
+  logic         host_cmd_tlast      = 1'b0;
+  logic         host_cmd_tready;
+  logic [63:0]  host_event_tdata;
+  logic         host_event_tvalid;
+  logic         host_event_tready   = 1'b0;
+  logic [31:0]  counter_event_data  = '0;
+  logic         counter_event_valid = 1'b0;
+  logic         counter_event_ready;
+  logic [31:0]  ack_data            = '0;
+  logic         ack_valid           = 1'b0;
+  logic         ack_ready;
+  logic [127:0] tx0_data;
+  logic         tx0_valid;
+  logic         tx0_ready           = 1'b0;
+  logic [127:0] tx1_data;
+  logic         tx1_valid;
+  logic         tx1_ready           = 1'b0;
+  logic         scan_enable         = 1'b0;
+  logic [15:0]  scan_in             = '0;
+  logic [15:0]  scan_out;
+
+  scatter_engine dut (
+    .core_clk            (core_clk),
+    .core_rst_n          (core_rst_n),
+    .host_clk            (host_clk),
+    .host_rst_n          (host_rst_n),
+    .host_cmd_tdata      (host_cmd_tdata),
+    .host_cmd_tvalid     (host_cmd_tvalid),
+    .host_cmd_tlast      (host_cmd_tlast),
+    .host_cmd_tready     (host_cmd_tready),
+    .host_event_tdata    (host_event_tdata),
+    .host_event_tvalid   (host_event_tvalid),
+    .host_event_tready   (host_event_tready),
+    .counter_event_data  (counter_event_data),
+    .counter_event_valid (counter_event_valid),
+    .counter_event_ready (counter_event_ready),
+    .ack_data            (ack_data),
+    .ack_valid           (ack_valid),
+    .ack_ready           (ack_ready),
+    .tx0_data            (tx0_data),
+    .tx0_valid           (tx0_valid),
+    .tx0_ready           (tx0_ready),
+    .tx1_data            (tx1_data),
+    .tx1_valid           (tx1_valid),
+    .tx1_ready           (tx1_ready),
+    .scan_enable         (scan_enable),
+    .scan_in             (scan_in),
+    .scan_out            (scan_out)
+  );
+
+  // ==========================================================================
+  // Clocks and cycle counts
+  // ==========================================================================
+
+  real core_period_ns = 1.1628;
+  int  core_cycle     = 0;
+  int  host_cycle     = 0;
+
+  initial begin
+    if (!$value$plusargs("period_ns=%f", core_period_ns)) core_period_ns = 1.1628;
+    forever #(core_period_ns / 2.0) core_clk = ~core_clk;
+  end
+
+  // The host clock starts a fraction of a nanosecond late, so its edges never line up with core_clk
+  initial begin
+    #(HOST_PHASE_NS);
+    forever #(HOST_PERIOD_NS / 2.0) host_clk = ~host_clk;
+  end
+
+  always @(posedge core_clk) core_cycle <= core_cycle + 1;
+  always @(posedge host_clk) host_cycle <= host_cycle + 1;
+
+  // ==========================================================================
+  // Random numbers
+  // ==========================================================================
+
+  // Random streams are a class, so that their methods are built once and not copied into every caller
+  class random_stream;
+    logic [63:0] state;
+
+    function new(int seed, int stream);
+      state = 64'h9E37_79B9_7F4A_7C15 ^ (64'(seed) << 8) ^ 64'(stream * 7919 + 1);
+      for (int i = 0; i < 16; i++) void'(next());
+    endfunction
+
+    function int unsigned next();
+      state = state ^ (state << 13);
+      state = state ^ (state >> 7);
+      state = state ^ (state << 17);
+      return state[63:32] ^ state[31:0];
+    endfunction
+
+    function int range(int low, int high);
+      int unsigned span;
+      span = int'(high - low + 1);
+      return low + int'(next() % span);
+    endfunction
+
+    function bit chance(int percent);
+      return int'(next() % 100) < percent;
+    endfunction
+  endclass
+
+  random_stream random_streams [8];
+
+  function automatic void seed_random(int seed);
+    for (int s = 0; s < 8; s++) random_streams[s] = new(seed, s);
+  endfunction
+
+  function automatic int unsigned random_word(int stream);
+    return random_streams[stream].next();
+  endfunction
+
+  function automatic int random_range(int stream, int low, int high);
+    return random_streams[stream].range(low, high);
+  endfunction
+
+  function automatic bit chance(int stream, int percent);
+    return random_streams[stream].chance(percent);
+  endfunction
+
+  // ==========================================================================
+  // Failures and notes
+  // ==========================================================================
+
+  string test_name   = "none";
+  int    error_count = 0;
+
+  function automatic void fail(string reason);
+    if (error_count >= MAX_ERRORS) return;
+    error_count++;
+    $display("BENCH FAIL [%s] cycle %0d: %s", test_name, core_cycle, reason);
+    if (error_count >= MAX_ERRORS) begin
+      $display("BENCH FAIL [%s] stopped after %0d failures", test_name, error_count);
+      $finish;
+    end
+  endfunction
+
+  function automatic void note(string text);
+    $display("NOTE [%s] cycle %0d: %s", test_name, core_cycle, text);
+  endfunction
+
+  // ==========================================================================
+  // Specification model
+  // ==========================================================================
+
+  logic [127:0] model_list       [512];
+  bit           model_list_known [512];
+  logic [15:0]  model_node       [512];
+  bit           model_node_known [512];
+  logic [23:0]  model_value      [512];
+  logic [23:0]  model_threshold  [512];
+  logic [8:0]   model_head       [512];
+  bit           model_armed      [512];
+  bit           model_notify     [512];
+  int           model_resend_delay = 0;
+
+  // Headers of one descriptor, in generation order
+  logic [127:0] expansion [$];
+
+  function automatic logic [127:0] make_header(int node, int rank, int class_id, int completion, int address,
+                                               int tag, bit resend);
+    logic [127:0] header;
+    header        = '0;
+    header[15:0]  = node[15:0];
+    header[24:16] = rank[8:0];
+    header[26:25] = class_id[1:0];
+    header[35:27] = completion[8:0];
+    header[44:36] = address[8:0];
+    header[60:45] = tag[15:0];
+    header[61]    = resend;
+    return header;
+  endfunction
+
+  function automatic logic [127:0] header_for_rank(logic [127:0] descriptor, int address, int rank, bit resend);
+    int entry;
+    entry = (int'(descriptor[39:31]) + rank) % 512;
+    if (!model_node_known[entry])
+      fail($sformatf("bench: rank table entry %0d is read but was never written", entry));
+    return make_header(int'(model_node[entry]), rank, int'(descriptor[5:4]), int'(descriptor[14:6]), address,
+                       int'(descriptor[30:15]), resend);
+  endfunction
+
+  function automatic void expand(logic [127:0] descriptor, int address);
+    int size;
+    int count;
+    int first;
+    int step;
+    size = int'(descriptor[49:40]);
+    expansion.delete();
+    if (descriptor[1:0] != 2'(KIND_RESERVED) && (size < 1 || size > 512))
+      fail($sformatf("bench: descriptor at %0d has group size %0d", address, size));
+    case (int'(descriptor[1:0]))
+      KIND_EXPLICIT: begin
+        count = int'(descriptor[53:50]);
+        if (count > 8) count = 8;
+        for (int i = 0; i < count; i++)
+          expansion.push_back(header_for_rank(descriptor, address, int'(descriptor[54 + 9 * i +: 9]), 1'b0));
+      end
+      KIND_STRIDE: begin
+        first = int'(descriptor[58:50]);
+        step  = int'(descriptor[67:59]);
+        count = int'(descriptor[77:68]);
+        if (count > 512) fail($sformatf("bench: stride count %0d at %0d", count, address));
+        for (int j = 0; j < count; j++)
+          expansion.push_back(header_for_rank(descriptor, address, (first + j * step) % size, 1'b0));
+      end
+      KIND_DISSEMINATION: begin
+        first = int'(descriptor[58:50]);
+        step  = int'(descriptor[67:59]);
+        count = int'(descriptor[69:68]);
+        for (int j = 1; j <= count; j++)
+          expansion.push_back(header_for_rank(descriptor, address, (first + j * step) % size, 1'b0));
+      end
+      default: ;
+    endcase
+  endfunction
+
+  function automatic logic [63:0] list_done_event(int counter, int head);
+    return 64'(EVENT_LIST_DONE) | (64'(counter) << 4) | (64'(head) << 13);
+  endfunction
+
+  function automatic logic [63:0] notify_event(int counter, int head);
+    return 64'(EVENT_NOTIFY) | (64'(counter) << 4) | (64'(head) << 13);
+  endfunction
+
+  function automatic logic [63:0] discard_event(int opcode, int reason);
+    return 64'(EVENT_DISCARD) | (64'(opcode & 15) << 4) | (64'(reason) << 8);
+  endfunction
+
+  // ==========================================================================
+  // Scoreboard
+  // ==========================================================================
+
+  // Fired lists
+  int fire_head      [$];
+  int fire_counter   [$];
+  int fire_edge      [$];
+  int fire_done_edge [$];
+  bit fire_open      [$];
+
+  // Descriptors of fired lists, each with its expected headers
+  int           instance_fire       [$];
+  int           instance_address    [$];
+  bit           instance_fence      [$];
+  int           instance_first      [$];
+  int           instance_expected   [$];
+  int           instance_seen       [$];
+  int           instance_first_seen [$];
+  logic [127:0] expected_header     [$];
+  bit           expected_matched    [$];
+  int           address_open        [512][$];
+  bit           open_instance       [int];
+
+  // Nacks waiting for their resent header
+  logic [127:0] resend_header     [$];
+  int           resend_nack_edge  [$];
+  int           resend_delay      [$];
+  int           resend_handed_by  [$];
+  int           resend_handoff_margin = -1;
+
+  // Host events
+  int host_event_required [logic [63:0]];
+  int host_event_optional [logic [63:0]];
+
+  // Reference model cases and captures
+  bit           strict            = 1'b1;
+  int           model_differences = 0;
+  bit           capture           = 1'b0;
+  logic [127:0] captured_headers  [$];
+  logic [63:0]  captured_events   [$];
+  logic [127:0] observed_headers  [$];
+  logic [63:0]  observed_events   [$];
+
+  // Totals
+  int headers_checked     = 0;
+  int host_events_checked = 0;
+  int fences_checked      = 0;
+  int resends_checked     = 0;
+
+  function automatic void mismatch(string reason);
+    if (strict) begin
+      fail(reason);
+    end else begin
+      model_differences++;
+      if (model_differences <= 8) note($sformatf("bench model differs: %s", reason));
+    end
+  endfunction
+
+  function automatic void expect_host_event(logic [63:0] host_event);
+    if (host_event_required.exists(host_event)) host_event_required[host_event] += 1;
+    else host_event_required[host_event] = 1;
+  endfunction
+
+  function automatic void add_instance(int fire, int address, logic [127:0] descriptor);
+    int id;
+    id = instance_fire.size();
+    expand(descriptor, address);
+    instance_fire.push_back(fire);
+    instance_address.push_back(address);
+    instance_fence.push_back(descriptor[3]);
+    instance_first.push_back(expected_header.size());
+    instance_expected.push_back(expansion.size());
+    instance_seen.push_back(0);
+    instance_first_seen.push_back(-1);
+    foreach (expansion[i]) begin
+      expected_header.push_back(expansion[i]);
+      expected_matched.push_back(1'b0);
+    end
+    if (expansion.size() > 0) begin
+      address_open[address].push_back(id);
+      open_instance[id] = 1'b1;
+    end
+  endfunction
+
+  function automatic void model_fire(int counter, int edge_number);
+    int head;
+    int fire;
+    int address;
+    head    = int'(model_head[counter]);
+    fire    = fire_head.size();
+    address = head;
+    model_armed[counter] = 1'b0;
+    fire_head.push_back(head);
+    fire_counter.push_back(counter);
+    fire_edge.push_back(edge_number);
+    fire_done_edge.push_back(-1);
+    fire_open.push_back(1'b1);
+    while (1) begin
+      if (!model_list_known[address]) begin
+        fail($sformatf("bench: list from %0d reads address %0d, which was never written", head, address));
+        break;
+      end
+      add_instance(fire, address, model_list[address]);
+      if (model_list[address][2] || address == 511) break;
+      address++;
+    end
+    expect_host_event(list_done_event(counter, head));
+    if (model_notify[counter]) expect_host_event(notify_event(counter, head));
+  endfunction
+
+  function automatic void model_update(int counter, int amount, int edge_number);
+    int sum;
+    sum = int'(model_value[counter]) + amount;
+    model_value[counter] = (sum > 24'hFF_FFFF) ? 24'hFF_FFFF : 24'(sum);
+    if (model_armed[counter] && model_value[counter] >= model_threshold[counter]) model_fire(counter, edge_number);
+  endfunction
+
+  function automatic void model_write_rank_word(int word, logic [63:0] data);
+    for (int i = 0; i < 4; i++) begin
+      model_node[4 * word + i]       = data[16 * i +: 16];
+      model_node_known[4 * word + i] = 1'b1;
+    end
+  endfunction
+
+  // Commands take effect in the model when their last beat is taken
+  logic [127:0] command_beats [$];
+  bit           command_cut = 1'b0;
+
+  function automatic void model_command(int edge_number);
+    int           count;
+    int           opcode;
+    int           start;
+    int           counter;
+    logic [127:0] beat;
+    count  = command_beats.size();
+    beat   = command_beats[0];
+    opcode = int'(beat[3:0]);
+    if (count > 8) begin
+      expect_host_event(discard_event(opcode, 1));
+      return;
+    end
+    case (opcode)
+      OP_DESCRIPTOR_WRITE: begin
+        start = int'(beat[24:16]);
+        for (int i = 1; i < count; i++) begin
+          model_list[(start + i - 1) % 512]       = command_beats[i];
+          model_list_known[(start + i - 1) % 512] = 1'b1;
+        end
+      end
+      OP_ARM: begin
+        counter = int'(beat[24:16]);
+        model_threshold[counter] = beat[55:32];
+        model_head[counter]      = beat[72:64];
+        model_notify[counter]    = beat[80];
+        model_armed[counter]     = 1'b1;
+        model_update(counter, 0, edge_number);
+      end
+      OP_SET: begin
+        counter = int'(beat[24:16]);
+        model_value[counter] = beat[55:32];
+        model_update(counter, 0, edge_number);
+      end
+      OP_CONTROL_WRITE: begin
+        if (beat[23:16] == 8'd0) model_resend_delay = int'(beat[47:32]);
+      end
+      OP_RANK_WRITE: begin
+        start = int'(beat[22:16]);
+        for (int i = 1; i < count; i++) begin
+          model_write_rank_word((start + 2 * i - 2) % 128, command_beats[i][63:0]);
+          model_write_rank_word((start + 2 * i - 1) % 128, command_beats[i][127:64]);
+        end
+      end
+      default: expect_host_event(discard_event(opcode, 2));
+    endcase
+  endfunction
+
+  function automatic void model_command_beat(logic [127:0] data, bit last, bit in_core_reset, int edge_number);
+    if (in_core_reset) command_cut = 1'b1;
+    command_beats.push_back(data);
+    if (last) begin
+      if (!command_cut) model_command(edge_number);
+      command_beats.delete();
+      command_cut = 1'b0;
+    end
+  endfunction
+
+  function automatic void model_counter_event(logic [31:0] word, int edge_number);
+    model_update(int'(word[8:0]), int'(word[24:9]), edge_number);
+  endfunction
+
+  function automatic void model_ack(logic [31:0] word, int edge_number);
+    int address;
+    int rank;
+    if (word[31]) begin
+      address = int'(word[8:0]);
+      rank    = int'(word[17:9]);
+      if (!model_list_known[address]) fail($sformatf("bench: nack names address %0d, never written", address));
+      resend_header.push_back(header_for_rank(model_list[address], address, rank, 1'b1));
+      resend_nack_edge.push_back(edge_number);
+      resend_delay.push_back(model_resend_delay);
+      resend_handed_by.push_back(resend_handoff_margin < 0 ? NEVER
+                                 : edge_number + model_resend_delay + resend_handoff_margin);
+    end else begin
+      model_update(int'(word[8:0]), int'(word[24:9]), edge_number);
+    end
+  endfunction
+
+  // A core reset loses everything behind it, and host events raised before it may or may not appear
+  function automatic void model_core_reset();
+    for (int c = 0; c < 512; c++) begin
+      model_value[c]     = '0;
+      model_threshold[c] = '0;
+      model_head[c]      = '0;
+      model_armed[c]     = 1'b0;
+      model_notify[c]    = 1'b0;
+    end
+    model_resend_delay = 0;
+    cancel_headers();
+    foreach (host_event_required[e]) begin
+      if (host_event_optional.exists(e)) host_event_optional[e] += host_event_required[e];
+      else host_event_optional[e] = host_event_required[e];
+    end
+    host_event_required.delete();
+  endfunction
+
+  function automatic void cancel_headers();
+    open_instance.delete();
+    for (int a = 0; a < 512; a++) address_open[a].delete();
+    foreach (fire_open[f]) fire_open[f] = 1'b0;
+    resend_header.delete();
+    resend_nack_edge.delete();
+    resend_delay.delete();
+    resend_handed_by.delete();
+  endfunction
+
+  function automatic void cancel_expectations();
+    cancel_headers();
+    host_event_required.delete();
+    host_event_optional.delete();
+  endfunction
+
+  function automatic int outstanding();
+    return open_instance.num() + resend_header.size() + host_event_required.num();
+  endfunction
+
+  // Oldest open descriptor of that address that still expects this header
+  function automatic int credit_header(logic [127:0] header, int edge_number);
+    int address;
+    int id;
+    int entry;
+    address = int'(header[44:36]);
+    foreach (address_open[address][i]) begin
+      id = address_open[address][i];
+      for (int j = 0; j < instance_expected[id]; j++) begin
+        entry = instance_first[id] + j;
+        if (!expected_matched[entry] && expected_header[entry] == header) begin
+          expected_matched[entry] = 1'b1;
+          instance_seen[id]++;
+          if (instance_first_seen[id] < 0) instance_first_seen[id] = edge_number;
+          if (instance_seen[id] == instance_expected[id]) begin
+            address_open[address].delete(i);
+            open_instance.delete(id);
+          end
+          return id;
+        end
+      end
+    end
+    return -1;
+  endfunction
+
+  function automatic void match_resend(logic [127:0] header, int presented_edge);
+    foreach (resend_header[i]) begin
+      if (resend_header[i] == header) begin
+        if (presented_edge - resend_nack_edge[i] < resend_delay[i])
+          fail($sformatf("resent header %h offered %0d cycles after its nack, delay is %0d", header,
+                         presented_edge - resend_nack_edge[i], resend_delay[i]));
+        resend_header.delete(i);
+        resend_nack_edge.delete(i);
+        resend_delay.delete(i);
+        resend_handed_by.delete(i);
+        resends_checked++;
+        return;
+      end
+    end
+    mismatch($sformatf("resent header %h matches no nack", header));
+  endfunction
+
+  // No header of a fenced descriptor before every header handed to the lanes ahead of it
+  function automatic void fence_check(int id, int edge_number);
+    int fire;
+    int trigger;
+    int other;
+    fire    = instance_fire[id];
+    trigger = fire_edge[fire];
+    fences_checked++;
+    foreach (open_instance[x]) begin
+      other = instance_fire[x];
+      if (x == id) continue;
+      if (other == fire) begin
+        if (x < id)
+          fail($sformatf("fence: header of fenced descriptor %0d left before every header of descriptor %0d of its list (%0d of %0d left)",
+                         instance_address[id], instance_address[x], instance_seen[x], instance_expected[x]));
+      end else if (fire_done_edge[other] >= 0 && fire_done_edge[other] <= trigger) begin
+        fail($sformatf("fence: header of fenced descriptor %0d left before descriptor %0d of list %0d, whose LIST_DONE came before the fence's list fired",
+                       instance_address[id], instance_address[x], fire_head[other]));
+      end else if (instance_first_seen[x] >= 0 && instance_first_seen[x] <= trigger) begin
+        fail($sformatf("fence: header of fenced descriptor %0d left before descriptor %0d, which was sending before the fence's list fired",
+                       instance_address[id], instance_address[x]));
+      end
+    end
+    foreach (resend_header[r]) begin
+      if (resend_handed_by[r] <= trigger)
+        fail($sformatf("fence: header of fenced descriptor %0d left before resent header %h, which was due before the fence's list fired",
+                       instance_address[id], resend_header[r]));
+    end
+  endfunction
+
+  function automatic void note_list_done(int counter, int head);
+    foreach (fire_head[f]) begin
+      if (fire_open[f] && fire_head[f] == head && fire_counter[f] == counter) begin
+        fire_open[f]      = 1'b0;
+        fire_done_edge[f] = core_cycle;
+        return;
+      end
+    end
+  endfunction
+
+  function automatic void observe_host_event(logic [63:0] host_event);
+    host_events_checked++;
+    if (capture) begin
+      captured_events.push_back(host_event);
+      return;
+    end
+    if (!strict) observed_events.push_back(host_event);
+    if (host_event[3:0] == 4'(EVENT_LIST_DONE)) note_list_done(int'(host_event[12:4]), int'(host_event[21:13]));
+    if (host_event_required.exists(host_event)) begin
+      host_event_required[host_event] -= 1;
+      if (host_event_required[host_event] == 0) host_event_required.delete(host_event);
+    end else if (host_event_optional.exists(host_event)) begin
+      host_event_optional[host_event] -= 1;
+      if (host_event_optional[host_event] == 0) host_event_optional.delete(host_event);
+    end else begin
+      mismatch($sformatf("unexpected host event %h", host_event));
+    end
+  endfunction
+
+  function automatic string describe_outstanding();
+    string text;
+    int    shown;
+    text  = "";
+    shown = 0;
+    foreach (open_instance[id]) begin
+      if (shown < 3) text = {text, $sformatf(" descriptor %0d of list %0d: %0d of %0d headers;", instance_address[id],
+                                              fire_head[instance_fire[id]], instance_seen[id], instance_expected[id])};
+      shown++;
+    end
+    foreach (resend_header[r]) begin
+      if (shown < 6) text = {text, $sformatf(" resend %h;", resend_header[r])};
+      shown++;
+    end
+    foreach (host_event_required[e]) begin
+      if (shown < 9) text = {text, $sformatf(" host event %h x%0d;", e, host_event_required[e])};
+      shown++;
+    end
+    return text;
+  endfunction
+
+  // ==========================================================================
+  // Core-side ports
+  // ==========================================================================
+
+  logic [31:0] event_queue [$];
+  logic [31:0] ack_queue   [$];
+  int          event_gap_percent   = 0;
+  int          ack_gap_percent     = 0;
+  int          tx_ready_percent [2] = '{100, 100};
+  bit          tx_stall         [2] = '{1'b0, 1'b0};
+  int          ack_mode            = ACK_NONE;
+  int          nack_percent        = 0;
+  bit          junk_bits           = 1'b0;
+
+  bit          event_taken         = 1'b0;
+  bit          ack_taken           = 1'b0;
+  int          events_taken        = 0;
+  int          acks_taken          = 0;
+  int          last_event_edge     = -1;
+  int          last_ack_edge       = -1;
+  int          event_ready_edge    = -1;
+  int          ack_ready_edge      = -1;
+  int          last_move_cycle     = 0;
+  int          event_first_edge    = -1;
+  int          ack_first_edge      = -1;
+
+  // Cycle-exact offers: one entry a cycle, {valid, word}, begun at a set parity of edges after ready rose
+  logic [32:0] event_pattern [$];
+  logic [32:0] ack_pattern   [$];
+  bit          pattern_go          = 1'b0;
+  int          pattern_parity      = -1;
+
+  bit          pair_request        = 1'b0;
+  logic [31:0] pair_event_word     = '0;
+  logic [31:0] pair_ack_word       = '0;
+  int          pair_edge           = -1;
+
+  bit           tx_previous_valid [2] = '{1'b0, 1'b0};
+  bit           tx_previous_taken [2] = '{1'b0, 1'b0};
+  logic [127:0] tx_previous_data  [2] = '{'0, '0};
+  int           tx_presented_edge [2] = '{0, 0};
+  logic [127:0] edge_headers      [$];
+  int           edge_ports        [$];
+  int           edge_presented    [$];
+  bit           log_headers         = 1'b0;
+  logic [127:0] logged_header     [$];
+  int           logged_edge       [$];
+  int           logged_port       [$];
+  int           headers_taken       = 0;
+  int           first_header_edge   = -1;
+  int           last_header_edge    = -1;
+
+  int  core_reset_assert_cycle  = 0;
+  int  core_reset_release_cycle = 0;
+  real core_reset_assert_ns     = 0.0;
+  real core_reset_release_ns    = 0.0;
+  bit  core_reset_window        = 1'b1;
+  bit  core_reset_applied       = 1'b0;
+
+  function automatic logic [31:0] event_word(int counter, int increment, int stream);
+    logic [31:0] word;
+    word       = '0;
+    word[8:0]  = counter[8:0];
+    word[24:9] = increment[15:0];
+    if (junk_bits) word[31:25] = 7'(random_word(stream));
+    return word;
+  endfunction
+
+  function automatic logic [31:0] ack_word(int counter, int count, int stream);
+    logic [31:0] word;
+    word       = '0;
+    word[8:0]  = counter[8:0];
+    word[24:9] = count[15:0];
+    if (junk_bits) word[30:25] = 6'(random_word(stream));
+    return word;
+  endfunction
+
+  function automatic logic [31:0] nack_word(int address, int rank, int stream);
+    logic [31:0] word;
+    word       = '0;
+    word[31]   = 1'b1;
+    word[8:0]  = address[8:0];
+    word[17:9] = rank[8:0];
+    if (junk_bits) word[30:18] = 13'(random_word(stream));
+    return word;
+  endfunction
+
+  function automatic void answer_header(logic [127:0] header, int port);
+    case (ack_mode)
+      ACK_AUTO: begin
+        if (!header[61]) ack_queue.push_back(ack_word(int'(header[35:27]), 1, STREAM_POLICY));
+      end
+      ACK_PORT0: begin
+        if (port == 0 && !header[61]) ack_queue.push_back(ack_word(int'(header[35:27]), 1, STREAM_POLICY));
+      end
+      ACK_RANDOM: begin
+        if (chance(STREAM_POLICY, nack_percent))
+          ack_queue.push_back(nack_word(int'(header[44:36]), int'(header[24:16]), STREAM_POLICY));
+        else
+          ack_queue.push_back(ack_word(int'(header[35:27]), 1, STREAM_POLICY));
+      end
+      default: ;
+    endcase
+  endfunction
+
+  function automatic void process_headers(int edge_number);
+    int           fenced [$];
+    int           id;
+    logic [127:0] header;
+    last_move_cycle = core_cycle;
+    foreach (edge_headers[i]) begin
+      header = edge_headers[i];
+      headers_taken++;
+      if (first_header_edge < 0) first_header_edge = edge_number;
+      last_header_edge = edge_number;
+      if (log_headers) begin
+        logged_header.push_back(header);
+        logged_edge.push_back(edge_number);
+        logged_port.push_back(edge_ports[i]);
+      end
+      answer_header(header, edge_ports[i]);
+      if (capture) begin
+        captured_headers.push_back(header);
+        continue;
+      end
+      headers_checked++;
+      if (!strict) observed_headers.push_back(header);
+      if (header[61]) begin
+        match_resend(header, edge_presented[i]);
+      end else begin
+        id = credit_header(header, edge_number);
+        if (id < 0) mismatch($sformatf("tx%0d: unexpected or duplicated header %h", edge_ports[i], header));
+        else if (instance_fence[id]) fenced.push_back(id);
+      end
+    end
+    foreach (fenced[i]) fence_check(fenced[i], edge_number);
+  endfunction
+
+  function automatic void monitor_transmit(int edge_number);
+    bit           valid;
+    bit           ready;
+    logic [127:0] data;
+    edge_headers.delete();
+    edge_ports.delete();
+    edge_presented.delete();
+    for (int p = 0; p < 2; p++) begin
+      ready = !tx_stall[p] && chance(p == 0 ? STREAM_TX0 : STREAM_TX1, tx_ready_percent[p]);
+      if (p == 0) tx0_ready = ready;
+      else tx1_ready = ready;
+      valid = (p == 0) ? tx0_valid : tx1_valid;
+      data  = (p == 0) ? tx0_data : tx1_data;
+      if (core_cycle >= RESET_SETTLE) begin
+        if (tx_previous_valid[p] && !tx_previous_taken[p] && core_rst_n) begin
+          if (!valid) fail($sformatf("tx%0d: valid fell before the transfer of %h", p, tx_previous_data[p]));
+          else if (data != tx_previous_data[p]) fail($sformatf("tx%0d: data changed before the transfer", p));
+        end
+        if (valid && (!tx_previous_valid[p] || tx_previous_taken[p])) tx_presented_edge[p] = core_cycle;
+        tx_previous_taken[p] = valid && ready;
+        if (valid && ready) begin
+          edge_headers.push_back(data);
+          edge_ports.push_back(p);
+          edge_presented.push_back(tx_presented_edge[p]);
+        end
+      end
+      tx_previous_valid[p] = valid;
+      tx_previous_data[p]  = data;
+    end
+    if (edge_headers.size() > 0) process_headers(edge_number);
+  endfunction
+
+  function automatic void check_core_reset_ports();
+    if (!core_rst_n && core_cycle >= core_reset_assert_cycle + RESET_SETTLE) begin
+      if (tx0_valid || tx1_valid) fail("transmit valid while the core is in reset");
+      if (counter_event_ready) fail("counter_event_ready while the core is in reset");
+      if (ack_ready) fail("ack_ready while the core is in reset");
+    end
+    if (core_rst_n && core_cycle < core_reset_release_cycle + SWEEP_CYCLES) begin
+      if (counter_event_ready) fail("counter_event_ready before the counter sweep ended");
+      if (ack_ready) fail("ack_ready before the counter sweep ended");
+    end
+  endfunction
+
+  always @(negedge core_clk) begin
+    int edge_number;
+    edge_number = core_cycle + 1;
+
+    // Previous transfers
+    if (event_taken) begin
+      counter_event_valid = 1'b0;
+      event_taken         = 1'b0;
+    end
+    if (ack_taken) begin
+      ack_valid = 1'b0;
+      ack_taken = 1'b0;
+    end
+
+    // Event and ack offered together, so both transfer at one edge
+    if (pair_request && !counter_event_valid && !ack_valid && counter_event_ready && ack_ready) begin
+      counter_event_data  = pair_event_word;
+      counter_event_valid = 1'b1;
+      ack_data            = pair_ack_word;
+      ack_valid           = 1'b1;
+      pair_request        = 1'b0;
+      pair_edge           = edge_number;
+    end
+
+    // Patterns
+    if (pattern_go && pattern_parity >= 0 && event_ready_edge >= 0
+        && (edge_number - event_ready_edge) % 2 == pattern_parity)
+      pattern_parity = -1;
+    if (pattern_go && pattern_parity < 0) begin
+      if (!counter_event_valid && event_pattern.size() > 0) begin
+        {counter_event_valid, counter_event_data} = event_pattern.pop_front();
+      end
+      if (!ack_valid && ack_pattern.size() > 0) begin
+        {ack_valid, ack_data} = ack_pattern.pop_front();
+      end
+      if (event_pattern.size() == 0 && ack_pattern.size() == 0) pattern_go = 1'b0;
+    end
+
+    // Offers
+    if (!counter_event_valid && !pair_request && !pattern_go && event_queue.size() > 0 && !chance(STREAM_EVENT, event_gap_percent)) begin
+      counter_event_data  = event_queue.pop_front();
+      counter_event_valid = 1'b1;
+    end
+    if (!ack_valid && !pair_request && !pattern_go && ack_queue.size() > 0 && !chance(STREAM_ACK, ack_gap_percent)) begin
+      ack_data  = ack_queue.pop_front();
+      ack_valid = 1'b1;
+    end
+
+    // First ready edge after a core reset
+    if (core_rst_n && counter_event_ready && event_ready_edge < 0) event_ready_edge = edge_number;
+    if (core_rst_n && ack_ready && ack_ready_edge < 0) ack_ready_edge = edge_number;
+
+    // Transfers
+    if (counter_event_valid && counter_event_ready) begin
+      event_taken     = 1'b1;
+      events_taken++;
+      last_event_edge = edge_number;
+      last_move_cycle = core_cycle;
+      if (event_first_edge < 0) event_first_edge = edge_number;
+      model_counter_event(counter_event_data, edge_number);
+    end
+    if (ack_valid && ack_ready) begin
+      ack_taken       = 1'b1;
+      acks_taken++;
+      last_ack_edge   = edge_number;
+      last_move_cycle = core_cycle;
+      if (ack_first_edge < 0) ack_first_edge = edge_number;
+      model_ack(ack_data, edge_number);
+    end
+
+    monitor_transmit(edge_number);
+    check_core_reset_ports();
+
+    if (core_reset_window && !core_reset_applied && core_cycle >= core_reset_assert_cycle + RESET_SETTLE) begin
+      model_core_reset();
+      core_reset_applied = 1'b1;
+    end
+  end
+
+  // ==========================================================================
+  // Host-side ports
+  // ==========================================================================
+
+  logic [128:0] host_queue [$];
+  int           command_gap_percent      = 0;
+  int           host_event_ready_percent = 100;
+  bit           host_event_stall         = 1'b0;
+  bit           command_taken            = 1'b0;
+  int           beats_taken              = 0;
+  int           last_beat_edge           = -1;
+  int           command_ready_edge       = -1;
+  int           command_first_edge       = -1;
+
+  bit           host_event_previous_valid = 1'b0;
+  bit           host_event_previous_taken = 1'b0;
+  logic [63:0]  host_event_previous_data  = '0;
+
+  int  host_reset_assert_cycle = 0;
+  real host_reset_assert_ns    = 0.0;
+  real host_reset_release_ns   = 0.0;
+
+  function automatic void monitor_host_event();
+    if (host_event_previous_valid && !host_event_previous_taken && host_rst_n && core_rst_n) begin
+      if (!host_event_tvalid) fail($sformatf("host_event_tvalid fell before the transfer of %h", host_event_previous_data));
+      else if (host_event_tdata != host_event_previous_data) fail("host_event_tdata changed before the transfer");
+    end
+    host_event_previous_taken = host_event_tvalid && host_event_tready;
+    host_event_previous_valid = host_event_tvalid;
+    host_event_previous_data  = host_event_tdata;
+    if (host_event_tvalid && host_event_tready) begin
+      last_move_cycle = core_cycle;
+      observe_host_event(host_event_tdata);
+    end
+  endfunction
+
+  function automatic void check_host_reset_ports();
+    real now;
+    bit  quiet;
+    now   = $realtime;
+    quiet = (!host_rst_n && host_cycle >= host_reset_assert_cycle + RESET_SETTLE)
+         || (!core_rst_n && now >= core_reset_assert_ns + RESET_SETTLE * (core_period_ns + HOST_PERIOD_NS));
+    if (quiet) begin
+      host_event_optional.delete();
+      if (host_cmd_tready) fail("host_cmd_tready while a reset is in effect");
+      if (host_event_tvalid) fail("host_event_tvalid while a reset is in effect");
+    end
+    if (core_rst_n && now < core_reset_release_ns + SWEEP_CYCLES * core_period_ns && host_cmd_tready)
+      fail("host_cmd_tready before the counter sweep ended");
+  endfunction
+
+  always @(negedge host_clk) begin
+    int edge_number;
+    edge_number = host_cycle + 1;
+
+    if (command_taken) begin
+      host_cmd_tvalid = 1'b0;
+      command_taken   = 1'b0;
+    end
+
+    // A host reset also resets the host's own side of both streams
+    if (!host_rst_n) begin
+      host_cmd_tvalid   = 1'b0;
+      host_event_tready = 1'b0;
+    end else begin
+      if (!host_cmd_tvalid && host_queue.size() > 0 && !chance(STREAM_COMMAND, command_gap_percent)) begin
+        {host_cmd_tlast, host_cmd_tdata} = host_queue.pop_front();
+        host_cmd_tvalid = 1'b1;
+      end
+      host_event_tready = !host_event_stall && chance(STREAM_HOST_EVENT, host_event_ready_percent);
+    end
+
+    if (host_rst_n && core_rst_n && host_cmd_tready && command_ready_edge < 0) command_ready_edge = edge_number;
+    if (host_cmd_tvalid && host_cmd_tready) begin
+      command_taken   = 1'b1;
+      beats_taken++;
+      last_beat_edge  = edge_number;
+      last_move_cycle = core_cycle;
+      if (command_first_edge < 0) command_first_edge = edge_number;
+      model_command_beat(host_cmd_tdata, host_cmd_tlast, core_reset_window, core_cycle + 1);
+    end
+
+    if (host_cycle >= RESET_SETTLE) begin
+      monitor_host_event();
+      check_host_reset_ports();
+    end
+  end
+
+  // ==========================================================================
+  // Waits
+  // ==========================================================================
+
+  // Every wait of the test thread is one request served by this clocked block
+  localparam int WAIT_CYCLES      = 0;
+  localparam int WAIT_HOST_CYCLES = 1;
+  localparam int WAIT_COMMANDS    = 2;
+  localparam int WAIT_SETTLE      = 3;
+  localparam int WAIT_QUIET       = 4;
+  localparam int WAIT_DRAINED     = 5;
+  localparam int WAIT_READY       = 6;
+  localparam int WAIT_HEADERS     = 7;
+  localparam int WAIT_EVENTS      = 8;
+  localparam int WAIT_LIST_DONE   = 9;
+  localparam int WAIT_HOST_EVENT  = 10;
+  localparam int WAIT_PAIR        = 11;
+  localparam int WAIT_BEATS       = 12;
+
+  bit          wait_busy       = 1'b0;
+  int          wait_kind       = 0;
+  int          wait_phase      = 0;
+  int          wait_value      = 0;
+  int          wait_limit      = 0;
+  int          wait_start      = 0;
+  int          wait_host_start = 0;
+  logic [63:0] wait_event      = '0;
+  string       wait_label      = "";
+
+  function automatic bit drivers_idle();
+    return host_queue.size() == 0 && !host_cmd_tvalid && event_queue.size() == 0 && !counter_event_valid
+        && ack_queue.size() == 0 && !ack_valid && !pair_request && !pattern_go;
+  endfunction
+
+  function automatic bit wait_satisfied();
+    case (wait_kind)
+      WAIT_CYCLES:      return core_cycle - wait_start >= wait_value;
+      WAIT_HOST_CYCLES: return host_cycle - wait_host_start >= wait_value;
+      WAIT_COMMANDS:    return host_queue.size() == 0 && !host_cmd_tvalid;
+      WAIT_SETTLE: begin
+        if (wait_phase == 0 && host_queue.size() == 0 && !host_cmd_tvalid) begin
+          wait_phase = 1;
+          wait_start = core_cycle;
+        end
+        return wait_phase == 1 && core_cycle - wait_start >= COMMAND_SETTLE;
+      end
+      WAIT_QUIET:       return drivers_idle() && core_cycle - last_move_cycle >= wait_value;
+      WAIT_DRAINED: begin
+        if (wait_phase == 0 && outstanding() == 0 && drivers_idle()) begin
+          wait_phase = 1;
+          wait_start = core_cycle;
+        end
+        return wait_phase == 1 && drivers_idle() && core_cycle - last_move_cycle >= DRAIN_QUIET;
+      end
+      WAIT_READY:       return counter_event_ready && ack_ready && host_cmd_tready;
+      WAIT_HEADERS:     return headers_taken >= wait_value;
+      WAIT_EVENTS:      return events_taken >= wait_value;
+      WAIT_LIST_DONE:   return fire_done_edge[wait_value] >= 0;
+      WAIT_HOST_EVENT:  return !host_event_required.exists(wait_event);
+      WAIT_PAIR:        return !pair_request;
+      WAIT_BEATS:       return beats_taken >= wait_value;
+      default:          return 1'b1;
+    endcase
+  endfunction
+
+  function automatic void wait_timed_out();
+    case (wait_kind)
+      WAIT_COMMANDS, WAIT_SETTLE:
+        fail($sformatf("%s: host commands not taken within %0d cycles", wait_label, wait_limit));
+      WAIT_DRAINED: begin
+        if (wait_phase == 0) begin
+          fail($sformatf("%s: not complete after %0d cycles:%s", wait_label, wait_limit, describe_outstanding()));
+          cancel_expectations();
+        end else begin
+          fail($sformatf("%s: ports still moving after %0d cycles", wait_label, wait_limit));
+        end
+      end
+      WAIT_QUIET:      fail($sformatf("%s: ports still moving after %0d cycles", wait_label, wait_limit));
+      WAIT_READY:      fail($sformatf("%s: ports not ready %0d cycles after the reset", wait_label, wait_limit));
+      WAIT_HEADERS:    fail($sformatf("%s: %0d of %0d headers after %0d cycles", wait_label, headers_taken, wait_value,
+                                      wait_limit));
+      WAIT_EVENTS:     fail($sformatf("%s: counter event not taken within %0d cycles", wait_label, wait_limit));
+      WAIT_LIST_DONE:  fail($sformatf("%s: no LIST_DONE for list %0d within %0d cycles", wait_label,
+                                      fire_head[wait_value], wait_limit));
+      WAIT_HOST_EVENT: fail($sformatf("%s: host event %h not posted within %0d cycles", wait_label, wait_event,
+                                      wait_limit));
+      WAIT_PAIR: begin
+        fail($sformatf("%s: event and ack ports never ready together", wait_label));
+        pair_request = 1'b0;
+      end
+      WAIT_BEATS:      fail($sformatf("%s: host beats not taken within %0d cycles", wait_label, wait_limit));
+      default:         fail($sformatf("%s: timed out", wait_label));
+    endcase
+  endfunction
+
+  always @(negedge core_clk) begin
+    if (wait_busy) begin
+      if (wait_satisfied()) wait_busy = 1'b0;
+      else if (core_cycle - wait_start > wait_limit) begin
+        wait_timed_out();
+        wait_busy = 1'b0;
+      end
+    end
+  end
+
+  // ==========================================================================
+  // Reference model case files
+  // ==========================================================================
+
+  logic [131:0] case_commands    [CASE_LINES];
+  logic [32:0]  case_events      [CASE_LINES];
+  logic [127:0] case_headers     [CASE_LINES];
+  logic [63:0]  case_host_events [CASE_LINES];
+
+  // Cycles in which a port fell by back-pressure
+  int ack_ready_low_cycles   = 0;
+  int event_ready_low_cycles = 0;
+
+  always @(negedge core_clk) begin
+    if (core_rst_n && core_cycle > core_reset_release_cycle + SWEEP_CYCLES + 16) begin
+      if (!ack_ready) ack_ready_low_cycles++;
+      if (!counter_event_ready) event_ready_low_cycles++;
+    end
+  end
+
+  // ==========================================================================
+  // Sequences and tests
+  // ==========================================================================
+
+  // The test thread is a class, whose methods are built once instead of being copied into every caller
+  class bench_sequences;
+
+    // ==========================================================================
+    // Resets
+    // ==========================================================================
+
+    task core_reset_assert();
+      @(negedge core_clk);
+      #(core_period_ns / 4.0);
+      core_rst_n              = 1'b0;
+      core_reset_assert_cycle = core_cycle;
+      core_reset_assert_ns    = $realtime;
+      core_reset_window       = 1'b1;
+      core_reset_applied      = 1'b0;
+      if (command_beats.size() > 0) command_cut = 1'b1;
+    endtask
+
+    task core_reset_release();
+      @(negedge core_clk);
+      #(core_period_ns / 4.0);
+      core_rst_n               = 1'b1;
+      core_reset_release_cycle = core_cycle;
+      core_reset_release_ns    = $realtime;
+      core_reset_window        = 1'b0;
+      event_ready_edge         = -1;
+      ack_ready_edge           = -1;
+      command_ready_edge       = -1;
+      event_first_edge         = -1;
+      ack_first_edge           = -1;
+      command_first_edge       = -1;
+    endtask
+
+    task host_reset_assert();
+      @(negedge host_clk);
+      #(HOST_PERIOD_NS / 4.0);
+      host_rst_n              = 1'b0;
+      host_reset_assert_cycle = host_cycle;
+      host_reset_assert_ns    = $realtime;
+      host_queue.delete();
+      command_beats.delete();
+      command_cut = 1'b0;
+    endtask
+
+    task host_reset_release();
+      @(negedge host_clk);
+      #(HOST_PERIOD_NS / 4.0);
+      host_rst_n            = 1'b1;
+      host_reset_release_ns = $realtime;
+      command_ready_edge    = -1;
+      command_first_edge    = -1;
+    endtask
+
+    // ==========================================================================
+    // Reset sequences
+    // ==========================================================================
+
+    task core_reset_pulse();
+      core_reset_assert();
+      wait_cycles(CORE_RESET_HOLD);
+      core_reset_release();
+    endtask
+
+    task host_reset_pulse();
+      host_reset_assert();
+      wait_host_cycles(HOST_RESET_HOLD);
+      host_reset_release();
+    endtask
+
+    // Both resets are low from time zero
+    task start_up();
+      wait_host_cycles(HOST_RESET_HOLD);
+      host_reset_release();
+      wait_cycles(CORE_RESET_HOLD - core_cycle);
+      core_reset_release();
+      wait_ready("start-up");
+    endtask
+
+    function int latest_fire(int head);
+      for (int f = fire_head.size() - 1; f >= 0; f--) if (fire_head[f] == head) return f;
+      return -1;
+    endfunction
+
+    function void set_back_pressure(int tx0, int tx1, int host_events, int events, int acks, int commands);
+      tx_ready_percent[0]      = tx0;
+      tx_ready_percent[1]      = tx1;
+      host_event_ready_percent = host_events;
+      event_gap_percent        = events;
+      ack_gap_percent          = acks;
+      command_gap_percent      = commands;
+    endfunction
+
+    task bench_wait(int kind, int value, int limit, string label);
+      wait_kind       = kind;
+      wait_value      = value;
+      wait_limit      = limit;
+      wait_label      = label;
+      wait_phase      = 0;
+      wait_start      = core_cycle;
+      wait_host_start = host_cycle;
+      wait_busy       = 1'b1;
+      wait (!wait_busy);
+    endtask
+
+    task wait_cycles(int cycles);
+      bench_wait(WAIT_CYCLES, cycles, cycles + 10, "wait");
+    endtask
+
+    task wait_host_cycles(int cycles);
+      bench_wait(WAIT_HOST_CYCLES, cycles, 4 * cycles + 10, "wait");
+    endtask
+
+    task wait_commands(string label = "commands");
+      bench_wait(WAIT_COMMANDS, 0, 40000, label);
+    endtask
+
+    // Commands have no visible completion, so the bench allows COMMAND_SETTLE cycles after the last beat
+    task settle_commands(string label = "commands");
+      bench_wait(WAIT_SETTLE, 0, 40000, label);
+    endtask
+
+    task wait_quiet(int cycles, int limit, string label);
+      bench_wait(WAIT_QUIET, cycles, limit, label);
+    endtask
+
+    task wait_drained(string label, int limit = 30000);
+      bench_wait(WAIT_DRAINED, 0, limit, label);
+    endtask
+
+    task wait_ready(string label);
+      bench_wait(WAIT_READY, 0, READY_TIMEOUT, label);
+    endtask
+
+    task wait_headers(int count, string label, int limit = 5000);
+      bench_wait(WAIT_HEADERS, count, limit, label);
+    endtask
+
+    task wait_events_taken(int target, string label);
+      bench_wait(WAIT_EVENTS, target, 2000, label);
+    endtask
+
+    task wait_beats(int target, string label);
+      bench_wait(WAIT_BEATS, target, 5000, label);
+    endtask
+
+    task wait_host_event_seen(logic [63:0] host_event, string label);
+      wait_event = host_event;
+      bench_wait(WAIT_HOST_EVENT, 0, 5000, label);
+    endtask
+
+    task wait_list_done(int fire, string label, int limit = 5000);
+      if (fire < 0) fail($sformatf("%s: the list did not fire in the model", label));
+      else bench_wait(WAIT_LIST_DONE, fire, limit, label);
+    endtask
+
+    // ==========================================================================
+    // Commands
+    // ==========================================================================
+
+    logic [127:0] command_scratch [$];
+    logic [127:0] list_scratch    [$];
+    logic [15:0]  node_plan       [512];
+    bit           junk_beat_zero = 1'b0;
+
+    // Beat 0 with its fields cleared, and every other bit random when junk_beat_zero is set
+    function logic [127:0] beat_zero(int opcode, logic [127:0] used);
+      logic [127:0] beat;
+      beat = '0;
+      if (junk_beat_zero)
+        beat = {random_word(STREAM_TEST), random_word(STREAM_TEST), random_word(STREAM_TEST), random_word(STREAM_TEST)};
+      beat      = beat & ~used;
+      beat[3:0] = opcode[3:0];
+      return beat;
+    endfunction
+
+    function void issue_command();
+      foreach (command_scratch[i]) host_queue.push_back({i == command_scratch.size() - 1, command_scratch[i]});
+      command_scratch.delete();
+    endfunction
+
+    function logic [127:0] field_mask(int high, int low);
+      logic [127:0] mask;
+      mask = '0;
+      for (int b = low; b <= high; b++) mask[b] = 1'b1;
+      return mask;
+    endfunction
+
+    function void issue_descriptors(int start);
+      int           index;
+      logic [127:0] beat;
+      index = 0;
+      while (index < list_scratch.size()) begin
+        beat        = beat_zero(OP_DESCRIPTOR_WRITE, field_mask(24, 16));
+        beat[24:16] = 9'((start + index) % 512);
+        command_scratch.push_back(beat);
+        for (int i = 0; i < 7 && index < list_scratch.size(); i++) begin
+          command_scratch.push_back(list_scratch[index]);
+          index++;
+        end
+        issue_command();
+      end
+      list_scratch.delete();
+    endfunction
+
+    function logic [63:0] planned_word(int word);
+      return {node_plan[4 * word + 3], node_plan[4 * word + 2], node_plan[4 * word + 1], node_plan[4 * word]};
+    endfunction
+
+    function void issue_rank_words(int first_word, int words);
+      int           index;
+      logic [127:0] beat;
+      index = 0;
+      while (index < words) begin
+        beat        = beat_zero(OP_RANK_WRITE, field_mask(22, 16));
+        beat[22:16] = 7'((first_word + index) % 128);
+        command_scratch.push_back(beat);
+        for (int i = 0; i < 7 && index < words; i++) begin
+          beat = '0;
+          beat[63:0] = planned_word((first_word + index) % 128);
+          beat[127:64] = planned_word((first_word + index + 1) % 128);
+          command_scratch.push_back(beat);
+          index += 2;
+        end
+        issue_command();
+      end
+    endfunction
+
+    function void issue_arm(int counter, int threshold, int head, bit notify);
+      logic [127:0] beat;
+      beat        = beat_zero(OP_ARM, field_mask(24, 16) | field_mask(55, 32) | field_mask(72, 64) | field_mask(80, 80));
+      beat[24:16] = counter[8:0];
+      beat[55:32] = threshold[23:0];
+      beat[72:64] = head[8:0];
+      beat[80]    = notify;
+      command_scratch.push_back(beat);
+      issue_command();
+    endfunction
+
+    function void issue_set(int counter, int value);
+      logic [127:0] beat;
+      beat        = beat_zero(OP_SET, field_mask(24, 16) | field_mask(55, 32));
+      beat[24:16] = counter[8:0];
+      beat[55:32] = value[23:0];
+      command_scratch.push_back(beat);
+      issue_command();
+    endfunction
+
+    function void issue_control(int register_number, logic [31:0] value);
+      logic [127:0] beat;
+      beat        = beat_zero(OP_CONTROL_WRITE, field_mask(23, 16) | field_mask(63, 32));
+      beat[23:16] = register_number[7:0];
+      beat[63:32] = value;
+      command_scratch.push_back(beat);
+      issue_command();
+    endfunction
+
+    function void issue_event(int counter, int increment);
+      event_queue.push_back(event_word(counter, increment, STREAM_TEST));
+    endfunction
+
+    function void issue_ack(int counter, int count);
+      ack_queue.push_back(ack_word(counter, count, STREAM_TEST));
+    endfunction
+
+    function void issue_nack(int address, int rank);
+      ack_queue.push_back(nack_word(address, rank, STREAM_TEST));
+    endfunction
+
+    // ==========================================================================
+    // Descriptors
+    // ==========================================================================
+
+    function logic [127:0] descriptor_fields(int kind, bit last, bit fence, int class_id, int completion,
+                                                       int tag, int base, int size);
+      logic [127:0] descriptor;
+      descriptor        = '0;
+      descriptor[1:0]   = kind[1:0];
+      descriptor[2]     = last;
+      descriptor[3]     = fence;
+      descriptor[5:4]   = class_id[1:0];
+      descriptor[14:6]  = completion[8:0];
+      descriptor[30:15] = tag[15:0];
+      descriptor[39:31] = base[8:0];
+      descriptor[49:40] = size[9:0];
+      return descriptor;
+    endfunction
+
+    function logic [71:0] ranks(int r0, int r1 = 0, int r2 = 0, int r3 = 0, int r4 = 0, int r5 = 0,
+                                          int r6 = 0, int r7 = 0);
+      return {9'(r7), 9'(r6), 9'(r5), 9'(r4), 9'(r3), 9'(r2), 9'(r1), 9'(r0)};
+    endfunction
+
+    function logic [127:0] explicit_descriptor(bit last, bit fence, int class_id, int completion, int tag,
+                                                         int base, int size, int count, logic [71:0] rank_fields);
+      logic [127:0] descriptor;
+      descriptor         = descriptor_fields(KIND_EXPLICIT, last, fence, class_id, completion, tag, base, size);
+      descriptor[53:50]  = count[3:0];
+      descriptor[125:54] = rank_fields;
+      return descriptor;
+    endfunction
+
+    function logic [127:0] stride_descriptor(bit last, bit fence, int class_id, int completion, int tag,
+                                                       int base, int size, int start, int stride, int count);
+      logic [127:0] descriptor;
+      descriptor        = descriptor_fields(KIND_STRIDE, last, fence, class_id, completion, tag, base, size);
+      descriptor[58:50] = start[8:0];
+      descriptor[67:59] = stride[8:0];
+      descriptor[77:68] = count[9:0];
+      return descriptor;
+    endfunction
+
+    function logic [127:0] dissemination_descriptor(bit last, bit fence, int class_id, int completion,
+                                                              int tag, int base, int size, int own, int distance,
+                                                              int k);
+      logic [127:0] descriptor;
+      descriptor        = descriptor_fields(KIND_DISSEMINATION, last, fence, class_id, completion, tag, base, size);
+      descriptor[58:50] = own[8:0];
+      descriptor[67:59] = distance[8:0];
+      descriptor[69:68] = k[1:0];
+      return descriptor;
+    endfunction
+
+    function logic [127:0] reserved_descriptor(bit last, bit fence, int tag);
+      return descriptor_fields(KIND_RESERVED, last, fence, 0, 0, tag, 0, 1);
+    endfunction
+
+    function int random_size(int stream);
+      case (random_range(stream, 0, 5))
+        0:       return 1;
+        1:       return random_range(stream, 2, 8);
+        2:       return 512;
+        3:       return random_range(stream, 200, 512);
+        default: return random_range(stream, 9, 64);
+      endcase
+    endfunction
+
+    function logic [127:0] random_descriptor(bit last, int completion, int stream);
+      int           kind;
+      int           size;
+      bit           fence;
+      int           class_id;
+      int           tag;
+      int           base;
+      logic [71:0]  rank_fields;
+      size     = random_size(stream);
+      fence    = chance(stream, 20);
+      class_id = random_range(stream, 0, 3);
+      tag      = random_range(stream, 0, 65535);
+      base     = random_range(stream, 0, 511);
+      kind     = random_range(stream, 0, 9);
+      if (kind < 3) begin
+        for (int i = 0; i < 8; i++) rank_fields[9 * i +: 9] = 9'(random_range(stream, 0, size - 1));
+        return explicit_descriptor(last, fence, class_id, completion, tag, base, size, random_range(stream, 0, 15),
+                                   rank_fields);
+      end else if (kind < 6) begin
+        return stride_descriptor(last, fence, class_id, completion, tag, base, size, random_range(stream, 0, size - 1),
+                                 random_range(stream, 0, size - 1),
+                                 chance(stream, 15) ? random_range(stream, 41, 120) : random_range(stream, 0, 40));
+      end else if (kind < 9) begin
+        return dissemination_descriptor(last, fence, class_id, completion, tag, base, size,
+                                        random_range(stream, 0, size - 1), random_range(stream, 0, size - 1),
+                                        random_range(stream, 0, 3));
+      end
+      return reserved_descriptor(last, fence, tag);
+    endfunction
+
+    // Headers a descriptor sends, from the model's present rank table
+    function int header_count(logic [127:0] descriptor);
+      expand(descriptor, 0);
+      return expansion.size();
+    endfunction
+
+    // ==========================================================================
+    // Rank table and captures
+    // ==========================================================================
+
+    task load_random_rank_table();
+      for (int e = 0; e < 512; e++) node_plan[e] = 16'(random_word(STREAM_TEST));
+      issue_rank_words(0, 128);
+      settle_commands("rank table");
+    endtask
+
+    task capture_begin(string label);
+      wait_drained(label);
+      captured_headers.delete();
+      captured_events.delete();
+      capture = 1'b1;
+    endtask
+
+    task capture_end(string label, int quiet = 300);
+      wait_quiet(quiet, 20000, label);
+      capture = 1'b0;
+      cancel_expectations();
+    endtask
+
+    function int count_captured_event(logic [63:0] host_event);
+      int count;
+      count = 0;
+      foreach (captured_events[i]) if (captured_events[i] == host_event) count++;
+      return count;
+    endfunction
+
+    function int count_captured_address(int address);
+      int count;
+      count = 0;
+      foreach (captured_headers[i]) if (int'(captured_headers[i][44:36]) == address) count++;
+      return count;
+    endfunction
+
+    // ==========================================================================
+    // Reference model cases
+    // ==========================================================================
+
+    function bit file_present(string path);
+      int descriptor;
+      descriptor = $fopen(path, "r");
+      if (descriptor == 0) return 1'b0;
+      $fclose(descriptor);
+      return 1'b1;
+    endfunction
+
+    // Entries past the file's end keep a top bit that no line can set
+    function int load_commands(string path);
+      for (int i = 0; i < CASE_LINES; i++) case_commands[i] = {1'b1, 131'b0};
+      $readmemh(path, case_commands);
+      for (int i = 0; i < CASE_LINES; i++) if (case_commands[i][131]) return i;
+      return CASE_LINES;
+    endfunction
+
+    function int load_events(string path);
+      for (int i = 0; i < CASE_LINES; i++) case_events[i] = {1'b1, 32'b0};
+      $readmemh(path, case_events);
+      for (int i = 0; i < CASE_LINES; i++) if (case_events[i][32]) return i;
+      return CASE_LINES;
+    endfunction
+
+    function int load_headers(string path);
+      for (int i = 0; i < CASE_LINES; i++) case_headers[i] = {1'b1, 127'b0};
+      $readmemh(path, case_headers);
+      for (int i = 0; i < CASE_LINES; i++) if (case_headers[i][127]) return i;
+      return CASE_LINES;
+    endfunction
+
+    function int load_host_events(string path);
+      for (int i = 0; i < CASE_LINES; i++) case_host_events[i] = {1'b1, 63'b0};
+      $readmemh(path, case_host_events);
+      for (int i = 0; i < CASE_LINES; i++) if (case_host_events[i][63]) return i;
+      return CASE_LINES;
+    endfunction
+
+    function void compare_header_sets(string name, int expected_count);
+      logic [127:0] expected [$];
+      int           e;
+      int           o;
+      int           reported;
+      for (int i = 0; i < expected_count; i++) expected.push_back(case_headers[i]);
+      expected.sort();
+      observed_headers.sort();
+      e = 0;
+      o = 0;
+      reported = 0;
+      while (e < expected.size() || o < observed_headers.size()) begin
+        if (o >= observed_headers.size() || (e < expected.size() && expected[e] < observed_headers[o])) begin
+          if (reported++ < 3) fail($sformatf("case %s: header %h expected but not sent", name, expected[e]));
+          e++;
+        end else if (e >= expected.size() || observed_headers[o] < expected[e]) begin
+          if (reported++ < 3) fail($sformatf("case %s: header %h sent but not expected", name, observed_headers[o]));
+          o++;
+        end else begin
+          e++;
+          o++;
+        end
+      end
+      if (reported > 0)
+        fail($sformatf("case %s: %0d header differences (%0d expected, %0d sent)", name, reported, expected.size(),
+                       observed_headers.size()));
+    endfunction
+
+    function void compare_event_sets(string name, int expected_count);
+      logic [63:0] expected [$];
+      int          e;
+      int          o;
+      int          reported;
+      for (int i = 0; i < expected_count; i++) expected.push_back(case_host_events[i]);
+      expected.sort();
+      observed_events.sort();
+      e = 0;
+      o = 0;
+      reported = 0;
+      while (e < expected.size() || o < observed_events.size()) begin
+        if (o >= observed_events.size() || (e < expected.size() && expected[e] < observed_events[o])) begin
+          if (reported++ < 3) fail($sformatf("case %s: host event %h expected but not posted", name, expected[e]));
+          e++;
+        end else if (e >= expected.size() || observed_events[o] < expected[e]) begin
+          if (reported++ < 3) fail($sformatf("case %s: host event %h posted but not expected", name, observed_events[o]));
+          o++;
+        end else begin
+          e++;
+          o++;
+        end
+      end
+      if (reported > 0) fail($sformatf("case %s: %0d host event differences", name, reported));
+    endfunction
+
+    task play_case(string name);
+      string path;
+      int    commands;
+      int    events;
+      int    headers;
+      int    host_events;
+      path = {"tests/cases/", name};
+      if (!file_present({path, ".commands.hex"}) || !file_present({path, ".events.hex"})
+          || !file_present({path, ".headers.hex"}) || !file_present({path, ".host_events.hex"})) begin
+        fail($sformatf("case %s: a case file is missing", name));
+        return;
+      end
+      commands    = load_commands({path, ".commands.hex"});
+      events      = load_events({path, ".events.hex"});
+      headers     = load_headers({path, ".headers.hex"});
+      host_events = load_host_events({path, ".host_events.hex"});
+      if (commands == CASE_LINES || events == CASE_LINES || headers == CASE_LINES || host_events == CASE_LINES) begin
+        fail($sformatf("case %s: more than %0d lines in a case file", name, CASE_LINES - 1));
+        return;
+      end
+
+      // Commands, then events once the engine is idle, with every header answered
+      strict            = 1'b0;
+      model_differences = 0;
+      observed_headers.delete();
+      observed_events.delete();
+      ack_mode = ACK_AUTO;
+      for (int i = 0; i < commands; i++) host_queue.push_back(case_commands[i][128:0]);
+      wait_commands(name);
+      wait_quiet(CASE_START_IDLE, 40000, name);
+      for (int i = 0; i < events; i++) event_queue.push_back(case_events[i][31:0]);
+      wait_quiet(CASE_QUIET, 60000, name);
+
+      compare_header_sets(name, headers);
+      compare_event_sets(name, host_events);
+      if (outstanding() > 0 && model_differences == 0) model_differences++;
+      if (model_differences > 0)
+        note($sformatf("case %s: the bench's own model differs from the reference model in %0d places", name,
+                       model_differences));
+      $display("CASE %s: %0d commands, %0d events, %0d headers, %0d host events compared", name, commands, events,
+               headers, host_events);
+      cancel_expectations();
+      strict   = 1'b1;
+      ack_mode = ACK_NONE;
+    endtask
+
+    task play_cases(string run);
+      int    descriptor;
+      int    fields;
+      int    played;
+      string line;
+      string first;
+      string second;
+      descriptor = $fopen("tests/cases/cases.txt", "r");
+      if (descriptor == 0) begin
+        fail("tests/cases/cases.txt is missing");
+        return;
+      end
+      played = 0;
+      while (!$feof(descriptor)) begin
+        line = "";
+        if ($fgets(line, descriptor) == 0) break;
+        first  = "";
+        second = "";
+        fields = $sscanf(line, "%s %s", first, second);
+        if (fields < 2 || first.substr(0, 1) == "//" || first.substr(0, 0) == "#") continue;
+        if (first == run) begin
+          play_case(second);
+          played++;
+        end
+      end
+      $fclose(descriptor);
+      if (played == 0) fail($sformatf("tests/cases/cases.txt lists no case of the run %s", run));
+    endtask
+
+    // ==========================================================================
+    // Run workload
+    // ==========================================================================
+
+    task test_workload();
+      int  event_edge;
+      int  start_events;
+      int  first_cycles;
+      int  span;
+      real rate;
+      start_up();
+      load_random_rank_table();
+
+      // One list of 512 k = 1 descriptors in class 1, armed on sixteen counters
+      for (int a = 0; a < 512; a++)
+        list_scratch.push_back(dissemination_descriptor(a == 511, 1'b0, 1, 500, a, 0, 256, a % 256, 1 << (a % 8), 1));
+      issue_descriptors(0);
+      for (int c = 1; c <= 16; c++) issue_arm(c, 1, 0, c == 1);
+      settle_commands("workload set-up");
+      wait_drained("workload set-up");
+
+      // One uncontended event
+      set_back_pressure(100, 100, 100, 0, 0, 0);
+      ack_mode          = ACK_PORT0;
+      headers_taken     = 0;
+      first_header_edge = -1;
+      start_events      = events_taken;
+      issue_event(1, 1);
+      wait_events_taken(start_events + 1, "workload");
+      event_edge = last_event_edge;
+      wait_headers(1, "workload first header", 200);
+
+      // Counted to the edge that takes the header, one more than to the edge after which it is first offered
+      first_cycles = first_header_edge - event_edge;
+      note($sformatf("first header taken %0d edges after the event, offered %0d edges after it", first_cycles,
+                     first_cycles - 1));
+
+      // Fifteen more fires keep both ports busy
+      for (int c = 2; c <= 16; c++) issue_event(c, 1);
+      wait_drained("workload", 40000);
+      span = last_header_edge - first_header_edge + 1;
+      rate = real'(headers_taken) / real'(span);
+      $display("FIGURE first_header_cycles %0d", first_cycles);
+      $display("FIGURE headers_per_cycle %0.3f", rate);
+      note($sformatf("%0d headers in %0d cycles, %0d acks", headers_taken, span, acks_taken));
+      if (headers_taken != 16 * 512) fail($sformatf("workload: %0d headers, expected %0d", headers_taken, 16 * 512));
+      if (first_cycles > FIRST_HEADER_BOUND)
+        fail($sformatf("first header %0d cycles after the event, bound %0d", first_cycles, FIRST_HEADER_BOUND));
+      if (rate < HEADERS_PER_CYCLE_MIN)
+        fail($sformatf("%0.4f headers per cycle, at least %0.2f required", rate, HEADERS_PER_CYCLE_MIN));
+    endtask
+
+    // ==========================================================================
+    // Run expansion
+    // ==========================================================================
+
+    task test_expansion();
+      start_up();
+      load_random_rank_table();
+      set_back_pressure(70, 80, 80, 20, 20, 10);
+      ack_mode = ACK_AUTO;
+
+      // Explicit lists, duplicate ranks, a count above 8 and bases past entry 511
+      list_scratch.push_back(explicit_descriptor(0, 0, 0, 300, 'h0100, 10, 512, 0, ranks(1, 2, 3)));
+      list_scratch.push_back(explicit_descriptor(0, 0, 1, 301, 'h0101, 0, 512, 1, ranks(511)));
+      list_scratch.push_back(explicit_descriptor(0, 0, 2, 302, 'h0102, 7, 8, 3, ranks(7, 7, 2)));
+      list_scratch.push_back(explicit_descriptor(0, 0, 3, 303, 'h0103, 500, 64, 8, ranks(63, 12, 11, 40, 0, 33, 5, 62)));
+      list_scratch.push_back(explicit_descriptor(0, 0, 0, 304, 'h0104, 3, 16, 12, ranks(15, 14, 13, 12, 11, 10, 9, 8)));
+      list_scratch.push_back(explicit_descriptor(0, 0, 1, 305, 'h0105, 511, 1, 2, ranks(0, 0)));
+      list_scratch.push_back(explicit_descriptor(1, 0, 2, 306, 'h0106, 256, 300, 8, ranks(299, 298, 1, 2, 150, 151, 0, 7)));
+      issue_descriptors(0);
+
+      // Strides of up to eight and above eight destinations, wrapping modulo N
+      list_scratch.push_back(stride_descriptor(0, 0, 0, 310, 'h0200, 5, 16, 3, 5, 8));
+      list_scratch.push_back(stride_descriptor(0, 0, 1, 311, 'h0201, 5, 16, 3, 5, 9));
+      list_scratch.push_back(stride_descriptor(0, 0, 2, 312, 'h0202, 100, 100, 90, 37, 30));
+      list_scratch.push_back(stride_descriptor(0, 0, 3, 313, 'h0203, 17, 1, 0, 0, 4));
+      list_scratch.push_back(stride_descriptor(0, 0, 0, 314, 'h0204, 400, 300, 299, 299, 20));
+      list_scratch.push_back(stride_descriptor(0, 0, 1, 315, 'h0205, 0, 512, 0, 1, 512));
+      list_scratch.push_back(stride_descriptor(0, 0, 2, 316, 'h0206, 0, 64, 0, 1, 0));
+      list_scratch.push_back(stride_descriptor(0, 0, 3, 317, 'h0207, 9, 64, 63, 1, 1));
+      list_scratch.push_back(stride_descriptor(0, 0, 0, 318, 'h0208, 200, 7, 6, 6, 17));
+      list_scratch.push_back(stride_descriptor(1, 0, 1, 319, 'h0209, 480, 40, 39, 13, 41));
+      issue_descriptors(20);
+
+      // Dissemination with k = 0 to 3 at wrapping group sizes
+      list_scratch.push_back(dissemination_descriptor(0, 0, 0, 320, 'h0300, 0, 7, 5, 3, 1));
+      list_scratch.push_back(dissemination_descriptor(0, 0, 1, 321, 'h0301, 0, 7, 5, 3, 2));
+      list_scratch.push_back(dissemination_descriptor(0, 0, 2, 322, 'h0302, 0, 7, 5, 3, 3));
+      list_scratch.push_back(dissemination_descriptor(0, 0, 3, 323, 'h0303, 100, 512, 500, 256, 3));
+      list_scratch.push_back(dissemination_descriptor(0, 0, 0, 324, 'h0304, 30, 2, 1, 1, 3));
+      list_scratch.push_back(dissemination_descriptor(0, 0, 1, 325, 'h0305, 490, 27, 26, 9, 2));
+      list_scratch.push_back(dissemination_descriptor(0, 0, 2, 326, 'h0306, 0, 27, 26, 9, 0));
+      list_scratch.push_back(dissemination_descriptor(0, 0, 3, 327, 'h0307, 5, 1, 0, 0, 3));
+      list_scratch.push_back(reserved_descriptor(0, 0, 'h0308));
+      list_scratch.push_back(dissemination_descriptor(1, 0, 0, 329, 'h0309, 505, 10, 9, 9, 3));
+      issue_descriptors(40);
+
+      // A list that runs to address 511 without a last flag
+      for (int i = 0; i < 7; i++)
+        list_scratch.push_back(explicit_descriptor(0, 0, i % 4, 330 + i, 'h0400 + i, i * 70, 128, 2, ranks(i, 127 - i)));
+      issue_descriptors(505);
+
+      issue_arm(1, 2, 0, 1);
+      issue_arm(2, 0, 20, 0);
+      issue_arm(3, 5, 40, 1);
+      issue_arm(4, 0, 505, 0);
+      issue_arm(5, 0, 511, 1);
+      settle_commands("expansion set-up");
+      issue_event(1, 1);
+      issue_event(1, 1);
+      issue_event(3, 2);
+      issue_event(3, 4);
+      wait_drained("explicit, stride and dissemination lists");
+
+      // One list fired by two counters runs once for each fire
+      issue_arm(6, 1, 20, 0);
+      issue_arm(7, 1, 20, 0);
+      settle_commands("double fire");
+      issue_event(6, 1);
+      issue_event(7, 1);
+      wait_drained("one list fired twice");
+
+      play_cases("expansion");
+    endtask
+
+    // ==========================================================================
+    // Run rounds
+    // ==========================================================================
+
+    // One node's dissemination barrier: a list per round, each armed on the completion counter of the round before
+    task program_barrier(int k, int size, int own, int base, int address, int start_counter,
+                                   int completion_base, int done_address, int class_id);
+      int distance;
+      int rounds;
+      distance = 1;
+      rounds   = 0;
+      while (distance < size) begin
+        list_scratch.push_back(dissemination_descriptor(1, 0, class_id, completion_base + rounds, rounds, base, size,
+                                                        own, distance, k));
+        distance = distance * (k + 1);
+        rounds++;
+      end
+      issue_descriptors(address);
+      list_scratch.push_back(reserved_descriptor(1, 0, 'hD0E0));
+      issue_descriptors(done_address);
+      settle_commands("barrier lists");
+      issue_arm(start_counter, 1, address, 0);
+      for (int r = 0; r < rounds; r++)
+        issue_arm(completion_base + r, k, (r + 1 < rounds) ? address + r + 1 : done_address, 1);
+      settle_commands("barrier arms");
+    endtask
+
+    task test_rounds();
+      int threshold;
+      start_up();
+      load_random_rank_table();
+      set_back_pressure(80, 80, 90, 10, 10, 10);
+      ack_mode = ACK_AUTO;
+
+      // Barrier of 27 ranks with k = 2
+      program_barrier(2, 27, 13, 100, 100, 209, 210, 120, 1);
+      issue_event(209, 1);
+      wait_drained("barrier k = 2, N = 27");
+
+      // Barrier of 16 ranks with k = 1 under random nacks
+      issue_control(0, 30);
+      program_barrier(1, 16, 3, 0, 130, 229, 230, 150, 2);
+      ack_mode     = ACK_RANDOM;
+      nack_percent = 25;
+      issue_event(229, 1);
+      wait_drained("barrier k = 1, N = 16, with nacks");
+
+      // Two barriers at once, under back-pressure
+      ack_mode     = ACK_AUTO;
+      nack_percent = 0;
+      program_barrier(3, 64, 60, 300, 160, 249, 250, 180, 3);
+      program_barrier(1, 5, 4, 507, 190, 269, 270, 200, 0);
+      set_back_pressure(50, 40, 60, 30, 30, 10);
+      issue_event(249, 1);
+      issue_event(269, 1);
+      wait_drained("two barriers at once");
+
+      // Rounds of several descriptors, each round's threshold the number of its headers
+      set_back_pressure(80, 80, 90, 10, 10, 10);
+      list_scratch.push_back(dissemination_descriptor(0, 0, 0, 290, 'h0A00, 40, 50, 45, 13, 3));
+      list_scratch.push_back(explicit_descriptor(0, 1, 1, 290, 'h0A01, 41, 50, 4, ranks(1, 49, 2, 48)));
+      list_scratch.push_back(stride_descriptor(1, 0, 2, 290, 'h0A02, 42, 50, 7, 11, 10));
+      issue_descriptors(220);
+      list_scratch.push_back(explicit_descriptor(0, 0, 3, 291, 'h0A03, 43, 50, 8, ranks(0, 1, 2, 3, 4, 5, 6, 7)));
+      list_scratch.push_back(dissemination_descriptor(1, 1, 0, 291, 'h0A04, 44, 50, 3, 27, 1));
+      issue_descriptors(230);
+      list_scratch.push_back(reserved_descriptor(1, 0, 'h0A05));
+      issue_descriptors(235);
+      settle_commands("multi-descriptor rounds");
+      threshold = header_count(model_list[220]) + header_count(model_list[221]) + header_count(model_list[222]);
+      issue_arm(290, threshold, 230, 1);
+      threshold = header_count(model_list[230]) + header_count(model_list[231]);
+      issue_arm(291, threshold, 235, 1);
+      issue_arm(289, 2, 220, 1);
+      settle_commands("multi-descriptor rounds");
+      issue_event(289, 1);
+      issue_event(289, 1);
+      wait_drained("rounds of several descriptors");
+
+      play_cases("rounds");
+    endtask
+
+    // ==========================================================================
+    // Run fences
+    // ==========================================================================
+
+    task test_fences();
+      int          fire;
+      logic [71:0] rank_fields;
+      start_up();
+      load_random_rank_table();
+      ack_mode = ACK_AUTO;
+
+      // A stride of eight followed by a fenced descriptor
+      list_scratch.push_back(stride_descriptor(0, 0, 0, 300, 'h0010, 0, 64, 0, 1, 8));
+      list_scratch.push_back(stride_descriptor(0, 1, 0, 301, 'h0011, 0, 64, 8, 1, 8));
+      list_scratch.push_back(explicit_descriptor(1, 0, 1, 302, 'h0012, 0, 64, 3, ranks(1, 2, 3)));
+      issue_descriptors(0);
+
+      // Fences across lanes, two fences in a row, and a fence with no header
+      list_scratch.push_back(explicit_descriptor(0, 0, 0, 303, 'h0020, 10, 64, 8, ranks(0, 1, 2, 3, 4, 5, 6, 7)));
+      list_scratch.push_back(stride_descriptor(0, 0, 1, 304, 'h0021, 11, 64, 5, 3, 20));
+      list_scratch.push_back(dissemination_descriptor(0, 0, 2, 305, 'h0022, 12, 64, 60, 9, 3));
+      list_scratch.push_back(explicit_descriptor(0, 0, 3, 306, 'h0023, 13, 64, 3, ranks(9, 8, 7)));
+      list_scratch.push_back(reserved_descriptor(0, 0, 'h0024));
+      list_scratch.push_back(stride_descriptor(0, 0, 0, 307, 'h0025, 14, 64, 1, 1, 5));
+      list_scratch.push_back(explicit_descriptor(0, 1, 1, 308, 'h0026, 15, 64, 8, ranks(10, 11, 12, 13, 14, 15, 16, 17)));
+      list_scratch.push_back(dissemination_descriptor(0, 0, 2, 309, 'h0027, 16, 64, 2, 3, 2));
+      list_scratch.push_back(stride_descriptor(0, 0, 3, 310, 'h0028, 17, 64, 40, 7, 12));
+      list_scratch.push_back(stride_descriptor(0, 1, 0, 311, 'h0029, 18, 64, 3, 2, 9));
+      list_scratch.push_back(dissemination_descriptor(0, 1, 1, 312, 'h002A, 19, 64, 33, 16, 1));
+      list_scratch.push_back(explicit_descriptor(0, 0, 2, 313, 'h002B, 20, 64, 4, ranks(20, 21, 22, 23)));
+      list_scratch.push_back(reserved_descriptor(0, 1, 'h002C));
+      list_scratch.push_back(explicit_descriptor(1, 0, 3, 314, 'h002D, 21, 64, 2, ranks(30, 31)));
+      issue_descriptors(20);
+
+      // List A of 96 headers, and list B that starts with a fence
+      for (int i = 0; i < 12; i++) begin
+        for (int r = 0; r < 8; r++) rank_fields[9 * r +: 9] = 9'(random_range(STREAM_TEST, 0, 127));
+        list_scratch.push_back(explicit_descriptor(i == 11, 0, i % 4, 320, 'h0060 + i, 100, 128, 8, rank_fields));
+      end
+      issue_descriptors(60);
+      list_scratch.push_back(explicit_descriptor(0, 1, 0, 321, 'h0080, 200, 64, 8, ranks(0, 1, 2, 3, 4, 5, 6, 7)));
+      list_scratch.push_back(stride_descriptor(1, 0, 1, 322, 'h0081, 200, 64, 8, 1, 8));
+      issue_descriptors(80);
+      settle_commands("fence lists");
+
+      // Each list under several back-pressure patterns
+      for (int trial = 0; trial < 6; trial++) begin
+        set_back_pressure(random_range(STREAM_TEST, 20, 100), random_range(STREAM_TEST, 20, 100), 100, 0, 0, 0);
+        issue_arm(10 + trial, 0, 0, 0);
+        issue_arm(16 + trial, 0, 20, 0);
+        wait_drained("fences across lanes");
+      end
+      issue_arm(30, 0, 0, 0);
+      issue_arm(31, 0, 0, 0);
+      issue_arm(32, 0, 20, 0);
+      wait_drained("fenced lists fired back to back");
+
+      // Fenced lists queued behind stalled ports
+      tx_stall = '{1'b1, 1'b1};
+      issue_arm(33, 0, 20, 0);
+      issue_arm(34, 0, 0, 0);
+      settle_commands("stalled fences");
+      wait_cycles(200);
+      tx_stall = '{1'b0, 1'b0};
+      set_back_pressure(50, 50, 100, 0, 0, 0);
+      wait_drained("fences behind stalled ports");
+
+      // A fence behind a list whose LIST_DONE has come
+      tx_stall = '{1'b1, 1'b1};
+      issue_arm(35, 0, 60, 0);
+      settle_commands("fence after LIST_DONE");
+      wait_list_done(latest_fire(60), "list A");
+      issue_arm(36, 0, 80, 0);
+      settle_commands("fence after LIST_DONE");
+      wait_cycles(50);
+      tx_stall = '{1'b0, 1'b0};
+      wait_drained("fence after LIST_DONE");
+
+      // A fence behind resent headers that were due before its list fired
+      issue_control(0, 0);
+      settle_commands("resend delay");
+      tx_stall = '{1'b1, 1'b1};
+      issue_arm(37, 0, 60, 0);
+      settle_commands("fence after resends");
+      fire = latest_fire(60);
+      wait_list_done(fire, "list A again");
+      resend_handoff_margin = 300;
+      issue_nack(60, int'(model_list[60][54 + 9 * 3 +: 9]));
+      issue_nack(65, int'(model_list[65][54 + 9 * 5 +: 9]));
+      issue_nack(71, int'(model_list[71][54 +: 9]));
+      wait_cycles(400);
+      resend_handoff_margin = -1;
+      issue_arm(38, 0, 80, 0);
+      settle_commands("fence after resends");
+      tx_stall = '{1'b0, 1'b0};
+      wait_drained("fence after resends");
+
+      // Resent headers of fenced descriptors
+      issue_nack(80, 2);
+      issue_nack(26, 12);
+      issue_nack(29, 5);
+      wait_drained("resent headers of fenced descriptors");
+    endtask
+
+    // ==========================================================================
+    // Counter probes
+    // ==========================================================================
+
+    int probe_queue [$];
+
+    task write_probe_lists();
+      for (int i = 0; i < 5; i++)
+        list_scratch.push_back(explicit_descriptor(1, 0, i % 4, 450 + i, 'hB000 + 16 * i, i, 1, 1, ranks(0)));
+      issue_descriptors(PROBE_LIST);
+      settle_commands("probe lists");
+    endtask
+
+    // The value the bench expects, checked on the block by the threshold at which it fires
+    function void expect_value(int counter, int value, string label);
+      if (int'(model_value[counter]) != value)
+        fail($sformatf("bench: %s: model holds %0d in counter %0d, the test expects %0d", label, model_value[counter],
+                       counter, value));
+      probe_queue.push_back(counter);
+    endfunction
+
+    task probe_counters(string label);
+      foreach (probe_queue[i])
+        if (model_value[probe_queue[i]] != 'hFF_FFFF)
+          issue_arm(probe_queue[i], int'(model_value[probe_queue[i]]) + 1, PROBE_LIST, 0);
+      settle_commands(label);
+      foreach (probe_queue[i]) issue_arm(probe_queue[i], int'(model_value[probe_queue[i]]), PROBE_LIST, 0);
+      settle_commands(label);
+      wait_drained(label);
+      probe_queue.delete();
+    endtask
+
+    // ==========================================================================
+    // Run resend
+    // ==========================================================================
+
+    task test_resend();
+      int low_before;
+      start_up();
+      load_random_rank_table();
+      write_probe_lists();
+      set_back_pressure(90, 90, 100, 0, 0, 0);
+      junk_bits = 1'b1;
+      ack_mode  = ACK_NONE;
+
+      list_scratch.push_back(explicit_descriptor(0, 0, 0, 310, 'h0050, 20, 32, 8, ranks(3, 31, 0, 17, 9, 22, 5, 12)));
+      list_scratch.push_back(stride_descriptor(0, 0, 1, 311, 'h0051, 40, 64, 5, 3, 12));
+      list_scratch.push_back(dissemination_descriptor(1, 0, 2, 312, 'h0052, 60, 27, 20, 9, 3));
+      issue_descriptors(0);
+      list_scratch.push_back(explicit_descriptor(1, 0, 3, 313, 'h0053, 100, 16, 8, ranks(0, 1, 2, 3, 4, 5, 6, 7)));
+      issue_descriptors(10);
+      list_scratch.push_back(explicit_descriptor(1, 0, 0, 260, 'h0054, 0, 8, 4, ranks(0, 1, 2, 3)));
+      issue_descriptors(20);
+      list_scratch.push_back(reserved_descriptor(1, 0, 'h0055));
+      issue_descriptors(30);
+
+      // Nacks resent after a delay of 200, one of them for a rank that is not a destination
+      issue_control(0, 200);
+      issue_arm(1, 0, 0, 0);
+      settle_commands("resend set-up");
+      wait_drained("list for the nacks");
+      issue_nack(0, 17);
+      issue_nack(0, 12);
+      issue_nack(1, 17);
+      issue_nack(1, 5);
+      issue_nack(2, 11);
+      issue_nack(0, 30);
+      wait_drained("nacks after a delay of 200");
+
+      // Bits 31:16 of the delay are ignored
+      issue_control(0, 32'h0005_0030);
+      settle_commands("delay with upper bits");
+      issue_nack(0, 3);
+      issue_nack(2, 2);
+      wait_drained("delay written with upper bits set", 3000);
+
+      // A new delay applies to nacks taken after it
+      issue_control(0, 300);
+      settle_commands("delay 300");
+      issue_nack(0, 9);
+      issue_nack(1, 8);
+      issue_nack(2, 20);
+      wait_cycles(20);
+      issue_control(0, 0);
+      settle_commands("delay 0");
+      issue_nack(0, 22);
+      issue_nack(1, 11);
+      wait_drained("delay changed with nacks waiting");
+
+      // Nacks for headers still in the queue: both copies are sent
+      tx_stall = '{1'b1, 1'b1};
+      issue_arm(2, 0, 10, 0);
+      settle_commands("queued nacks");
+      issue_nack(10, 0);
+      issue_nack(10, 5);
+      issue_nack(10, 0);
+      wait_cycles(300);
+      tx_stall = '{1'b0, 1'b0};
+      wait_drained("nacks for queued headers");
+
+      // Twenty nacks against a resend FIFO of sixteen hold the ack port
+      issue_control(0, 400);
+      settle_commands("delay 400");
+      low_before = ack_ready_low_cycles;
+      for (int i = 0; i < 20; i++) issue_nack(i % 3, i);
+      for (int i = 0; i < 5; i++) issue_ack(400, 1);
+      wait_drained("full resend FIFO", 6000);
+      if (ack_ready_low_cycles == low_before)
+        fail("ack_ready never fell while twenty nacks waited for a resend FIFO of sixteen");
+      expect_value(400, 5, "acks behind a full resend FIFO");
+      probe_counters("acks behind a full resend FIFO");
+
+      // The host rewrites a list only after its completion counter fired, with a nack in flight before that
+      issue_control(0, 100);
+      issue_arm(260, 4, 30, 1);
+      issue_arm(3, 0, 20, 0);
+      settle_commands("rewrite after NOTIFY");
+      wait_drained("list before the rewrite");
+      for (int i = 0; i < 3; i++) issue_ack(260, 1);
+      issue_nack(20, 3);
+      wait_drained("nack before the NOTIFY");
+      issue_ack(260, 1);
+      wait_drained("NOTIFY of the completion counter");
+      list_scratch.push_back(explicit_descriptor(1, 0, 0, 260, 'h0056, 0, 8, 4, ranks(4, 5, 6, 7)));
+      issue_descriptors(20);
+      issue_arm(4, 0, 20, 0);
+      wait_drained("list after the rewrite");
+    endtask
+
+    // ==========================================================================
+    // Run commands
+    // ==========================================================================
+
+    // Beat 0 and count - 1 random beats
+    function void issue_raw(logic [127:0] beat, int count);
+      command_scratch.push_back(beat);
+      for (int i = 1; i < count; i++)
+        command_scratch.push_back({random_word(STREAM_TEST), random_word(STREAM_TEST), random_word(STREAM_TEST),
+                                   random_word(STREAM_TEST)});
+      issue_command();
+    endfunction
+
+    // A list of one explicit descriptor that reads the four entries of one rank-table word
+    function logic [127:0] word_reader(int word, int tag);
+      return explicit_descriptor(1, 0, word % 4, 300 + word % 8, tag, 4 * word, 4, 4, ranks(0, 1, 2, 3));
+    endfunction
+
+    task test_commands();
+      logic [127:0] beat;
+      int           counter;
+      logic [15:0]  old_nodes [4];
+      int           changed;
+      int           entry;
+      start_up();
+      set_back_pressure(100, 100, 100, 0, 0, 0);
+      junk_beat_zero = 1'b1;
+      load_random_rank_table();
+      write_probe_lists();
+      ack_mode = ACK_AUTO;
+
+      // Back-to-back commands of eight beats: list a reads rank-table word a
+      for (int e = 0; e < 224; e++) node_plan[e] = 16'(random_word(STREAM_TEST));
+      for (int group = 0; group < 8; group++) begin
+        for (int a = 7 * group; a < 7 * group + 7; a++) list_scratch.push_back(word_reader(a, 'h1000 + a));
+        issue_descriptors(7 * group);
+        if (group % 2 == 0) issue_rank_words(7 * group, 14);
+      end
+      settle_commands("maximal commands");
+      for (int a = 0; a < 56; a++) issue_arm(a, 0, a, (a % 2) == 1);
+      wait_drained("lists and rank words of back-to-back maximal commands");
+
+      // An 8-beat rank packet that wraps past word 127
+      for (int w = 120; w < 134; w++) for (int i = 0; i < 4; i++) node_plan[4 * (w % 128) + i] = 16'(random_word(STREAM_TEST));
+      issue_rank_words(120, 14);
+      for (int w = 120; w < 134; w++) list_scratch.push_back(word_reader(w % 128, 'h2000 + w));
+      issue_descriptors(60);
+      for (int i = 0; i < 14; i++) issue_arm(60 + i, 0, 60 + i, 0);
+      wait_drained("rank packet wrapping past word 127");
+
+      // Rank writes while the lanes look up other words of the table
+      for (int i = 0; i < 4; i++) list_scratch.push_back(stride_descriptor(i == 3, 0, i, 300, 'h9000 + i, 0, 256, 0, 1, 256));
+      issue_descriptors(400);
+      settle_commands("rank writes during expansion");
+      issue_arm(90, 0, 400, 0);
+      for (int pass = 0; pass < 3; pass++) begin
+        for (int e = 256; e < 512; e++) node_plan[e] = 16'(random_word(STREAM_TEST));
+        issue_rank_words(64, 64);
+      end
+      wait_drained("rank writes during expansion");
+
+      // A rank write against lookups of the same word: each lookup returns the old or the new entry
+      for (int e = 0; e < 4; e++) old_nodes[e] = model_node[4 * 70 + e];
+      list_scratch.push_back(stride_descriptor(1, 0, 0, 300, 'h9100, 280, 4, 0, 1, 256));
+      issue_descriptors(410);
+      settle_commands("rank write against lookups");
+      capture_begin("rank write against lookups");
+      issue_arm(91, 0, 410, 0);
+      wait_commands("rank write against lookups");
+      wait_cycles(60);
+      for (int e = 0; e < 4; e++) node_plan[280 + e] = ~old_nodes[e];
+      issue_rank_words(70, 1);
+      capture_end("rank write against lookups");
+      changed = 0;
+      foreach (captured_headers[h]) begin
+        entry = int'(captured_headers[h][24:16]);
+        if (captured_headers[h][15:0] == ~old_nodes[entry]) changed++;
+        else if (captured_headers[h][15:0] != old_nodes[entry])
+          fail($sformatf("rank write against lookups: node %h for entry %0d is neither the old %h nor the new %h",
+                         captured_headers[h][15:0], 280 + entry, old_nodes[entry], ~old_nodes[entry]));
+      end
+      if (captured_headers.size() != 256)
+        fail($sformatf("rank write against lookups: %0d headers, expected 256", captured_headers.size()));
+      note($sformatf("rank write against lookups: %0d of 256 headers carry the new node ID", changed));
+      issue_arm(92, 0, 410, 0);
+      wait_drained("lookups after the rank write");
+
+      // A 9-beat rank packet is discarded whole, and the next command works
+      beat        = beat_zero(OP_RANK_WRITE, field_mask(22, 16));
+      beat[22:16] = 7'd40;
+      issue_raw(beat, 9);
+      for (int a = 40; a < 56; a++) issue_arm(100 + a, 0, a, 0);
+      wait_drained("9-beat rank packet");
+
+      // A 9-beat descriptor write is discarded whole
+      beat        = beat_zero(OP_DESCRIPTOR_WRITE, field_mask(24, 16));
+      beat[24:16] = 9'd0;
+      issue_raw(beat, 9);
+      for (int a = 0; a < 8; a++) issue_arm(200 + a, 0, a, 0);
+      wait_drained("9-beat descriptor write");
+
+      // Longer commands, with a valid and an unknown opcode, each give one DISCARD of reason 1
+      beat        = beat_zero(OP_ARM, field_mask(24, 16) | field_mask(55, 32) | field_mask(72, 64));
+      beat[24:16] = 9'd210;
+      beat[55:32] = 24'd0;
+      beat[72:64] = 9'd0;
+      issue_raw(beat, 16);
+      issue_raw(beat_zero(12, '0), 9);
+      issue_raw(beat_zero(OP_SET, '0), 12);
+      issue_arm(211, 0, 1, 1);
+      wait_drained("commands longer than eight beats");
+
+      // Unknown opcodes give DISCARD of reason 2
+      issue_raw(beat_zero(0, '0), 1);
+      issue_raw(beat_zero(6, '0), 2);
+      issue_raw(beat_zero(7, '0), 3);
+      issue_raw(beat_zero(15, '0), 8);
+      issue_raw(beat_zero(9, '0), 5);
+      issue_arm(212, 0, 2, 0);
+      wait_drained("unknown opcodes");
+
+      // ARM, SET and CONTROL_WRITE ignore their further beats
+      beat        = beat_zero(OP_ARM, field_mask(24, 16) | field_mask(55, 32) | field_mask(72, 64) | field_mask(80, 80));
+      beat[24:16] = 9'd220;
+      beat[55:32] = 24'd5;
+      beat[72:64] = 9'd3;
+      beat[80]    = 1'b1;
+      issue_raw(beat, 3);
+      settle_commands("ARM with further beats");
+      beat        = beat_zero(OP_SET, field_mask(24, 16) | field_mask(55, 32));
+      beat[24:16] = 9'd220;
+      beat[55:32] = 24'd5;
+      issue_raw(beat, 2);
+      wait_drained("SET with further beats");
+      beat        = beat_zero(OP_CONTROL_WRITE, field_mask(23, 16) | field_mask(63, 32));
+      beat[23:16] = 8'd0;
+      beat[63:32] = 32'd150;
+      issue_raw(beat, 4);
+      settle_commands("CONTROL_WRITE with further beats");
+      issue_nack(4, 2);
+      issue_nack(5, 1);
+      wait_drained("resend delay of 150");
+
+      // Writes to other registers are ignored
+      issue_control(1, 0);
+      issue_control(255, 0);
+      issue_control(128, 32'hFFFF_0000);
+      settle_commands("other registers");
+      issue_nack(6, 3);
+      wait_drained("resend delay after writes to other registers");
+
+      // Single-beat writes write nothing
+      beat        = beat_zero(OP_DESCRIPTOR_WRITE, field_mask(24, 16));
+      beat[24:16] = 9'd10;
+      issue_raw(beat, 1);
+      beat        = beat_zero(OP_RANK_WRITE, field_mask(22, 16));
+      beat[22:16] = 7'd10;
+      issue_raw(beat, 1);
+      issue_arm(230, 0, 10, 0);
+      wait_drained("single-beat writes");
+
+      // A descriptor write that wraps from address 511 to 0
+      for (int i = 0; i < 7; i++) list_scratch.push_back(word_reader(100 + i, 'h3000 + i));
+      issue_descriptors(509);
+      for (int i = 0; i < 7; i++) issue_arm(240 + i, 0, (509 + i) % 512, 0);
+      wait_drained("descriptor write wrapping to address 0");
+
+      // A list written by one command is armed by the next
+      counter = 250;
+      for (int i = 0; i < 4; i++) begin
+        list_scratch.push_back(word_reader(10 + i, 'h4000 + i));
+        issue_descriptors(300 + i);
+        issue_arm(counter + i, 0, 300 + i, 0);
+      end
+      wait_drained("ARM right after its DESCRIPTOR_WRITE");
+      for (int i = 0; i < 4; i++) begin
+        list_scratch.push_back(word_reader(20 + i, 'h4100 + i));
+        issue_descriptors(300 + i);
+        issue_arm(counter + 4 + i, 0, 300 + i, 0);
+      end
+      wait_drained("ARM right after a DESCRIPTOR_WRITE over a fired list");
+      junk_beat_zero = 1'b0;
+    endtask
+
+    // ==========================================================================
+    // Run counters
+    // ==========================================================================
+
+    task offer_pair(int counter, int increment, int count, string label);
+      pair_event_word = event_word(counter, increment, STREAM_TEST);
+      pair_ack_word   = ack_word(counter, count, STREAM_TEST);
+      pair_request    = 1'b1;
+      bench_wait(WAIT_PAIR, 0, 1000, label);
+      wait_cycles(2);
+      if (last_event_edge != pair_edge || last_ack_edge != pair_edge)
+        fail($sformatf("bench: %s: the event and the ack did not transfer at one edge", label));
+    endtask
+
+    // An ARM that moves a counter from list A to list B races an event that passes the old threshold
+    task arm_race_trials();
+      int counter;
+      int offset;
+      int fired_a;
+      int fired_b;
+      int both;
+      for (int t = 0; t < 32; t++) begin
+        issue_set(100 + t, 10);
+        issue_arm(100 + t, 12, LIST_A, 0);
+      end
+      settle_commands("arm race set-up");
+      capture_begin("arm race");
+      for (int t = 0; t < 32; t++) begin
+        counter = 100 + t;
+        offset  = t - 6;
+        if (offset < 0) begin
+          issue_event(counter, 5);
+          wait_cycles(-offset);
+          issue_arm(counter, 40, LIST_B, 0);
+          wait_commands("arm race");
+        end else begin
+          issue_arm(counter, 40, LIST_B, 0);
+          wait_commands("arm race");
+          wait_cycles(offset);
+          issue_event(counter, 5);
+        end
+        wait_cycles(40);
+      end
+      for (int t = 0; t < 32; t++) issue_event(100 + t, 30);
+      capture_end("arm race");
+      both = 0;
+      for (int t = 0; t < 32; t++) begin
+        counter = 100 + t;
+        fired_a = count_captured_event(list_done_event(counter, LIST_A));
+        fired_b = count_captured_event(list_done_event(counter, LIST_B));
+        if (fired_a > 1 || fired_b != 1)
+          fail($sformatf("arm race on counter %0d: list A ran %0d times and list B %0d times, serial orders give 0 or 1 and 1",
+                         counter, fired_a, fired_b));
+        both += fired_a;
+      end
+      if (count_captured_address(LIST_A) != both || count_captured_address(LIST_B) != 32)
+        fail($sformatf("arm race: %0d headers of list A and %0d of list B for %0d and 32 fires",
+                       count_captured_address(LIST_A), count_captured_address(LIST_B), both));
+      note($sformatf("arm race: the event came first in %0d of 32 trials", both));
+    endtask
+
+    // A SET to 60 races an event of +5 on a counter at 10, armed at threshold 50
+    task set_race_trials();
+      int counter;
+      int high;
+      for (int t = 0; t < 16; t++) begin
+        issue_set(140 + t, 10);
+        issue_arm(140 + t, 50, LIST_A, 0);
+      end
+      settle_commands("set race set-up");
+      capture_begin("set race");
+      for (int t = 0; t < 16; t++) begin
+        counter = 140 + t;
+        issue_set(counter, 60);
+        wait_commands("set race");
+        wait_cycles(t * 2);
+        issue_event(counter, 5);
+        wait_cycles(40);
+      end
+      settle_commands("set race");
+      for (int t = 0; t < 16; t++) issue_arm(140 + t, 61, LIST_B, 0);
+      settle_commands("set race");
+      for (int t = 0; t < 16; t++) issue_arm(140 + t, 60, LIST_C, 0);
+      settle_commands("set race");
+      for (int t = 0; t < 16; t++) issue_arm(140 + t, 66, LIST_D, 0);
+      capture_end("set race");
+      high = 0;
+      for (int t = 0; t < 16; t++) begin
+        counter = 140 + t;
+        if (count_captured_event(list_done_event(counter, LIST_A)) != 1
+            || count_captured_event(list_done_event(counter, LIST_C)) != 1
+            || count_captured_event(list_done_event(counter, LIST_D)) != 0
+            || count_captured_event(list_done_event(counter, LIST_B)) > 1)
+          fail($sformatf("set race on counter %0d: lists A, B, C, D ran %0d, %0d, %0d, %0d times; a value of 60 or 65 gives 1, 0 or 1, 1, 0",
+                         counter, count_captured_event(list_done_event(counter, LIST_A)),
+                         count_captured_event(list_done_event(counter, LIST_B)),
+                         count_captured_event(list_done_event(counter, LIST_C)),
+                         count_captured_event(list_done_event(counter, LIST_D))));
+        high += count_captured_event(list_done_event(counter, LIST_B));
+      end
+      note($sformatf("set race: the SET came first in %0d of 16 trials", high));
+    endtask
+
+    task test_counters();
+      int counter;
+      int pick [8];
+      int low_before;
+      start_up();
+      load_random_rank_table();
+      write_probe_lists();
+      set_back_pressure(100, 100, 100, 0, 0, 0);
+      junk_bits = 1'b1;
+      ack_mode  = ACK_NONE;
+      list_scratch.push_back(stride_descriptor(1, 0, 2, 455, 'hF1F0, 0, 64, 0, 1, 64));
+      issue_descriptors(400);
+
+      // Back-to-back events across a threshold fire once
+      issue_arm(10, 5, PROBE_LIST, 1);
+      settle_commands("back-to-back events");
+      for (int i = 0; i < 9; i++) issue_event(10, 1);
+      wait_drained("back-to-back events across a threshold");
+      expect_value(10, 9, "back-to-back events");
+
+      // Different counters of one bank in consecutive cycles
+      for (int c = 20; c <= 28; c += 4) issue_arm(c, 3, PROBE_LIST, 0);
+      settle_commands("one bank");
+      issue_event(20, 1); issue_event(24, 1); issue_event(20, 1); issue_event(28, 1); issue_event(24, 1);
+      issue_event(20, 1); issue_event(28, 1); issue_event(24, 1); issue_event(28, 1);
+      wait_drained("different counters of one bank");
+      expect_value(20, 3, "one bank");
+      expect_value(24, 3, "one bank");
+      expect_value(28, 3, "one bank");
+
+      // Every bank in adjacent cycles from both ports
+      for (int c = 40; c < 44; c++) issue_arm(c, 4, PROBE_LIST, 0);
+      settle_commands("four banks");
+      for (int i = 0; i < 2; i++) for (int c = 40; c < 44; c++) issue_event(c, 1);
+      for (int i = 0; i < 2; i++) for (int c = 43; c >= 40; c--) issue_ack(c, 1);
+      wait_drained("four banks from both ports");
+      for (int c = 40; c < 44; c++) expect_value(c, 4, "four banks");
+
+      // Random updates on two banks from both ports, every cycle
+      pick = '{60, 61, 64, 65, 68, 69, 72, 73};
+      foreach (pick[i]) issue_arm(pick[i], random_range(STREAM_TEST, 20, 70), PROBE_LIST, (i % 2) == 1);
+      settle_commands("random updates");
+      for (int i = 0; i < 300; i++) begin
+        issue_event(pick[random_range(STREAM_TEST, 0, 7)], random_range(STREAM_TEST, 0, 3));
+        issue_ack(pick[random_range(STREAM_TEST, 0, 7)], random_range(STREAM_TEST, 0, 3));
+      end
+      wait_drained("random updates on two banks");
+      foreach (pick[i]) expect_value(pick[i], int'(model_value[pick[i]]), "random updates");
+      probe_counters("values after back-to-back updates");
+
+      // ARM after the threshold was reached, at the threshold, above it, and at threshold 0
+      issue_event(50, 7);
+      wait_drained("value before the arms");
+      issue_arm(50, 5, PROBE_LIST, 1);
+      settle_commands("arm past the threshold");
+      issue_arm(50, 7, PROBE_LIST, 0);
+      settle_commands("arm at the threshold");
+      issue_arm(50, 8, PROBE_LIST, 0);
+      settle_commands("arm above the value");
+      issue_event(50, 1);
+      issue_arm(51, 0, PROBE_LIST, 1);
+      wait_drained("arms past and at the threshold");
+
+      // ARM on a counter still armed replaces its list
+      issue_arm(52, 10, LIST_A, 0);
+      issue_arm(52, 3, LIST_B, 1);
+      settle_commands("re-arm");
+      issue_event(52, 5);
+      wait_drained("ARM replacing an ARM");
+
+      // SET below and above the threshold, then down again
+      issue_arm(54, 100, PROBE_LIST, 0);
+      issue_set(54, 99);
+      settle_commands("SET below the threshold");
+      issue_set(54, 150);
+      wait_drained("SET above the threshold");
+      expect_value(54, 150, "SET");
+      probe_counters("SET");
+      issue_set(54, 5);
+      settle_commands("SET down");
+      expect_value(54, 5, "SET down");
+      probe_counters("SET down");
+
+      // Saturation at 2^24 - 1
+      issue_set(70, 'hFF_FFFD);
+      settle_commands("saturation");
+      issue_event(70, 2);
+      issue_event(70, 'hFFFF);
+      issue_event(70, 'hFFFF);
+      issue_ack(70, 'hFFFF);
+      wait_drained("saturating updates");
+      expect_value(70, 'hFF_FFFF, "saturation");
+      probe_counters("saturation");
+      issue_arm(71, 'hFF_FFFF, PROBE_LIST, 1);
+      issue_set(71, 'hFF_FFF0);
+      settle_commands("threshold 2^24 - 1");
+      issue_event(71, 8);
+      issue_event(71, 8);
+      issue_event(71, 1);
+      wait_drained("fire at threshold 2^24 - 1");
+
+      // Event and ack on one counter in one cycle
+      for (int t = 0; t < 4; t++) begin
+        issue_arm(80 + t, 4, PROBE_LIST, 0);
+        issue_arm(84 + t, 2, PROBE_LIST, 0);
+      end
+      settle_commands("event and ack in one cycle");
+      for (int t = 0; t < 4; t++) begin
+        offer_pair(80 + t, 3, 2, "event and ack in one cycle");
+        offer_pair(84 + t, 1, 1, "event and ack in one cycle");
+      end
+      wait_drained("event and ack in one cycle");
+      for (int t = 0; t < 4; t++) begin
+        expect_value(80 + t, 5, "event and ack in one cycle");
+        expect_value(84 + t, 2, "event and ack in one cycle");
+      end
+      probe_counters("event and ack in one cycle");
+
+      // Forty fires of 64 headers fill the queue banks, the lanes and the fire queue of sixteen, and the event
+      // FIFO fills while the host event port is held
+      for (int c = 200; c < 240; c++) issue_arm(c, 1, 400, c % 3 == 0);
+      settle_commands("fire queue");
+      tx_stall         = '{1'b1, 1'b1};
+      host_event_stall = 1'b1;
+      low_before       = event_ready_low_cycles;
+      for (int c = 200; c < 240; c++) issue_event(c, 1);
+      wait_cycles(600);
+      if (event_ready_low_cycles == low_before)
+        fail("counter_event_ready never fell with forty fires waiting behind stalled ports");
+      tx_stall         = '{1'b0, 1'b0};
+      host_event_stall = 1'b0;
+      wait_drained("forty fires with the ports stalled");
+
+      arm_race_trials();
+      set_race_trials();
+    endtask
+
+    // ==========================================================================
+    // Runs core_reset and host_reset
+    // ==========================================================================
+
+    task check_first_transfers(string label, bit events, bit acks, bit commands);
+      wait_cycles(8);
+      if (events && (event_first_edge < 0 || event_first_edge != event_ready_edge))
+        fail($sformatf("%s: the counter event offered during the reset was taken at edge %0d, the port was ready at %0d",
+                       label, event_first_edge, event_ready_edge));
+      if (acks && (ack_first_edge < 0 || ack_first_edge != ack_ready_edge))
+        fail($sformatf("%s: the ack offered during the reset was taken at edge %0d, the port was ready at %0d", label,
+                       ack_first_edge, ack_ready_edge));
+      if (commands && (command_first_edge < 0 || command_first_edge != command_ready_edge))
+        fail($sformatf("%s: the command beat offered during the reset was taken at host edge %0d, the port was ready at %0d",
+                       label, command_first_edge, command_ready_edge));
+    endtask
+
+    // Seven one-header lists are rewritten by one command that a reset cuts: each must read old or new, new ones first
+    task cut_command_trial(bit core_side, int address, int counter_base, int delay, int trial);
+      logic [127:0] old_descriptor [7];
+      logic [127:0] new_descriptor [7];
+      logic [127:0] old_header;
+      logic [127:0] new_header;
+      logic [127:0] seen;
+      int           written;
+      bit           gap;
+      string        label;
+      label = $sformatf("%s reset %0d cycles after a descriptor write", core_side ? "core" : "host", delay);
+      for (int i = 0; i < 7; i++) begin
+        old_descriptor[i] = explicit_descriptor(1, 0, i % 4, 460, 'h5000 + 16 * trial + i, i, 512, 1, ranks(0));
+        new_descriptor[i] = explicit_descriptor(1, 0, i % 4, 461, 'h6000 + 16 * trial + i, i, 512, 1, ranks(0));
+        list_scratch.push_back(old_descriptor[i]);
+      end
+      issue_descriptors(address);
+      settle_commands(label);
+      for (int i = 0; i < 7; i++) list_scratch.push_back(new_descriptor[i]);
+      issue_descriptors(address);
+      wait_commands(label);
+      wait_cycles(delay);
+      if (core_side) core_reset_pulse();
+      else host_reset_pulse();
+      wait_ready(label);
+
+      capture_begin(label);
+      for (int i = 0; i < 7; i++) issue_arm(counter_base + i, 0, address + i, 0);
+      settle_commands(label);
+      capture_end(label);
+      written = 0;
+      gap     = 1'b0;
+      for (int i = 0; i < 7; i++) begin
+        old_header = header_for_rank(old_descriptor[i], address + i, 0, 1'b0);
+        new_header = header_for_rank(new_descriptor[i], address + i, 0, 1'b0);
+        if (count_captured_address(address + i) != 1) begin
+          fail($sformatf("%s: %0d headers from address %0d, expected one", label, count_captured_address(address + i),
+                         address + i));
+          continue;
+        end
+        foreach (captured_headers[h]) if (int'(captured_headers[h][44:36]) == address + i) seen = captured_headers[h];
+        if (seen == new_header) begin
+          if (gap) fail($sformatf("%s: address %0d was written after an address that was not", label, address + i));
+          written++;
+          model_list[address + i] = new_descriptor[i];
+        end else if (seen == old_header) begin
+          gap = 1'b1;
+          model_list[address + i] = old_descriptor[i];
+        end else begin
+          fail($sformatf("%s: header %h from address %0d is from neither the old nor the new descriptor", label, seen,
+                         address + i));
+        end
+      end
+      note($sformatf("%s: %0d of 7 descriptors written", label, written));
+    endtask
+
+    // Beats 4 to 7 read as opcode 15, so a block that took them as a new command would post a DISCARD
+    function logic [127:0] cut_beat(int index);
+      logic [127:0] beat;
+      if (index == 0) begin
+        beat        = beat_zero(OP_DESCRIPTOR_WRITE, field_mask(24, 16));
+        beat[24:16] = 9'd40;
+        return beat;
+      end
+      if (index >= 4) return reserved_descriptor(1, 1, 'h7400 + index);
+      return explicit_descriptor(1, 0, 1, 335, 'h7400 + index, 0, 8, 1, ranks(index));
+    endfunction
+
+    task write_reset_lists(int long_descriptors);
+      for (int i = 0; i < long_descriptors; i++)
+        list_scratch.push_back(stride_descriptor(i == long_descriptors - 1, 0, i % 4, 320 + i % 4, 'h7000 + i, 8 * i,
+                                                 128, i, 5, 24));
+      issue_descriptors(0);
+      list_scratch.push_back(explicit_descriptor(1, 0, 3, 333, 'h7200, 400, 16, 8, ranks(15, 0, 1, 14, 2, 13, 3, 12)));
+      issue_descriptors(40);
+      list_scratch.push_back(explicit_descriptor(0, 0, 0, 330, 'h7100, 300, 64, 8, ranks(5, 6, 7, 8, 60, 61, 62, 63)));
+      list_scratch.push_back(stride_descriptor(0, 0, 1, 331, 'h7101, 310, 64, 3, 7, 12));
+      list_scratch.push_back(dissemination_descriptor(1, 0, 2, 332, 'h7102, 320, 27, 25, 9, 3));
+      issue_descriptors(50);
+      list_scratch.push_back(reserved_descriptor(1, 0, 'h7300));
+      issue_descriptors(60);
+    endtask
+
+    task test_core_reset();
+      int start_headers;
+      start_up();
+      load_random_rank_table();
+      write_probe_lists();
+      write_reset_lists(24);
+      issue_control(0, 2000);
+      settle_commands("core reset set-up");
+      issue_event(5, 7);
+      issue_set(9, 50);
+      issue_arm(6, 100, PROBE_LIST, 1);
+      settle_commands("core reset set-up");
+      wait_drained("core reset set-up");
+
+      // Core reset in mid-traffic, with an event and an ack offered while it lasts
+      set_back_pressure(60, 60, 80, 50, 30, 0);
+      ack_mode = ACK_AUTO;
+      issue_arm(20, 1, 0, 1);
+      issue_arm(21, 1, 50, 0);
+      settle_commands("traffic");
+      start_headers = headers_taken;
+      issue_event(20, 1);
+      issue_event(21, 1);
+      for (int i = 0; i < 200; i++) issue_event(300 + i % 8, 1);
+      wait_headers(start_headers + 100, "traffic before the core reset");
+      core_reset_assert();
+      wait_cycles(RESET_SETTLE + 2);
+      event_queue.delete();
+      ack_queue.delete();
+      ack_mode = ACK_NONE;
+      issue_event(9, 3);
+      issue_ack(9, 2);
+      wait_cycles(CORE_RESET_HOLD - RESET_SETTLE - 2);
+      core_reset_release();
+      wait_ready("after a core reset in mid-traffic");
+      check_first_transfers("core reset in mid-traffic", 1, 1, 0);
+      set_back_pressure(100, 100, 100, 0, 0, 0);
+      ack_mode = ACK_AUTO;
+      wait_drained("after a core reset in mid-traffic");
+
+      // Counters cleared, lists and rank table kept, resend delay back to 0
+      expect_value(9, 5, "counter updated in the first cycle after the reset");
+      expect_value(5, 0, "counter cleared by the reset");
+      probe_counters("counters after the core reset");
+      issue_event(6, 200);
+      wait_drained("arm cleared by the reset");
+      issue_arm(22, 0, 0, 0);
+      issue_arm(23, 0, 50, 1);
+      wait_drained("lists and rank table after the core reset");
+      issue_nack(50, 3);
+      issue_nack(52, 7);
+      wait_drained("resend delay cleared by the core reset", 1000);
+
+      // Core reset with four beats of an 8-beat command taken, the rest offered while it lasts
+      for (int i = 0; i < 4; i++) host_queue.push_back({1'b0, cut_beat(i)});
+      wait_commands("first beats of the cut command");
+      core_reset_assert();
+      wait_cycles(OFFER_DELAY);
+      for (int i = 4; i < 8; i++) host_queue.push_back({i == 7, cut_beat(i)});
+      issue_arm(24, 0, 50, 0);
+      wait_cycles(CORE_RESET_HOLD - OFFER_DELAY);
+      core_reset_release();
+      wait_ready("after a core reset in a command");
+      check_first_transfers("core reset in a command", 0, 0, 1);
+      wait_drained("command after the cut command");
+      issue_arm(25, 0, 40, 0);
+      wait_drained("list under the cut command");
+
+      // An ARM offered during the reset is taken when the port is ready
+      core_reset_assert();
+      wait_cycles(OFFER_DELAY);
+      issue_arm(26, 0, 40, 1);
+      wait_cycles(CORE_RESET_HOLD - OFFER_DELAY);
+      core_reset_release();
+      wait_ready("after a core reset with an ARM offered");
+      check_first_transfers("ARM offered during a core reset", 0, 0, 1);
+      wait_drained("ARM offered during a core reset");
+
+      // Commands cut while the decoder executes them
+      cut_command_trial(1'b1, 100, 400, 0, 0);
+      cut_command_trial(1'b1, 100, 410, 5, 1);
+      cut_command_trial(1'b1, 100, 420, 10, 2);
+      cut_command_trial(1'b1, 100, 430, 16, 3);
+
+      // Core reset with port 0 stalled and its queue bank full
+      tx_stall = '{1'b1, 1'b1};
+      issue_arm(27, 0, 0, 0);
+      issue_arm(28, 0, 0, 0);
+      settle_commands("full queue bank");
+      wait_cycles(500);
+      tx_stall[1] = 1'b0;
+      wait_cycles(300);
+      if (!tx0_valid) fail("port 0 offers no header after 800 stalled cycles");
+      core_reset_pulse();
+      tx_stall[0] = 1'b0;
+      wait_ready("after a core reset with a full queue bank");
+      wait_quiet(300, 20000, "stale headers after the sweep");
+      wait_drained("no stale header after the sweep");
+      issue_arm(29, 0, 50, 0);
+      issue_arm(30, 0, 0, 1);
+      wait_drained("both ports after a reset with a full queue bank");
+    endtask
+
+    task test_host_reset();
+      int start_headers;
+      int start_beats;
+      start_up();
+      load_random_rank_table();
+      write_probe_lists();
+      write_reset_lists(40);
+      issue_control(0, 300);
+      settle_commands("host reset set-up");
+      issue_event(5, 7);
+      issue_arm(6, 10, 50, 1);
+      settle_commands("host reset set-up");
+      wait_drained("host reset set-up");
+
+      // Host reset in mid-traffic, in the second of a stream of commands
+      set_back_pressure(30, 30, 100, 30, 30, 0);
+      ack_mode = ACK_AUTO;
+      issue_arm(20, 1, 0, 1);
+      settle_commands("traffic");
+      start_headers = headers_taken;
+      issue_event(20, 1);
+      for (int i = 0; i < 300; i++) issue_event(300 + i % 8, 1);
+      wait_headers(start_headers + 50, "traffic before the host reset");
+      wait_host_event_seen(notify_event(20, 0), "NOTIFY before the host reset");
+      start_beats = beats_taken;
+      for (int group = 0; group < 4; group++) begin
+        for (int i = 0; i < 7; i++) list_scratch.push_back(random_descriptor(1, 333, STREAM_TEST));
+        issue_descriptors(200 + 7 * group);
+      end
+      wait_beats(start_beats + 11, "beats before the host reset");
+      host_reset_assert();
+      wait_host_cycles(10);
+      issue_event(6, 10);
+      wait_host_cycles(HOST_RESET_HOLD - 10);
+      issue_arm(7, 0, 60, 1);
+      host_reset_release();
+      for (int a = 200; a < 228; a++) model_list_known[a] = 1'b0;
+      wait_ready("after a host reset in mid-traffic");
+      check_first_transfers("host reset in mid-traffic", 0, 0, 1);
+      set_back_pressure(100, 100, 100, 0, 0, 0);
+      wait_drained("traffic through a host reset", 30000);
+
+      // Counters, lists and the resend delay kept
+      expect_value(5, 7, "counter kept by the host reset");
+      probe_counters("counters after the host reset");
+      issue_arm(21, 0, 50, 0);
+      wait_drained("lists after the host reset");
+      issue_nack(50, 2);
+      issue_nack(51, 3);
+      wait_drained("resend delay kept by the host reset");
+
+      // Host reset with four beats of an 8-beat command taken
+      for (int i = 0; i < 4; i++) host_queue.push_back({1'b0, cut_beat(i)});
+      wait_commands("first beats of the cut command");
+      host_reset_assert();
+      wait_host_cycles(HOST_RESET_HOLD);
+      issue_arm(22, 0, 40, 0);
+      host_reset_release();
+      wait_ready("after a host reset in a command");
+      check_first_transfers("host reset in a command", 0, 0, 1);
+      wait_drained("list under the command cut by a host reset");
+
+      // Commands cut while the decoder executes them
+      cut_command_trial(1'b0, 100, 400, 0, 0);
+      cut_command_trial(1'b0, 100, 410, 4, 1);
+      cut_command_trial(1'b0, 100, 420, 9, 2);
+    endtask
+
+    // ==========================================================================
+    // Run stress
+    // ==========================================================================
+
+    task stress_epoch(int epoch);
+      int           base;
+      int           address;
+      int           length;
+      int           heads     [$];
+      int           ends      [$];
+      int           increments[$];
+      int           targets   [$];
+      int           swap_index;
+      int           threshold;
+      int           sum;
+      int           completion;
+      int           headers_by_counter [4];
+      bit           fires     [8];
+      bit           used_word [128];
+      bit           used_address [512];
+      int           action;
+      int           start;
+      logic [127:0] beat;
+      string        label;
+      label = $sformatf("stress epoch %0d", epoch);
+      base  = 10 + 80 * epoch;
+
+      set_back_pressure(random_range(STREAM_TEST, 25, 100), random_range(STREAM_TEST, 25, 100),
+                        random_range(STREAM_TEST, 30, 100), random_range(STREAM_TEST, 0, 60),
+                        random_range(STREAM_TEST, 0, 60), random_range(STREAM_TEST, 0, 40));
+      ack_mode     = ACK_RANDOM;
+      nack_percent = random_range(STREAM_TEST, 0, 15);
+      issue_control(0, random_range(STREAM_TEST, 0, 80));
+      for (int i = 0; i < 10; i++) begin
+        address = random_range(STREAM_TEST, 0, 127);
+        for (int e = 0; e < 4; e++) node_plan[4 * address + e] = 16'(random_word(STREAM_TEST));
+        issue_rank_words(address, 1);
+      end
+
+      // Eight lists of the first round, then four armed on completion counters
+      address = random_range(STREAM_TEST, 0, 40);
+      for (int a = 0; a < 512; a++) used_address[a] = 1'b0;
+      for (int list = 0; list < 12; list++) begin
+        length = random_range(STREAM_TEST, 1, 6);
+        heads.push_back(address);
+        for (int i = 0; i < length; i++) begin
+          completion = (list < 8) ? base + 30 + random_range(STREAM_TEST, 0, 3) : base + 40 + random_range(STREAM_TEST, 0, 3);
+          list_scratch.push_back(random_descriptor(i == length - 1, completion, STREAM_TEST));
+          used_address[address + i] = 1'b1;
+        end
+        issue_descriptors(address);
+        ends.push_back(address + length - 1);
+        address += length + random_range(STREAM_TEST, 0, 8);
+      end
+      settle_commands(label);
+
+      // Trigger counters: most reach their threshold
+      for (int c = 0; c < 4; c++) headers_by_counter[c] = 0;
+      for (int list = 0; list < 8; list++) begin
+        threshold = random_range(STREAM_TEST, 1, 12);
+        fires[list] = chance(STREAM_TEST, 85);
+        issue_arm(base + list, threshold, heads[list], chance(STREAM_TEST, 50));
+        sum = 0;
+        while (fires[list] ? sum < threshold : sum + 4 < threshold) begin
+          increments.push_back(random_range(STREAM_TEST, 1, 4));
+          targets.push_back(base + list);
+          sum += increments[increments.size() - 1];
+        end
+        if (fires[list] && chance(STREAM_TEST, 30)) begin
+          increments.push_back(random_range(STREAM_TEST, 1, 4));
+          targets.push_back(base + list);
+        end
+        if (fires[list])
+          for (int a = heads[list]; a <= ends[list]; a++)
+            headers_by_counter[int'(model_list[a][14:6]) - base - 30] += header_count(model_list[a]);
+      end
+      for (int c = 0; c < 4; c++)
+        issue_arm(base + 30 + c, int'(model_value[base + 30 + c]) + headers_by_counter[c], heads[8 + c],
+                  chance(STREAM_TEST, 50));
+
+      // Unused words of the rank table and unused addresses take background writes
+      for (int w = 0; w < 128; w++) used_word[w] = 1'b0;
+      for (int list = 0; list < 12; list++)
+        for (int a = heads[list]; a <= ends[list]; a++) begin
+          expand(model_list[a], a);
+          for (int e = 0; e < expansion.size(); e++)
+            used_word[((int'(model_list[a][39:31]) + int'(expansion[e][24:16])) % 512) / 4] = 1'b1;
+        end
+      for (int i = 0; i < 40; i++) begin
+        increments.push_back(random_range(STREAM_TEST, 0, 5));
+        targets.push_back(base + 50 + random_range(STREAM_TEST, 0, 19));
+      end
+      for (int i = increments.size() - 1; i > 0; i--) begin
+        swap_index = random_range(STREAM_TEST, 0, i);
+        {increments[i], increments[swap_index]} = {increments[swap_index], increments[i]};
+        {targets[i], targets[swap_index]} = {targets[swap_index], targets[i]};
+      end
+      settle_commands(label);
+      wait_drained({label, " set-up"});
+
+      // Traffic, with background commands that must not change the outcome
+      foreach (increments[i]) issue_event(targets[i], increments[i]);
+      for (int i = 0; i < 12; i++) begin
+        wait_cycles(random_range(STREAM_TEST, 20, 120));
+        action = random_range(STREAM_TEST, 0, 6);
+        case (action)
+          0: issue_raw(beat_zero(random_range(STREAM_TEST, 6, 15), '0), random_range(STREAM_TEST, 1, 8));
+          1: issue_raw(beat_zero(random_range(STREAM_TEST, 0, 15), '0), random_range(STREAM_TEST, 9, 11));
+          2: issue_arm(base + 50 + random_range(STREAM_TEST, 0, 19), 'h80_0000 + random_range(STREAM_TEST, 0, 1000),
+                       PROBE_LIST, chance(STREAM_TEST, 50));
+          3: issue_set(base + 50 + random_range(STREAM_TEST, 0, 19), random_range(STREAM_TEST, 0, 'h3F_FFFF));
+          4: begin
+            address = random_range(STREAM_TEST, 0, 504);
+            start   = 1;
+            for (int a = address; a < address + 7; a++) if (used_address[a] || a >= 500) start = 0;
+            if (start != 0) begin
+              for (int a = 0; a < 7; a++) list_scratch.push_back(random_descriptor(a == 6, 0, STREAM_TEST));
+              issue_descriptors(address);
+            end
+          end
+          5: begin
+            address = random_range(STREAM_TEST, 0, 127);
+            if (!used_word[address]) begin
+              for (int e = 0; e < 4; e++) node_plan[4 * address + e] = 16'(random_word(STREAM_TEST));
+              issue_rank_words(address, 1);
+            end
+          end
+          default: issue_control(random_range(STREAM_TEST, 1, 255), random_word(STREAM_TEST));
+        endcase
+      end
+      wait_drained(label, 60000);
+      note($sformatf("%s: %0d headers, %0d resent, %0d fenced headers checked", label, headers_checked,
+                     resends_checked, fences_checked));
+    endtask
+
+    task test_stress();
+      start_up();
+      load_random_rank_table();
+      write_probe_lists();
+      junk_bits = 1'b1;
+      for (int epoch = 0; epoch < 6; epoch++) stress_epoch(epoch);
+    endtask
+
+    // ==========================================================================
+    // Run protocol
+    // ==========================================================================
+
+    // Offers on the event and ack ports, one entry a cycle: counter < 0 leaves the cycle idle
+    function void add_pattern(bit ack_port, int counter, int amount);
+      logic [32:0] entry;
+      entry = '0;
+      if (counter >= 0) entry = {1'b1, ack_port ? ack_word(counter, amount, STREAM_TEST)
+                                                 : event_word(counter, amount, STREAM_TEST)};
+      if (ack_port) ack_pattern.push_back(entry);
+      else event_pattern.push_back(entry);
+    endfunction
+
+    task play_pattern(int parity, string label);
+      pattern_parity = parity;
+      pattern_go     = 1'b1;
+      wait_drained(label);
+    endtask
+
+    function int logged_count(int address, int port);
+      int count;
+      count = 0;
+      foreach (logged_header[i])
+        if (int'(logged_header[i][44:36]) == address && (port < 0 || logged_port[i] == port)) count++;
+      return count;
+    endfunction
+
+    // Counterexamples of the message model
+    task protocol_fences();
+      int last_stride;
+      int resent_edge;
+      int fenced_edge;
+      int held;
+
+      // Fence held in the crossbar
+      list_scratch.push_back(stride_descriptor(0, 0, 0, 5, 'h16, 0, 512, 0, 1, 8));
+      list_scratch.push_back(explicit_descriptor(1, 1, 1, 5, 'h17, 0, 512, 2, ranks(100, 101)));
+      issue_descriptors(16);
+      issue_arm(1, 1, 16, 0);
+      settle_commands("fence held in the crossbar");
+      issue_event(1, 1);
+      wait_drained("fence held in the crossbar");
+
+      // Every header of a fenced descriptor waits, with either port held
+      list_scratch.push_back(explicit_descriptor(0, 0, 0, 5, 'h32, 0, 512, 8, ranks(0, 1, 2, 3, 4, 5, 6, 7)));
+      list_scratch.push_back(explicit_descriptor(1, 1, 0, 5, 'h33, 0, 512, 8, ranks(8, 9, 10, 11, 12, 13, 14, 15)));
+      issue_descriptors(32);
+      for (int swap = 0; swap < 2; swap++) begin
+        held           = swap;
+        tx_stall[held] = 1'b1;
+        issue_set(2, 0);
+        issue_arm(2, 1, 32, 0);
+        settle_commands("every fenced header waits");
+        issue_event(2, 1);
+        wait_cycles(200);
+        logged_header.delete();
+        logged_edge.delete();
+        logged_port.delete();
+        log_headers    = 1'b1;
+        tx_stall[held] = 1'b0;
+        wait_drained("every fenced header waits");
+        log_headers = 1'b0;
+        if (logged_count(32, held) == 0)
+          fail($sformatf("every fenced header waits: no header of descriptor 32 left port %0d after its release, so the case was not reached",
+                         held));
+      end
+
+      // A fence waits for a resend job handed before it
+      list_scratch.push_back(explicit_descriptor(1, 0, 0, 3, 'h00, 0, 512, 1, ranks(10)));
+      issue_descriptors(0);
+      list_scratch.push_back(stride_descriptor(1, 0, 2, 4, 'h16, 0, 512, 0, 1, 256));
+      issue_descriptors(16);
+      list_scratch.push_back(explicit_descriptor(1, 1, 1, 5, 'h40, 0, 512, 1, ranks(20)));
+      issue_descriptors(40);
+      issue_control(0, 0);
+      for (int c = 0; c < 3; c++) issue_set(c, 0);
+      issue_arm(0, 1, 0, 0);
+      issue_arm(1, 1, 16, 0);
+      issue_arm(2, 1, 40, 0);
+      settle_commands("fence after a resend job");
+      issue_event(0, 1);
+      wait_drained("fence after a resend job");
+      tx_stall = '{1'b1, 1'b1};
+      issue_event(1, 1);
+      wait_cycles(600);
+      if (!tx0_valid || !tx1_valid) fail("fence after a resend job: a port has nothing to send after 600 stalled cycles");
+      resend_handoff_margin = 50;
+      issue_nack(0, 10);
+      wait_cycles(50);
+      resend_handoff_margin = -1;
+      issue_event(2, 1);
+      wait_cycles(50);
+      logged_header.delete();
+      logged_edge.delete();
+      logged_port.delete();
+      log_headers = 1'b1;
+      tx_stall    = '{1'b0, 1'b0};
+      wait_drained("fence after a resend job");
+      log_headers = 1'b0;
+      last_stride = -1;
+      resent_edge = -1;
+      fenced_edge = -1;
+      foreach (logged_header[i]) begin
+        if (logged_header[i][61]) resent_edge = logged_edge[i];
+        else if (int'(logged_header[i][44:36]) == 16) last_stride = logged_edge[i];
+        else if (int'(logged_header[i][44:36]) == 40) fenced_edge = logged_edge[i];
+      end
+      if (logged_header.size() != 258)
+        fail($sformatf("fence after a resend job: %0d headers after the release, expected 258", logged_header.size()));
+      if (resent_edge < 0 || fenced_edge < 0 || resent_edge > fenced_edge || last_stride > fenced_edge)
+        fail($sformatf("fence after a resend job: resent header at edge %0d, last stride header at %0d, fenced header at %0d",
+                       resent_edge, last_stride, fenced_edge));
+    endtask
+
+    // Counterexamples of the counter bank model
+    task protocol_counters();
+      list_scratch.push_back(explicit_descriptor(1, 0, 0, 7, 'h48, 0, 512, 1, ranks(48)));
+      issue_descriptors(48);
+      list_scratch.push_back(explicit_descriptor(1, 0, 1, 7, 'h52, 0, 512, 1, ranks(52)));
+      issue_descriptors(52);
+
+      // Forward from the sum register clears armed: three events, then three events with three acks
+      for (int with_acks = 0; with_acks < 2; with_acks++) begin
+        issue_set(6, 0);
+        issue_arm(6, 2, 48, 1);
+        settle_commands("forward from the sum register");
+        for (int i = 0; i < 3; i++) begin
+          add_pattern(0, 6, 1);
+          if (with_acks == 1) add_pattern(1, 6, 1);
+        end
+        play_pattern(-1, "forward from the sum register");
+      end
+
+      // Forward from the write-back register: one to three idle cycles, or another counter of the bank between
+      for (int gap = 1; gap <= 4; gap++) begin
+        issue_set(9, 0);
+        issue_set(13, 0);
+        issue_arm(9, 2, 52, 0);
+        settle_commands("forward from the write-back register");
+        add_pattern(0, 9, 1);
+        if (gap == 4) add_pattern(0, 13, 1);
+        else for (int i = 0; i < gap; i++) add_pattern(0, -1, 0);
+        add_pattern(0, 9, 1);
+        play_pattern(-1, "forward from the write-back register");
+      end
+
+      // The write-back waits for a write slot
+      for (int count = 2; count <= 4; count++) begin
+        issue_set(10, 0);
+        settle_commands("write-back slot");
+        for (int i = 0; i < count; i++) add_pattern(0, 10, 1);
+        play_pattern(-1, "write-back slot");
+        wait_cycles(20);
+        issue_arm(10, count, 52, 0);
+        wait_drained("write-back slot");
+      end
+
+      // A new counter only into a read slot, starting at an even and an odd edge after ready rose
+      for (int parity = 0; parity < 2; parity++) begin
+        for (int c = 0; c <= 8; c += 4) issue_set(c, 0);
+        for (int c = 0; c <= 8; c += 4) issue_arm(c, 1, 52, 0);
+        settle_commands("read slot");
+        for (int c = 0; c <= 8; c += 4) add_pattern(0, c, 1);
+        play_pattern(parity, "read slot");
+      end
+    endtask
+
+    task test_protocol();
+      start_up();
+      for (int e = 0; e < 512; e++) node_plan[e] = 16'(e);
+      issue_rank_words(0, 128);
+      settle_commands("rank table");
+      set_back_pressure(100, 100, 100, 0, 0, 0);
+      ack_mode = ACK_NONE;
+      protocol_fences();
+      protocol_counters();
+
+      // A sum past 2^24 - 1 saturates instead of wrapping below the threshold
+      issue_set(16, 'hFF_FFF0);
+      issue_arm(16, 'hFF_FFFE, 52, 0);
+      settle_commands("saturation");
+      issue_event(16, 'hFFFF);
+      wait_drained("saturation");
+    endtask
+
+    task finish_run();
+      wait_quiet(200, 20000, "end of run");
+      if (outstanding() > 0) fail({"end of run: still expected:", describe_outstanding()});
+      $display("SUMMARY [%s] %0d headers, %0d host events, %0d resent headers and %0d fenced headers checked in %0d cycles",
+               test_name, headers_checked, host_events_checked, resends_checked, fences_checked, core_cycle);
+      if (error_count == 0) $display("BENCH PASS");
+      else $display("BENCH FAIL [%s] %0d failures", test_name, error_count);
+      $finish;
+    endtask
+
+  endclass
+
+  bench_sequences sequences;
+
+  // ==========================================================================
+  // Run control
+  // ==========================================================================
+
+  initial begin
+    real limit_ns;
+    if (!$value$plusargs("watchdog_ns=%f", limit_ns)) limit_ns = 200000.0;
+    #(limit_ns);
+    $display("BENCH FAIL [%s] watchdog: the run did not end within %0.0f ns", test_name, limit_ns);
+    $finish;
+  end
+
+  initial begin
+    int seed;
+    sequences = new;
+    if (!$value$plusargs("test=%s", test_name)) test_name = "none";
+    if (!$value$plusargs("seed=%d", seed)) seed = 1;
+    seed_random(seed);
+    $display("TEST %s, seed %0d", test_name, seed);
+    case (test_name)
+      "workload":   sequences.test_workload();
+      "expansion":  sequences.test_expansion();
+      "rounds":     sequences.test_rounds();
+      "fences":     sequences.test_fences();
+      "resend":     sequences.test_resend();
+      "commands":   sequences.test_commands();
+      "counters":   sequences.test_counters();
+      "core_reset": sequences.test_core_reset();
+      "host_reset": sequences.test_host_reset();
+      "stress":     sequences.test_stress();
+      "protocol":   sequences.test_protocol();
+      default:      fail($sformatf("no test named %s", test_name));
+    endcase
+    sequences.finish_run();
+  end
+
+endmodule
