@@ -17,6 +17,7 @@ module scatter_engine_tb;
   localparam int  CORE_RESET_HOLD       = 40;
   localparam int  HOST_RESET_HOLD       = 16;
   localparam int  RESET_SETTLE          = 6;
+  localparam real SHORTEST_RESET_NS     = 8.0;
   localparam int  SWEEP_CYCLES          = 128;
   localparam int  READY_TIMEOUT         = 2000;
   localparam int  CASE_START_IDLE       = 64;
@@ -38,6 +39,9 @@ module scatter_engine_tb;
   localparam int  LIST_B                = 502;
   localparam int  LIST_C                = 503;
   localparam int  LIST_D                = 504;
+
+  // One-header lists, each on the counter of its own number, that host reset trials fire
+  localparam int  STREAM_BASE           = 440;
 
   localparam int OP_DESCRIPTOR_WRITE = 1;
   localparam int OP_ARM              = 2;
@@ -1789,6 +1793,49 @@ module scatter_engine_tb;
     // Run expansion
     // ==========================================================================
 
+    // Lists of every kind in four classes, each descriptor with at least one header, with split strides and
+    // long explicit descriptors holding lanes while single-header descriptors pass them
+    task mixed_rate();
+      int          start;
+      int          count;
+      int          expected;
+      int          span;
+      real         rate;
+      logic [71:0] rank_fields;
+      ack_mode = ACK_NONE;
+      for (int a = 0; a < 256; a++) begin
+        for (int r = 0; r < 8; r++) rank_fields[9 * r +: 9] = 9'(random_range(STREAM_TEST, 0, 99));
+        case (a % 8)
+          0: list_scratch.push_back(explicit_descriptor(a % 32 == 31, 0, a % 4, 460, a, 50, 100, 8, rank_fields));
+          1: list_scratch.push_back(stride_descriptor(a % 32 == 31, 0, (a / 8) % 4, 461, a, 60, 100, a % 100, 7, 9 + a % 12));
+          2: list_scratch.push_back(dissemination_descriptor(a % 32 == 31, 0, (a + 1) % 4, 462, a, 70, 100, a % 100, 9, 1));
+          3: list_scratch.push_back(explicit_descriptor(a % 32 == 31, 0, 2, 463, a, 80, 100, 1, rank_fields));
+          4: list_scratch.push_back(stride_descriptor(a % 32 == 31, 0, 3, 464, a, 90, 100, 3, 11, 1 + a % 3));
+          5: list_scratch.push_back(dissemination_descriptor(a % 32 == 31, 0, a % 4, 465, a, 100, 100, 99, 33, 3));
+          6: list_scratch.push_back(explicit_descriptor(a % 32 == 31, 0, 1, 466, a, 110, 100, 1 + a % 7, rank_fields));
+          default: list_scratch.push_back(dissemination_descriptor(a % 32 == 31, 0, 0, 467, a, 120, 100, 5, 1, 2));
+        endcase
+      end
+      issue_descriptors(0);
+      for (int list = 0; list < 8; list++) issue_arm(40 + list, 1, 32 * list, 0);
+      settle_commands("mixed lists");
+      wait_drained("mixed lists set-up");
+      expected = 0;
+      for (int a = 0; a < 256; a++) expected += header_count(model_list[a]);
+
+      start             = headers_taken;
+      first_header_edge = -1;
+      for (int list = 0; list < 8; list++) issue_event(40 + list, 1);
+      wait_drained("mixed lists", 20000);
+      count = headers_taken - start;
+      span  = last_header_edge - first_header_edge + 1;
+      rate  = real'(count) / real'(span);
+      note($sformatf("mixed lists: %0d headers in %0d cycles, %0.3f headers per cycle", count, span, rate));
+      if (count != expected) fail($sformatf("mixed lists: %0d headers, expected %0d", count, expected));
+      if (rate < HEADERS_PER_CYCLE_MIN)
+        fail($sformatf("mixed lists: %0.4f headers per cycle, at least %0.2f required", rate, HEADERS_PER_CYCLE_MIN));
+    endtask
+
     task test_expansion();
       start_up();
       load_random_rank_table();
@@ -1855,6 +1902,21 @@ module scatter_engine_tb;
       issue_event(6, 1);
       issue_event(7, 1);
       wait_drained("one list fired twice");
+
+      set_back_pressure(100, 100, 100, 0, 0, 0);
+      mixed_rate();
+
+      // The same lists with port 1 stalled and port 0 throttled, so that every lane waits on the lane-to-bank
+      // arbiter with headers ready
+      set_back_pressure(50, 100, 100, 0, 0, 0);
+      tx_stall[1] = 1'b1;
+      for (int list = 0; list < 8; list++) issue_arm(48 + list, 0, 32 * list, 0);
+      settle_commands("mixed lists behind a stalled port");
+      wait_cycles(300);
+      tx_stall[1] = 1'b0;
+      wait_drained("mixed lists behind a stalled port");
+      set_back_pressure(70, 80, 80, 20, 20, 10);
+      ack_mode = ACK_AUTO;
 
       play_cases("expansion");
     endtask
@@ -2172,6 +2234,25 @@ module scatter_engine_tb;
       issue_descriptors(20);
       issue_arm(4, 0, 20, 0);
       wait_drained("list after the rewrite");
+
+      // Nacks every cycle while a long list is read, so that resend reads and list reads meet at the scheduler,
+      // first after a delay change and then right after a core reset
+      for (int a = 0; a < 96; a++)
+        list_scratch.push_back(dissemination_descriptor(a == 95, 0, a % 4, 320, 'h0100 + a, 0, 64, a % 64, 5, 1));
+      issue_descriptors(100);
+      set_back_pressure(100, 100, 100, 0, 0, 0);
+      issue_control(0, 0);
+      for (int pass = 0; pass < 2; pass++) begin
+        issue_arm(5, 1, 100, 0);
+        settle_commands("nacks against a list read");
+        issue_event(5, 1);
+        for (int i = 0; i < 48; i++) issue_nack(i % 3, i % 27);
+        wait_drained("nacks against a list read");
+        if (pass == 0) begin
+          core_reset_pulse();
+          wait_ready("after a core reset between nack streams");
+        end
+      end
     endtask
 
     // ==========================================================================
@@ -2799,6 +2880,38 @@ module scatter_engine_tb;
       issue_arm(29, 0, 50, 0);
       issue_arm(30, 0, 0, 1);
       wait_drained("both ports after a reset with a full queue bank");
+
+      // Shortest core reset, with both ports stalled and every lane holding headers and a lookup
+      tx_stall = '{1'b1, 1'b1};
+      issue_arm(31, 0, 0, 0);
+      settle_commands("shortest core reset");
+      wait_cycles(400);
+      core_reset_assert();
+      wait_cycles(int'($ceil(SHORTEST_RESET_NS / core_period_ns)));
+      core_reset_release();
+      tx_stall = '{1'b0, 1'b0};
+      wait_ready("after the shortest core reset");
+      wait_quiet(300, 20000, "stale headers after the shortest core reset");
+      wait_drained("no stale header after the shortest core reset");
+      issue_arm(32, 0, 0, 1);
+      issue_arm(33, 0, 50, 0);
+      wait_drained("lists after the shortest core reset");
+
+      // Every counter armed above its value before a reset, then an event that a kept arm would fire, and a
+      // probe of the value in every row of every bank
+      ack_mode = ACK_NONE;
+      for (int c = 0; c < 512; c++) begin
+        issue_arm(c, 1000, PROBE_LIST + c % 5, 1);
+        issue_set(c, 7);
+      end
+      settle_commands("every counter armed");
+      wait_drained("every counter armed");
+      core_reset_pulse();
+      wait_ready("after a core reset with every counter armed");
+      for (int c = 0; c < 512; c++) issue_event(c, 1000);
+      wait_drained("events on every counter after the sweep");
+      for (int c = 0; c < 512; c++) expect_value(c, 1000, "every counter after the sweep");
+      probe_counters("every row of every bank after the sweep");
     endtask
 
     task test_host_reset();
@@ -2867,6 +2980,49 @@ module scatter_engine_tb;
       cut_command_trial(1'b0, 100, 400, 0, 0);
       cut_command_trial(1'b0, 100, 410, 4, 1);
       cut_command_trial(1'b0, 100, 420, 9, 2);
+
+      // ARM streams cut by a host reset at several points
+      for (int i = 0; i < 32; i++)
+        list_scratch.push_back(explicit_descriptor(1, 0, i % 4, 470, 'hC000 + i, i, 512, 1, ranks(0)));
+      issue_descriptors(STREAM_BASE);
+      settle_commands("ARM stream lists");
+      arm_stream_trial(2, 0);
+      arm_stream_trial(6, 1);
+      arm_stream_trial(11, 0);
+      arm_stream_trial(17, 2);
+      arm_stream_trial(24, 1);
+      arm_stream_trial(30, 0);
+    endtask
+
+    // Thirty-two single-beat ARMs, each firing its own one-header list at once. The ARMs that ran before the reset
+    // must be the first ones sent, each once, and every later one is lost.
+    task arm_stream_trial(int beats_before, int delay);
+      int    start_beats;
+      int    taken;
+      int    ran;
+      int    seen;
+      string label;
+      label = $sformatf("host reset after %0d beats of an ARM stream", beats_before);
+      capture_begin(label);
+      start_beats = beats_taken;
+      for (int i = 0; i < 32; i++) issue_arm(STREAM_BASE + i, 0, STREAM_BASE + i, 0);
+      wait_beats(start_beats + beats_before, label);
+      wait_cycles(delay);
+      host_reset_pulse();
+      taken = beats_taken - start_beats;
+      wait_ready(label);
+      capture_end(label);
+      ran = 0;
+      while (ran < 32 && count_captured_address(STREAM_BASE + ran) == 1) ran++;
+      for (int i = ran; i < 32; i++) begin
+        seen = count_captured_address(STREAM_BASE + i);
+        if (seen != 0)
+          fail($sformatf("%s: ARM %0d ran %0d times, but only the first %0d ran once each", label, i, seen, ran));
+      end
+      if (captured_headers.size() != ran)
+        fail($sformatf("%s: %0d headers for %0d ARMs that ran", label, captured_headers.size(), ran));
+      if (ran > taken) fail($sformatf("%s: %0d ARMs ran, but the port took only %0d beats", label, ran, taken));
+      note($sformatf("%s: %0d of %0d ARMs taken ran", label, ran, taken));
     endtask
 
     // ==========================================================================
