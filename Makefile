@@ -1,0 +1,146 @@
+# =============================================================================
+# Makefile
+# scatter_engine implementation and hand-off views
+# =============================================================================
+
+DESIGN  := scatter_engine
+BUILD   := build/$(DESIGN)
+LIB     := flow/lib
+BLOCK   := flow/$(DESIGN)
+THREADS := 8
+
+export FLOW_BLOCK   := $(BLOCK)
+export FLOW_BUILD   := $(BUILD)
+export FLOW_THREADS := $(THREADS)
+export TMPDIR       := /tmp
+export QT_QPA_PLATFORM := offscreen
+
+RUN      := $(LIB)/run.sh
+STAMP    := $(LIB)/stamp.sh
+OPENROAD := openroad -no_init -no_splash -threads $(THREADS) -exit
+
+# =============================================================================
+# Inputs by stage
+# =============================================================================
+RTL       := $(shell jq -r '.files[]' design.json)
+SDC       := constraints/func.sdc constraints/shift.sdc /opt/signoff/sdc.tcl
+SETUP     := $(BLOCK)/setup.tcl
+COMMON    := $(LIB)/common.tcl $(LIB)/checks.tcl $(LIB)/report.tcl $(LIB)/run.sh $(SETUP)
+TOOLS     := yosys=$(shell yosys -V | tr -cs 'A-Za-z0-9.+' '_') openroad=$(shell openroad -version | tr -cs 'A-Za-z0-9.+' '_') threads=$(THREADS)
+
+SYNTH_IN     := design.json $(RTL) $(LIB)/synth.tcl $(SETUP) $(LIB)/run.sh
+FLOORPLAN_IN := $(BUILD)/synth/$(DESIGN).v $(LIB)/floorplan.tcl $(LIB)/scan.tcl $(LIB)/pdn.tcl \
+                $(BLOCK)/floorplan.tcl $(BLOCK)/rules.tcl $(COMMON)
+GPL_IN       := $(BUILD)/floorplan/$(DESIGN).odb $(LIB)/gpl.tcl $(LIB)/constraints.tcl \
+                $(BLOCK)/rules.tcl $(SDC) $(COMMON)
+PLACE_IN     := $(BUILD)/gpl/$(DESIGN).odb $(LIB)/place.tcl $(LIB)/timing.tcl \
+                $(BLOCK)/rules.tcl $(SDC) $(COMMON)
+CTS_IN       := $(BUILD)/place/$(DESIGN).odb $(LIB)/cts.tcl $(LIB)/timing.tcl \
+                $(BLOCK)/clock.tcl $(BLOCK)/rules.tcl $(SDC) $(COMMON)
+ROUTE_IN     := $(BUILD)/cts/$(DESIGN).odb $(LIB)/route.tcl $(BLOCK)/rules.tcl $(SDC) $(COMMON)
+FINAL_IN     := $(BUILD)/route/$(DESIGN).odb $(LIB)/final.tcl $(LIB)/gds.sh $(BLOCK)/eco.tcl $(COMMON)
+VIEWS_IN     := $(BUILD)/final/$(DESIGN).odb $(LIB)/views.tcl $(LIB)/liberty.tcl $(SDC) $(COMMON)
+
+# =============================================================================
+# Targets
+# =============================================================================
+.PHONY: all synth floorplan gpl place cts route final views model clean FORCE
+.DELETE_ON_ERROR:
+
+all: views
+
+synth:     $(BUILD)/synth/$(DESIGN).v
+floorplan: $(BUILD)/floorplan/$(DESIGN).odb
+gpl:       $(BUILD)/gpl/$(DESIGN).odb
+place:     $(BUILD)/place/$(DESIGN).odb
+cts:       $(BUILD)/cts/$(DESIGN).odb
+route:     $(BUILD)/route/$(DESIGN).odb
+final:     $(BUILD)/final/$(DESIGN).gds
+views:     $(BUILD)/views/$(DESIGN).lef
+
+model:
+	$(MAKE) -C model
+
+clean:
+	rm -rf $(BUILD)
+
+FORCE:
+
+# =============================================================================
+# Input stamps
+# =============================================================================
+# A stamp holds the content hashes of a stage's inputs and changes only when
+# one of them does, so a stage reruns on content, never on file dates.
+$(BUILD)/synth/inputs.sha: FORCE
+	@$(STAMP) $@ $(TOOLS) $(SYNTH_IN)
+
+$(BUILD)/floorplan/inputs.sha: $(BUILD)/synth/$(DESIGN).v FORCE
+	@$(STAMP) $@ $(TOOLS) $(FLOORPLAN_IN)
+
+$(BUILD)/gpl/inputs.sha: $(BUILD)/floorplan/$(DESIGN).odb FORCE
+	@$(STAMP) $@ $(TOOLS) $(GPL_IN)
+
+$(BUILD)/place/inputs.sha: $(BUILD)/gpl/$(DESIGN).odb FORCE
+	@$(STAMP) $@ $(TOOLS) $(PLACE_IN)
+
+$(BUILD)/cts/inputs.sha: $(BUILD)/place/$(DESIGN).odb FORCE
+	@$(STAMP) $@ $(TOOLS) $(CTS_IN)
+
+$(BUILD)/route/inputs.sha: $(BUILD)/cts/$(DESIGN).odb FORCE
+	@$(STAMP) $@ $(TOOLS) $(ROUTE_IN)
+
+$(BUILD)/final/inputs.sha: $(BUILD)/route/$(DESIGN).odb FORCE
+	@$(STAMP) $@ $(TOOLS) $(FINAL_IN)
+
+$(BUILD)/views/inputs.sha: $(BUILD)/final/$(DESIGN).gds FORCE
+	@$(STAMP) $@ $(TOOLS) $(VIEWS_IN)
+
+# =============================================================================
+# Stages
+# =============================================================================
+$(BUILD)/synth/$(DESIGN).v: $(BUILD)/synth/inputs.sha
+	@$(RUN) synth synth yosys -c $(LIB)/synth.tcl
+
+$(BUILD)/floorplan/$(DESIGN).odb: $(BUILD)/floorplan/inputs.sha
+	@FLOW_NETLIST=$(BUILD)/synth/$(DESIGN).v \
+	    $(RUN) floorplan floorplan $(OPENROAD) $(LIB)/floorplan.tcl
+
+# CI stops here. The shift constraints are checked on the floorplan while the
+# functional ones drive global placement, and the stage fails if either does.
+$(BUILD)/gpl/$(DESIGN).odb: $(BUILD)/gpl/inputs.sha
+	@FLOW_INPUT=$(BUILD)/floorplan/$(DESIGN).odb FLOW_MODE=shift \
+	    $(RUN) gpl constraints_shift $(OPENROAD) $(LIB)/constraints.tcl & shift=$$!; \
+	FLOW_INPUT=$(BUILD)/floorplan/$(DESIGN).odb \
+	    $(RUN) gpl gpl timeout 900 $(OPENROAD) $(LIB)/gpl.tcl; placed=$$?; \
+	wait $$shift && test $$placed -eq 0
+
+$(BUILD)/place/$(DESIGN).odb: $(BUILD)/place/inputs.sha
+	@FLOW_INPUT=$(BUILD)/gpl/$(DESIGN).odb \
+	    $(RUN) place place $(OPENROAD) $(LIB)/place.tcl
+	@FLOW_INPUT=$(BUILD)/place/$(DESIGN).odb FLOW_MODE=shift FLOW_PARASITICS=placement \
+	    $(RUN) place timing_shift $(OPENROAD) $(LIB)/timing.tcl
+
+$(BUILD)/cts/$(DESIGN).odb: $(BUILD)/cts/inputs.sha
+	@FLOW_INPUT=$(BUILD)/place/$(DESIGN).odb \
+	    $(RUN) cts cts $(OPENROAD) $(LIB)/cts.tcl
+	@FLOW_INPUT=$(BUILD)/cts/$(DESIGN).odb FLOW_MODE=shift FLOW_PARASITICS=placement FLOW_CLOCKS=propagated \
+	    $(RUN) cts timing_shift $(OPENROAD) $(LIB)/timing.tcl
+
+$(BUILD)/route/$(DESIGN).odb: $(BUILD)/route/inputs.sha
+	@FLOW_INPUT=$(BUILD)/cts/$(DESIGN).odb \
+	    $(RUN) route route $(OPENROAD) $(LIB)/route.tcl
+
+$(BUILD)/final/$(DESIGN).gds: $(BUILD)/final/inputs.sha
+	@FLOW_INPUT=$(BUILD)/route/$(DESIGN).odb \
+	    $(RUN) final final $(OPENROAD) $(LIB)/final.tcl
+	@$(RUN) final gds $(LIB)/gds.sh
+
+# Liberty is written in one session per corner, so that each view carries
+# only its own corner's delays
+$(BUILD)/views/$(DESIGN).lef: $(BUILD)/views/inputs.sha
+	@FLOW_INPUT=$(BUILD)/final/$(DESIGN).odb \
+	    $(RUN) views views $(OPENROAD) $(LIB)/views.tcl
+	@for corner in SS TT FF; do \
+	    FLOW_INPUT=$(BUILD)/final/$(DESIGN).odb FLOW_CORNER=$$corner \
+	        $(RUN) views liberty_$$corner $(OPENROAD) $(LIB)/liberty.tcl || exit 1; \
+	done

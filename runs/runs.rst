@@ -1,0 +1,24 @@
+Runs
+====
+
+The table lists every run of the block that decided something, newest last.
+Slack is at SS with 5% derates, the clock uncertainties and ideal clocks,
+func mode unless marked, in ps. "place" is the placement-parasitics estimate
+and "route" the global-route estimate on the placed database. Hold is on
+ideal clocks before any hold repair. Area is standard cells including taps,
+ties and repair buffers, without the 6,821.8 um2 of macros.
+
+=====  ==========  ==============  ===========  ==============  ========  ========  =====  ==========  ====================
+Run    Stage       WNS place       TNS place    WNS route       Hold      Overflow  DRC    Area (um2)  Record
+=====  ==========  ==============  ===========  ==============  ========  ========  =====  ==========  ====================
+01     synth       --              --           --              --        --        --     5,714.1     01_trial_synthesis
+02     place       +1.7            0            -318.2          -8.8      0         --     7,113.2     02_first_placement
+02     place       shift -2,438.9  -23,627      --              -8.8      --        --     --          02_first_placement
+03     floorplan   --              --           --              --        --        --     --          03_flow_checks
+04     place       +30.1           0            -62.6           -8.8      0         --     7,167.4     04_placement
+04     place       shift +807.2    0            --              -8.8      --        --     --          04_placement
+05     place       +21.4           0            -29.6           -8.8      0         --     6,985.2     05_placement
+05     place       shift +800.8    0            --              -8.8      --        --     --          05_placement
+=====  ==========  ==============  ===========  ==============  ========  ========  =====  ==========  ====================
+
+No run has reached the clock tree or routing, so no DRC count exists yet.
