@@ -407,8 +407,9 @@ which headers leave is therefore free except at fences, and a testbench compares
 
 No header of a descriptor with fence = 1 leaves on either port before every header of every descriptor handed to
 the lanes before it, resent headers included, has left. A fence holds only the fenced descriptor's own headers,
-and headers of later descriptors can leave before them. A resent header is never held by a fence, even when its
-descriptor is fenced.
+and headers of later descriptors can leave before them. A resent header is never marked as fenced and is never held
+by the crossbar, even when its descriptor is fenced. It joins the tail of its class in the queue, so it can still
+wait behind a fenced header that entered that bank's class before it.
 
 8.3  Host events
 ----------------

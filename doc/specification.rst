@@ -69,7 +69,7 @@ through their wrappers.
    ======================  ===================================================================
    Unit                    Function
    ======================  ===================================================================
-   host_interface          Host-clock side, command FIFO (129 bits x 8), event FIFO
+   host_interface          Host-clock side, command FIFO (130 bits x 8), event FIFO
                            (64 bits x 8), reset crossing
    command_decoder         Executes committed commands, writes list RAMs, rank replicas and the
                            resend delay, passes arms and sets to the counter unit
@@ -236,6 +236,11 @@ clock-to-output time 240 ps. Timing, power and IR figures that include the macro
 kit's fakeram7_128x64 model is an empty stub and its fakeregfile_128x64 model has the wrong ports, so the project
 keeps its own models of all three macros in ``tb/models/``. The write masks of the register files are tied high.
 
+Header bits 127 to 62 are zero by format, and the queue stores a header's fence epoch in bits 63 and 62. The upper
+register file of each queue bank is therefore written with zeros and its output is not read, so synthesis would
+remove it. The flow keeps it, because the queue is specified as two 128x64 register files paired to 128 bits. This
+is an open point of the header format, listed in the README.
+
 All signal pins of each macro lie on one edge, on M4, which is the west edge in R0. Only R0 and MY are used, so the
 pin edge faces west or east. The macros block M1 to M4, and their supply pins are M4 stripes across the macro.
 
@@ -268,7 +273,8 @@ and keeps a maximum-delay bound in the constraints rather than a false path.
 Registers are reset synchronously, because no ASAP7 scan flip-flop has an asynchronous reset. Each reset port is
 synchronized in its own domain by a two-stage synchronizer. The enable of every clock gate is its functional enable
 ORed with its domain's synchronized reset, which lasts at least two cycles, so that registers behind a closed gate
-still see the reset.
+still see the reset. The gates of the asynchronous FIFOs' word registers are the exception. Those words have no
+reset, and a load during a reset could change a word that the other side is still reading.
 
 Each asynchronous FIFO is reset as a whole when either domain's reset is asserted. Each side holds its own reset
 ORed with the other side's, brought over by a synchronizer, and neither side's port is ready until both sides are
