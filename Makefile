@@ -44,7 +44,7 @@ VIEWS_IN     := $(BUILD)/final/$(DESIGN).odb $(LIB)/views.tcl $(LIB)/liberty.tcl
 # =============================================================================
 # Targets
 # =============================================================================
-.PHONY: all synth floorplan gpl place cts route final views model clean FORCE
+.PHONY: all synth floorplan gpl place cts route final views model ci clean FORCE
 .DELETE_ON_ERROR:
 
 all: views
@@ -60,6 +60,11 @@ views:     $(BUILD)/views/$(DESIGN).lef
 
 model:
 	$(MAKE) -C model
+
+# The checks of every landing: sign-off of the function, the model's tests,
+# the flow through global placement and the floorplan check
+ci:
+	scripts/ci.sh
 
 clean:
 	rm -rf $(BUILD)
