@@ -2,11 +2,11 @@ Runs
 ====
 
 The table lists every run of the block that decided something, newest last.
-Slack is at SS with 5% derates, the clock uncertainties and ideal clocks,
-func mode unless marked, in ps. "place" is the placement-parasitics estimate
-and "route" the global-route estimate on the placed database. Hold is on
-ideal clocks before any hold repair. Area is standard cells including taps,
-ties and repair buffers, without the 6,821.8 um2 of macros.
+Slack is at SS with 5% derates and the clock uncertainties, on ideal clocks
+except in run 06, func mode unless marked, in ps. "place" is the
+placement-parasitics estimate and "route" the global-route estimate on the
+placed database. Hold is before any hold repair. Area is standard cells
+including taps, ties and repair buffers, without the 6,821.8 um2 of macros.
 
 =====  ==========  ==============  ===========  ==============  ========  ========  =====  ==========  ====================
 Run    Stage       WNS place       TNS place    WNS route       Hold      Overflow  DRC    Area (um2)  Record
@@ -19,6 +19,9 @@ Run    Stage       WNS place       TNS place    WNS route       Hold      Overfl
 04     place       shift +807.2    0            --              -8.8      --        --     --          04_placement
 05     place       +21.4           0            -29.6           -8.8      0         --     6,985.2     05_placement
 05     place       shift +800.8    0            --              -8.8      --        --     --          05_placement
+06     cts         -2.9            -5.4         --              -56.8     --        --     7,587.3     06_later_stage_trial
 =====  ==========  ==============  ===========  ==============  ========  ========  =====  ==========  ====================
 
-No run has reached the clock tree or routing, so no DRC count exists yet.
+Run 06 took run 04's placement through the thin clock-tree stage with
+propagated clocks; its global route was stopped, so no run has a DRC count
+yet.

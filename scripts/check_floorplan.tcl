@@ -10,12 +10,14 @@
 # =============================================================================
 # Targets
 # =============================================================================
-# Utilization counts cells, taps and macros over the core, as sign-off does.
-# The tolerance allows for ties, taps and port buffers added after sizing.
+# The starting utilization is the synthesized cell area and the macro area
+# over the core, which is how the core was sized. The utilization of the
+# database given, with scan flops, taps, ties and repair buffers, is reported
+# beside it without a limit.
 # core_clk must lie within clock_corner_share of the die width of the
 # south-west corner.
 set target_utilization_pct  52.0
-set utilization_tolerance   3.0
+set utilization_tolerance   1.0
 set max_aspect_ratio        1.4
 set min_channel_um          10.0
 set macro_orientations      {R0 MY}
@@ -270,10 +272,31 @@ report [expr {![llength $unplaced_cells]}] "cells placed" \
     [format "%d of %d%s" [expr {[llength $cells] - [llength $unplaced_cells]}] [llength $cells] \
     [expr {[llength $unplaced_cells] ? ", unplaced: [some $unplaced_cells]" : ""}]]
 
-set utilization [expr {100.0 * $cell_area / ($core_width_um * $core_height_um)}]
-report [expr {abs($utilization - $target_utilization_pct) <= $utilization_tolerance}] \
-    "utilization" [format "%.1f%% of %.0f um2 (%.0f%% +/- %.0f)" $utilization \
-    [expr {$core_width_um * $core_height_um}] $target_utilization_pct $utilization_tolerance]
+set synthesis_report [expr {[info exists ::env(SYNTH_CELLS_RPT)] ? $::env(SYNTH_CELLS_RPT) : "build/scatter_engine/synth/cells.rpt"}]
+if {[catch {open $synthesis_report} channel]} {
+    give_up "no synthesis cell report $synthesis_report"
+}
+set synthesized_area ""
+foreach line [split [read $channel] "\n"] {
+    regexp {^standard cell area \(um2\)\s+([0-9.]+)} $line -> synthesized_area
+}
+close $channel
+if {$synthesized_area eq ""} {
+    give_up "no standard cell area in $synthesis_report"
+}
+set macro_area 0.0
+foreach macro $macros {
+    set master [$macro getMaster]
+    set macro_area [expr {$macro_area + [um [$master getWidth]] * [um [$master getHeight]]}]
+}
+set core_area_um2 [expr {$core_width_um * $core_height_um}]
+set starting_utilization [expr {100.0 * ($synthesized_area + $macro_area) / $core_area_um2}]
+report [expr {abs($starting_utilization - $target_utilization_pct) <= $utilization_tolerance}] \
+    "starting utilization" [format "%.1f%% of %.0f um2 (%.0f%% +/- %.0f), synthesized cells %.1f um2" \
+    $starting_utilization $core_area_um2 $target_utilization_pct $utilization_tolerance $synthesized_area]
+
+set utilization [expr {100.0 * $cell_area / $core_area_um2}]
+note "utilization of this database" [format "%.1f%% with scan flops, taps, ties and repair buffers" $utilization]
 
 foreach {name width height} [list die $die_width_um $die_height_um core $core_width_um $core_height_um] {
     set ratio [expr {max($width, $height) / min($width, $height)}]

@@ -10,8 +10,9 @@ source [file dirname [info script]]/checks.tcl
 read_stage_db $::env(FLOW_INPUT) {SS}
 source $::env(FLOW_BLOCK)/eco.tcl
 
+# Each flavour's implant needs fillers of its own flavour
 set fillers {}
-foreach flavour {R} {
+foreach flavour $flavours {
     foreach cell {DECAPx10 DECAPx6 DECAPx4 DECAPx2 DECAPx1 FILLER FILLERxp5} {
         lappend fillers ${cell}_ASAP7_75t_$flavour
     }

@@ -13,26 +13,17 @@ file mkdir $out
 # =============================================================================
 # Libraries
 # =============================================================================
-proc corner_libraries {flavours tag} {
-    global lib_dir library_dates
-    set found {}
-    foreach flavour $flavours {
-        set vt [expr {$flavour eq "L" ? "LVT" : $flavour eq "R" ? "RVT" : "SLVT"}]
-        dict for {group date} $library_dates {
-            if {$group eq "SEQ"} continue
-            lappend found $lib_dir/asap7sc7p5t_${group}_${vt}_${tag}_nldm_${date}.lib.gz
-        }
-    }
-    return $found
-}
-
-# ABC reads plain Liberty, so the compressed views are expanded into the stage folder
+# Logic views at SS, expanded into the stage folder for ABC
+file mkdir $out/lib
 set logic_libs {}
-foreach packed [corner_libraries $synth_flavours SS] {
-    set plain $out/lib/[file rootname [file tail $packed]]
-    file mkdir $out/lib
-    exec gzip -dc $packed > $plain
-    lappend logic_libs $plain
+foreach flavour $synth_flavours {
+    set vt [dict get {L LVT R RVT SL SLVT} $flavour]
+    dict for {group date} $library_dates {
+        if {$group eq "SEQ"} continue
+        set name asap7sc7p5t_${group}_${vt}_SS_nldm_${date}.lib
+        exec gzip -dc $lib_dir/$name.gz > $out/lib/$name
+        lappend logic_libs $out/lib/$name
+    }
 }
 set macro_libs {}
 foreach macro $macro_masters {
