@@ -31,7 +31,7 @@ TOOLS     := yosys=$(shell yosys -V | tr -cs 'A-Za-z0-9.+' '_') openroad=$(shell
 SYNTH_IN     := design.json $(RTL) $(LIB)/synth.tcl $(SETUP) $(LIB)/run.sh
 FLOORPLAN_IN := $(BUILD)/synth/$(DESIGN).v $(LIB)/floorplan.tcl $(LIB)/scan.tcl $(LIB)/pdn.tcl \
                 $(BLOCK)/floorplan.tcl $(BLOCK)/rules.tcl $(COMMON)
-GPL_IN       := $(BUILD)/floorplan/$(DESIGN).odb $(LIB)/gpl.tcl $(LIB)/constraints.tcl \
+GPL_IN       := $(BUILD)/floorplan/$(DESIGN).odb $(LIB)/gpl.tcl $(LIB)/scan_stitch.tcl $(LIB)/constraints.tcl \
                 $(BLOCK)/rules.tcl $(SDC) $(COMMON)
 PLACE_IN     := $(BUILD)/gpl/$(DESIGN).odb $(LIB)/place.tcl $(LIB)/timing.tcl \
                 $(BLOCK)/rules.tcl $(SDC) $(COMMON)

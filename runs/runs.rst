@@ -20,6 +20,9 @@ Run    Stage       WNS place       TNS place    WNS route       Hold      Overfl
 05     place       +21.4           0            -29.6           -8.8      0         --     6,985.2     05_placement
 05     place       shift +800.8    0            --              -8.8      --        --     --          05_placement
 06     cts         -2.9            -5.4         --              -56.8     --        --     7,587.3     06_later_stage_trial
+07     synth       --              --           --              --        --        --     --          07_lane_count
+08     place       +25.3           0            +0.6            -11.1     0         --     6,583.1     08_stitched_placement
+08     place       shift +804.9    0            --              -11.1     --        --     --          08_stitched_placement
 =====  ==========  ==============  ===========  ==============  ========  ========  =====  ==========  ====================
 
 Run 06 took run 04's placement through the thin clock-tree stage with

@@ -58,7 +58,7 @@ step gpl make gpl
 
 if [ -f build/scatter_engine/gpl/scatter_engine.odb ]; then
     signoff_step early --early build/scatter_engine/gpl/scatter_engine.odb
-    step floorplan_check env FLOORPLAN_DB=build/scatter_engine/gpl/scatter_engine.odb \
+    step floorplan_check env FLOORPLAN_CHAINS=required FLOORPLAN_DB=build/scatter_engine/gpl/scatter_engine.odb \
         openroad -no_init -no_splash -threads 4 -exit scripts/check_floorplan.tcl
 else
     echo "FAIL  early and floorplan_check: no global placement database"

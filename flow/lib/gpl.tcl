@@ -26,6 +26,10 @@ check_supplies
 # The first pass only has to bring the cells near their pins, so it stops at
 # a looser overflow.
 global_placement -skip_io -density $place_density -overflow 0.5
+
+# Chains are stitched on the first placement, so the scan pins follow the chain ends
+source [file dirname [info script]]/scan_stitch.tcl
+
 place_pins -hor_layers $pin_layer_horizontal -ver_layers $pin_layer_vertical \
     -corner_avoidance 3 -min_distance 2 -min_distance_in_tracks
 global_placement -timing_driven -routability_driven -density $place_density
