@@ -54,7 +54,9 @@ Open, in the order they will be worked:
   netlist; shift-mode hold after the tree is expected to need hundreds to thousands of hold buffers
   (`runs/20_scan_chains.rst`).
 - The project's own checks of the routed block (manufacturability rules, skew and insertion delay, SLVT share) are
-  written but have not run on a routed database.
+  written but have not run on a routed database. `scripts/check_cells.tcl` misses its floorplan-stage utilization
+  (56.9%, counting the scan ties) where `scripts/check_floorplan.tcl` passes the starting utilization (52.1%); the
+  two definitions are to be reconciled (`runs/30_layout_checks.rst`).
 - RTL: tx0_ready and tx1_ready are not registered at the pin as the specification says every port is; the header
   queue's class decode is the worst path on global-route parasitics; header bits 127 to 62 are zero by format, so
   the upper register file of each queue bank stores only zeros; with the fourth lane serving resends, LANES = 3
