@@ -47,198 +47,242 @@ proc detail {text} {
     puts "      $text"
 }
 
-# =============================================================================
-# Inputs
-# =============================================================================
-if {[info exists ::env(CLOCK_DB)]} {
-    set database $::env(CLOCK_DB)
-} else {
-    set database build/scatter_engine/final/scatter_engine.odb
-}
-if {![file readable $database]} {
-    give_up "cannot read $database (set CLOCK_DB to a database after the clock tree)"
-}
-set spef ""
-if {[info exists ::env(CLOCK_SPEF)]} {
-    set spef $::env(CLOCK_SPEF)
-    if {![file readable $spef]} {
-        give_up "cannot read $spef"
-    }
-}
-note "database" $database
+# A Tcl error anywhere below ends the check as one that could not run,
+# never as a pass or a miss.
+if {[catch {
 
-# Views and settings as the flow loads them
-foreach {name value} {FLOW_BLOCK flow/scatter_engine FLOW_OUT build/checks/clock FLOW_THREADS 4} {
-    if {![info exists ::env($name)]} {
-        set ::env($name) $value
+    # =========================================================================
+    # Inputs
+    # =========================================================================
+    if {[info exists ::env(CLOCK_DB)]} {
+        set database $::env(CLOCK_DB)
+    } else {
+        set database build/scatter_engine/final/scatter_engine.odb
     }
-}
-if {[catch {source flow/lib/common.tcl} message]} {
-    give_up "flow/lib/common.tcl: $message"
-}
-if {[catch {read_stage_db $database {SS}} message]} {
-    give_up "$database: $message"
-}
-set block [ord::get_db_block]
-if {$block eq "NULL"} {
-    give_up "$database holds no block"
-}
+    if {![file readable $database]} {
+        give_up "cannot read $database (set CLOCK_DB to a database after the clock tree)"
+    }
+    set spef ""
+    if {[info exists ::env(CLOCK_SPEF)]} {
+        set spef $::env(CLOCK_SPEF)
+        if {![file readable $spef]} {
+            give_up "cannot read $spef"
+        }
+    }
+    note "database" $database
 
-# =============================================================================
-# Clock tree present
-# =============================================================================
-# A tree has at least one buffer or inverter between the clock port and the
-# sinks. Without one the propagated arrivals would time a single net.
-proc repeaters_below {port} {
-    set bterm [[ord::get_db_block] findBTerm $port]
-    if {$bterm eq "NULL" || [$bterm getNet] eq "NULL"} {
-        return -1
+    # Views and settings as the flow loads them
+    foreach {name value} {FLOW_BLOCK flow/scatter_engine FLOW_OUT build/checks/clock FLOW_THREADS 4} {
+        if {![info exists ::env($name)]} {
+            set ::env($name) $value
+        }
     }
-    set count 0
-    foreach iterm [[$bterm getNet] getITerms] {
-        if {[$iterm getIoType] ne "INPUT"} continue
-        set master [[$iterm getInst] getMaster]
-        if {[$master isBlock] || [string match ICG* [$master getName]]} continue
-        set inputs 0
-        set outputs 0
-        foreach mterm [$master getMTerms] {
-            if {[$mterm getSigType] in {POWER GROUND}} continue
-            switch [$mterm getIoType] {
-                INPUT  { incr inputs }
-                OUTPUT { incr outputs }
+    if {[catch {source flow/lib/common.tcl} message]} {
+        give_up "flow/lib/common.tcl: $message"
+    }
+    if {[catch {read_stage_db $database {SS}} message]} {
+        give_up "$database: $message"
+    }
+    set block [ord::get_db_block]
+    if {$block eq "NULL"} {
+        give_up "$database holds no block"
+    }
+
+    # =========================================================================
+    # Clock tree present
+    # =========================================================================
+    # A tree has at least one buffer or inverter between the clock port and the
+    # sinks. Without one the propagated arrivals would time a single net.
+    proc repeaters_below {port} {
+        set bterm [[ord::get_db_block] findBTerm $port]
+        if {$bterm eq "NULL" || [$bterm getNet] eq "NULL"} {
+            return -1
+        }
+        set count 0
+        foreach iterm [[$bterm getNet] getITerms] {
+            if {[$iterm getIoType] ne "INPUT"} continue
+            set master [[$iterm getInst] getMaster]
+            if {[$master isBlock] || [string match ICG* [$master getName]]} continue
+            set inputs 0
+            set outputs 0
+            foreach mterm [$master getMTerms] {
+                if {[$mterm getSigType] in {POWER GROUND}} continue
+                switch [$mterm getIoType] {
+                    INPUT  { incr inputs }
+                    OUTPUT { incr outputs }
+                }
+            }
+            if {$inputs == 1 && $outputs == 1} {
+                incr count
             }
         }
-        if {$inputs == 1 && $outputs == 1} {
-            incr count
+        return $count
+    }
+
+    dict for {clock_name limit} $limits {
+        set below [repeaters_below $clock_name]
+        if {$below < 0} {
+            give_up "$database has no $clock_name port net"
+        }
+        if {$below == 0} {
+            set pins [llength [[[$block findBTerm $clock_name] getNet] getITerms]]
+            give_up "$database has no clock tree: the $clock_name port drives $pins pins and no buffer"
         }
     }
-    return $count
-}
 
-dict for {clock_name limit} $limits {
-    set below [repeaters_below $clock_name]
-    if {$below < 0} {
-        give_up "$database has no $clock_name port net"
+    # =========================================================================
+    # Constraints and parasitics
+    # =========================================================================
+    set ::clock_tree_built 1
+    if {[catch {read_sdc [dict get $timing_modes func]} message]} {
+        give_up "[dict get $timing_modes func]: $message"
     }
-    if {$below == 0} {
-        set pins [llength [[[$block findBTerm $clock_name] getNet] getITerms]]
-        give_up "$database has no clock tree: the $clock_name port drives $pins pins and no buffer"
-    }
-}
-
-# =============================================================================
-# Constraints and parasitics
-# =============================================================================
-set ::clock_tree_built 1
-if {[catch {read_sdc [dict get $timing_modes func]} message]} {
-    give_up "[dict get $timing_modes func]: $message"
-}
-set_propagated_clock [all_clocks]
-if {$spef ne ""} {
-    if {[catch {read_spef $spef} message]} {
-        give_up "$spef: $message"
-    }
-    sta::redirect_string_begin
-    report_parasitic_annotation
-    set annotation [sta::redirect_string_end]
-    if {![regexp {Found (\d+) unannotated drivers} $annotation -> missing] ||
-        ![regexp {Found (\d+) partially unannotated drivers} $annotation -> partial]} {
-        give_up "$spef: no annotation summary from report_parasitic_annotation"
-    }
-    if {$missing || $partial} {
-        give_up "$spef leaves $missing drivers unannotated and $partial partly annotated"
-    }
-    note "parasitics" $spef
-} else {
-    set_parasitics_model
-    estimate_parasitics -placement
-    note "parasitics" "placement estimate with the platform's layer and wire RC"
-}
-
-# =============================================================================
-# Arrivals
-# =============================================================================
-proc clock_names {pin} {
-    return [lmap clock [get_property $pin clocks] { get_property $clock name }]
-}
-
-set macro_cells [get_cells -quiet -filter "is_memory"]
-dict for {clock_name limit} $limits {
-    set clock [get_clocks -quiet $clock_name]
-    if {![llength $clock]} {
-        give_up "[dict get $timing_modes func] defines no clock $clock_name"
-    }
-    # A macro clock pin without a timing check (the register file's wclk)
-    # is not among the registers, so every macro input that the clock
-    # reaches is added.
-    set sinks {}
-    foreach pin [all_registers -clock $clock -clock_pins] {
-        set cell [get_cells -of_objects $pin]
-        if {[string match ICG* [get_property $cell ref_name]]} continue
-        dict set sinks [get_full_name $pin] [list [expr {[get_property $cell is_memory] ? "macro" : "register"}] $pin]
-    }
-    foreach pin [get_pins -quiet -of_objects $macro_cells -filter "direction == input"] {
-        if {$clock_name in [clock_names $pin]} {
-            dict set sinks [get_full_name $pin] [list macro $pin]
+    set_propagated_clock [all_clocks]
+    if {$spef ne ""} {
+        if {[catch {read_spef $spef} message]} {
+            give_up "$spef: $message"
         }
-    }
-    set sinks [dict values $sinks]
-    if {![llength $sinks]} {
-        give_up "$clock_name reaches no register or macro"
-    }
 
-    set arrivals {}
-    set early {}
-    set unclocked {}
-    set kinds {}
-    foreach sink $sinks {
-        lassign $sink kind pin
-        set arrival [get_property $pin arrival_max_rise]
-        if {![string is double -strict $arrival] || abs($arrival) > 1e6} {
-            lappend unclocked [get_full_name $pin]
-            continue
+        # Drivers without a load (dummy clock loads, unread macro outputs and
+        # inputs) have no parasitics to annotate and are left out.
+        sta::redirect_string_begin
+        report_parasitic_annotation -report_unannotated
+        set annotation [sta::redirect_string_end]
+        if {![regexp {Found (\d+) unannotated drivers} $annotation -> missing] ||
+            ![regexp {Found (\d+) partially unannotated drivers} $annotation -> partial]} {
+            give_up "$spef: no annotation summary from report_parasitic_annotation"
         }
-        lappend arrivals [list $arrival [get_full_name $pin] $kind]
-        lappend early [get_property $pin arrival_min_rise]
-        dict incr kinds $kind
-    }
-    if {[llength $unclocked]} {
-        give_up "$clock_name: [llength $unclocked] sinks without an arrival, first [lindex $unclocked 0]"
-    }
-
-    set arrivals [lsort -real -index 0 $arrivals]
-    set earliest [lindex $arrivals 0 0]
-    set latest   [lindex $arrivals end 0]
-    set sum 0.0
-    foreach entry $arrivals {
-        set sum [expr {$sum + [lindex $entry 0]}]
-    }
-    set skew [expr {$latest - $earliest}]
-    set sinks_text [join [lmap {kind count} $kinds { string cat "$count $kind" }] ", "]
-    note "$clock_name sinks" [format "%s; arrivals %.1f to %.1f ps, mean %.1f ps" \
-        $sinks_text $earliest $latest [expr {$sum / [llength $arrivals]}]]
-    note "$clock_name early arrivals" [format "from %.1f ps, %.1f ps before the latest late arrival" \
-        [tcl::mathfunc::min {*}$early] [expr {$latest - [tcl::mathfunc::min {*}$early]}]]
-    foreach kind [dict keys $kinds] {
-        set of_kind [lsearch -all -inline -index 2 $arrivals $kind]
-        detail [format "%-8s %5d sinks, %.1f to %.1f ps" $kind [llength $of_kind] [lindex $of_kind 0 0] [lindex $of_kind end 0]]
-    }
-
-    if {[dict exists $limit skew]} {
-        report [expr {$skew <= [dict get $limit skew]}] "$clock_name skew" \
-            [format "%.1f ps (at most %.0f)" $skew [dict get $limit skew]]
-        report [expr {$latest <= [dict get $limit insertion]}] "$clock_name insertion delay" \
-            [format "%.1f ps (at most %.0f)" $latest [dict get $limit insertion]]
+        set loaded {}
+        set loadless 0
+        foreach line [split $annotation "\n"] {
+            if {![regexp {^\s+(\S+)$} $line -> name]} continue
+            set pin [get_pins -quiet $name]
+            if {[llength $pin]} {
+                set net [get_nets -quiet -of_objects $pin]
+                set loads 0
+                if {[llength $net] && $net ne "NULL"} {
+                    set loads [llength [get_pins -quiet -of_objects $net -filter "direction == input"]]
+                }
+            } elseif {[llength [get_ports -quiet $name]]} {
+                set net [[[ord::get_db_block] findBTerm $name] getNet]
+                set loads 0
+                if {$net ne "NULL"} {
+                    foreach iterm [$net getITerms] {
+                        if {[$iterm getIoType] eq "INPUT"} {
+                            incr loads
+                        }
+                    }
+                }
+            } else {
+                give_up "$spef: cannot find the unannotated driver $name"
+            }
+            if {$loads} {
+                lappend loaded $name
+            } else {
+                incr loadless
+            }
+        }
+        if {[llength $loaded] || $partial} {
+            give_up "$spef leaves [llength $loaded] loaded drivers unannotated and $partial partly annotated, first [lindex $loaded 0]"
+        }
+        note "parasitics" "$spef ($missing drivers unannotated, $loadless of them without a load)"
+        if {$missing != $loadless} {
+            give_up "$spef: $missing unannotated drivers listed as [expr {$loadless + [llength $loaded]}]"
+        }
     } else {
-        note "$clock_name skew" [format "%.1f ps (no limit)" $skew]
-        note "$clock_name insertion delay" [format "%.1f ps (no limit)" $latest]
+        set_parasitics_model
+        estimate_parasitics -placement
+        note "parasitics" "placement estimate with the platform's layer and wire RC"
     }
-    foreach entry [lrange $arrivals 0 [expr {$shown - 1}]] {
-        detail [format "earliest %7.1f ps  %s" {*}[lrange $entry 0 1]]
+
+    # =========================================================================
+    # Arrivals
+    # =========================================================================
+    proc clock_names {pin} {
+        return [lmap clock [get_property $pin clocks] { get_property $clock name }]
     }
-    foreach entry [lreverse [lrange $arrivals end-[expr {$shown - 1}] end]] {
-        detail [format "latest   %7.1f ps  %s" {*}[lrange $entry 0 1]]
+
+    set macro_cells [get_cells -quiet -filter "is_memory"]
+    dict for {clock_name limit} $limits {
+        set clock [get_clocks -quiet $clock_name]
+        if {![llength $clock]} {
+            give_up "[dict get $timing_modes func] defines no clock $clock_name"
+        }
+        # A macro clock pin without a timing check (the register file's wclk)
+        # is not among the registers, so every macro input that the clock
+        # reaches is added.
+        set sinks {}
+        foreach pin [all_registers -clock $clock -clock_pins] {
+            set cell [get_cells -of_objects $pin]
+            if {[string match ICG* [get_property $cell ref_name]]} continue
+            dict set sinks [get_full_name $pin] [list [expr {[get_property $cell is_memory] ? "macro" : "register"}] $pin]
+        }
+        foreach pin [get_pins -quiet -of_objects $macro_cells -filter "direction == input"] {
+            if {$clock_name in [clock_names $pin]} {
+                dict set sinks [get_full_name $pin] [list macro $pin]
+            }
+        }
+        set sinks [dict values $sinks]
+        if {![llength $sinks]} {
+            give_up "$clock_name reaches no register or macro"
+        }
+
+        set arrivals {}
+        set early {}
+        set unclocked {}
+        set kinds {}
+        foreach sink $sinks {
+            lassign $sink kind pin
+            set arrival [get_property $pin arrival_max_rise]
+            if {![string is double -strict $arrival] || abs($arrival) > 1e6} {
+                lappend unclocked [get_full_name $pin]
+                continue
+            }
+            lappend arrivals [list $arrival [get_full_name $pin] $kind]
+            lappend early [get_property $pin arrival_min_rise]
+            dict incr kinds $kind
+        }
+        if {[llength $unclocked]} {
+            give_up "$clock_name: [llength $unclocked] sinks without an arrival, first [lindex $unclocked 0]"
+        }
+
+        set arrivals [lsort -real -index 0 $arrivals]
+        set earliest [lindex $arrivals 0 0]
+        set latest   [lindex $arrivals end 0]
+        set sum 0.0
+        foreach entry $arrivals {
+            set sum [expr {$sum + [lindex $entry 0]}]
+        }
+        set skew [expr {$latest - $earliest}]
+        set sinks_text [join [lmap {kind count} $kinds { string cat "$count $kind" }] ", "]
+        note "$clock_name sinks" [format "%s; arrivals %.1f to %.1f ps, mean %.1f ps" \
+            $sinks_text $earliest $latest [expr {$sum / [llength $arrivals]}]]
+        note "$clock_name early arrivals" [format "from %.1f ps, %.1f ps before the latest late arrival" \
+            [tcl::mathfunc::min {*}$early] [expr {$latest - [tcl::mathfunc::min {*}$early]}]]
+        foreach kind [dict keys $kinds] {
+            set of_kind [lsearch -all -inline -index 2 $arrivals $kind]
+            detail [format "%-8s %5d sinks, %.1f to %.1f ps" $kind [llength $of_kind] [lindex $of_kind 0 0] [lindex $of_kind end 0]]
+        }
+
+        if {[dict exists $limit skew]} {
+            report [expr {$skew <= [dict get $limit skew]}] "$clock_name skew" \
+                [format "%.1f ps (at most %.0f)" $skew [dict get $limit skew]]
+            report [expr {$latest <= [dict get $limit insertion]}] "$clock_name insertion delay" \
+                [format "%.1f ps (at most %.0f)" $latest [dict get $limit insertion]]
+        } else {
+            note "$clock_name skew" [format "%.1f ps (no limit)" $skew]
+            note "$clock_name insertion delay" [format "%.1f ps (no limit)" $latest]
+        }
+        foreach entry [lrange $arrivals 0 [expr {$shown - 1}]] {
+            detail [format "earliest %7.1f ps  %s" {*}[lrange $entry 0 1]]
+        }
+        foreach entry [lreverse [lrange $arrivals end-[expr {$shown - 1}] end]] {
+            detail [format "latest   %7.1f ps  %s" {*}[lrange $entry 0 1]]
+        }
     }
+
+} message]} {
+    give_up "[lindex [split $::errorInfo \n] 0]"
 }
 
 # =============================================================================

@@ -2,7 +2,7 @@
 # clock_on_m3.tcl
 # Routed database with one clock trunk net on M3
 # =============================================================================
-# LAYOUT_DB=routed.odb DAMAGED_DB=bad.odb \
+# LAYOUT_DB=routed.odb DAMAGED_DB=bad.odb [CLOCK_NET=name] \
 #     openroad -no_init -no_splash -threads 4 -exit tests/cases/layout/clock_on_m3.tcl
 
 read_db $::env(LAYOUT_DB)
@@ -31,10 +31,15 @@ proc centre {box} {
 }
 
 # =============================================================================
-# First routed net of the tree that drives only buffers
+# Net to move
 # =============================================================================
-set pending [list [[$block findBTerm core_clk] getNet]]
+# CLOCK_NET names it. Otherwise the first routed net of the tree that drives
+# only buffers is taken.
 set victim NULL
+if {[info exists ::env(CLOCK_NET)]} {
+    set victim [$block findNet $::env(CLOCK_NET)]
+}
+set pending [list [[$block findBTerm core_clk] getNet]]
 while {[llength $pending] && $victim eq "NULL"} {
     set pending [lassign $pending net]
     set loads {}
@@ -78,8 +83,10 @@ set wire [odb::dbWire_create $victim]
 set encoder [odb::dbWireEncoder]
 $encoder begin $wire
 set m3 [$tech findLayer M3]
+set loads 0
 foreach iterm [$victim getITerms] {
     if {[$iterm getIoType] ne "INPUT"} continue
+    incr loads
     lassign [centre [$iterm getBBox]] x1 y1
     $encoder newPath $m3 ROUTED
     $encoder addPoint $x0 $y0
@@ -91,6 +98,6 @@ foreach iterm [$victim getITerms] {
     }
 }
 $encoder end
-puts "damage: [$victim getName] rewired on M3 to [llength [$victim getITerms]] pins"
+puts "damage: [$victim getName] rewired on M3 from its driver to $loads loads"
 
 write_db $::env(DAMAGED_DB)

@@ -54,7 +54,9 @@ Open, in the order they will be worked:
   netlist; shift-mode hold after the tree is expected to need hundreds to thousands of hold buffers
   (`runs/20_scan_chains.rst`).
 - The project's own checks of the routed block (manufacturability rules, skew and insertion delay, SLVT share) are
-  written but have not run on a routed database. `scripts/check_cells.tcl` misses its floorplan-stage utilization
+  written and seen to fail on their bad inputs, but have run only on a scratch tree and a partial scratch route
+  of an older netlist, where core_clk read 123.7 ps of skew and 381.4 ps of insertion delay and 127 upper clock
+  nets used M3 to M5: the clock layer range is not yet kept by the router. `scripts/check_cells.tcl` misses its floorplan-stage utilization
   (56.9%, counting the scan ties) where `scripts/check_floorplan.tcl` passes the starting utilization (52.1%); the
   two definitions are to be reconciled (`runs/30_layout_checks.rst`).
 - RTL: tx0_ready and tx1_ready are not registered at the pin as the specification says every port is; the header
