@@ -16,9 +16,10 @@ the faults that they could show with a failing case. Every fix listed here is pa
 1  Findings
 =============
 
-The twelve findings are listed in Table 1, with the severity that the reviewers gave each. The testbench runs are
-those of the specification, section 9. The models are the protocol models of the specification, section 8, and the
-trial placement records are kept in runs/.
+The findings are listed in Table 1. DR-1 to DR-12 carry the severity that the reviewers gave each. DR-13 to DR-18
+come from a second review of the plan, each was checked against the RTL, and their Fix column says where the RTL
+already held. The testbench runs are those of the specification, section 9. The models are the protocol models of
+the specification, section 8, and the trial placement records are kept in runs/.
 
 .. table:: Table 1. Design review findings
 
@@ -94,4 +95,45 @@ trial placement records are kept in runs/.
            of the west one face the blocked M1 to M4 of             scheduler. Bus layers are taken from the      of the trial placement record
            the other. A 128-bit bus across an 84 um pin             trial congestion map.
            edge cannot be kept under 60 um.
+
+   DR-13   Counter A is read for a +1, a second +1         High     A word that reaches write-back in a read      Counter-bank model,
+           follows by forward, and counter B of the same            slot waits there, dirty and forwarded, for    +test=counters, +test=protocol
+           bank is read two cycles after A. The forwarded           the next write slot. Another counter is
+           A = 2 reaches write-back in a read slot, B               taken only into an empty request register
+           replaces it, and the RAM keeps A = 1.                    ahead of a read slot, so it cannot displace
+                                                                    the word. The RTL already held.
+
+   DR-14   A split stride steps by twice the stride,       High     Each half steps by twice the stride reduced   +test=expansion
+           which can exceed N. With N = 10, start 8,                mod N, and the odd half starts at (start +
+           stride 7 and nine destinations, the even                 stride) mod N, so one conditional subtract
+           lane's second rank is 12 instead of 2.                   keeps every rank in the group. The RTL
+                                                                    already held.
+
+   DR-15   Bank 1 holds ten class 1 headers. A fenced      High     Every header of a fenced descriptor is        +test=fences
+           class 0 descriptor with two destinations                 marked, opens its own fence epoch and waits
+           writes its second header into bank 1, where it           at the head of its class in either bank, as
+           heads class 0 and leaves ahead of headers that           in DR-6. The RTL already held.
+           the fence should send first.
+
+   DR-16   A core reset reaches the host side late. Beats  High     The FIFO sides exchange their resets and      +test=core_reset, +test=host_reset
+           taken meanwhile are lost, and after a core               leave reset only after seeing the other side
+           reset of two cycles the decoder finds five old           enter and leave it, which the RTL already
+           entries and executes them.                               did. The command port now closes in the
+                                                                    host cycle in which the core's reset
+                                                                    arrives, a cycle before the host side is
+                                                                    reset, instead of through a second
+                                                                    synchronizer, and a host reset closes it a
+                                                                    cycle before it takes effect. Beats taken
+                                                                    before it closes are lost with the FIFO.
+
+   DR-17   host_rst_n alone must reset the command         High     The decoder and the FIFOs' read and write     +test=host_reset
+           decoder through the crossed reset, but a gate            control have no clock gate, and the gate of
+           that ORs in only the core's reset stays                  each FIFO's read register takes that side's
+           closed. The decoder keeps its beat state and             combined reset. The RTL already held.
+           writes the next beat 0 into the rank table.
+
+   DR-18   With host_event_tready low, a core reset alone  Medium   The host event port has a port register and   +test=core_reset
+           resets the event FIFO's host side, and                   a skid register on host_clk that only
+           host_event_tvalid falls before the transfer.             host_rst_n resets, so an offered event stays
+                                                                    until it is taken.
    ======  ==============================================  =======  ============================================  ==================================

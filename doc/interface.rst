@@ -61,7 +61,8 @@ RTL, ``scan_in`` is unused and ``scan_out`` is tied low.
 Every stream port uses valid and ready. A transfer takes place at a rising edge of the port's clock at which valid
 and ready are both 1. Once valid is 1, it stays 1 with unchanged data until the transfer, and ready may change at any
 time. The host streams are AXI4-Stream with TDATA, TVALID, TREADY and, on the command stream only, TLAST. The block's
-own valid outputs follow the same rule, except that a reset withdraws them (section 12).
+own valid outputs follow the same rule, except that a reset of the port's own clock domain withdraws them
+(section 12).
 
 Every data and handshake input is registered at the pin, and every output is driven from a flip-flop. Each reset
 input enters a two-stage synchronizer in its own domain. The registers are reset synchronously, so both clocks must
@@ -495,7 +496,8 @@ free, every order listed is correct.
 
 A core reset and a host reset act as given in Table 15. The two FIFOs between the domains are reset as a whole
 when either reset is asserted, because each side holds its own reset and the other side's, brought over by a
-synchronizer.
+synchronizer. The host event port's two registers, the port register and the skid register behind it, are reset by
+``host_rst_n`` alone.
 
 .. table:: Table 15. State after a reset
 
@@ -508,20 +510,25 @@ synchronizer.
    Resend delay                                0                        Kept
    List RAMs, rank tables                      Kept                     Kept
    Command FIFO, event FIFO                    Emptied                  Emptied
+   Host event port, two events                 Kept                     Emptied
    Command decoder                             Reset                    Reset
    Partly sent command                         Rest dropped             Flag cleared
    ==========================================  =======================  =======================
 
 After a core reset, the counters are cleared by a sweep of 128 core cycles, which starts when the synchronized
 reset is released. Headers that were queued, fires and nacks that were waiting, and counter values and arms are
-lost. Host events in the event FIFO are lost on either reset, while events raised in the core during a host reset
-wait and are posted afterwards.
+lost. A core reset alone keeps the event offered on ``host_event_tdata`` and the one in the skid register behind it,
+and both are posted normally. Other host events raised before either reset can be lost, while events raised in the
+core during a host reset wait and are posted afterwards.
 
 12.2  Ports during and after a reset
 ------------------------------------
 
-The ports behave as given in Table 16. A transfer offered in the first cycle after a reset ends is held by ready =
-0 until the port is ready again, and is then taken normally.
+The ports behave as given in Table 16. Every input port is closed, with ready = 0, in every cycle in which the logic
+behind it is in reset, because its ready falls a cycle before that logic's reset takes effect. A ready falls at most
+four cycles of the port's own clock after the reset pin goes low, and ``host_cmd_tready`` falls at most four core
+cycles plus four host cycles (12.7 ns) after ``core_rst_n`` goes low. A transfer offered in the first cycle after a
+reset ends is held by ready = 0 until the port is ready again, and is then taken normally.
 
 .. table:: Table 16. Ports during a reset
 
@@ -532,8 +539,13 @@ The ports behave as given in Table 16. A transfer offered in the first cycle aft
    ack_ready            0 from the reset until the sweep has ended   Unaffected
    tx0_valid,           0, and the header offered is lost            Unaffected
    tx1_valid
-   host_cmd_tready      0 from the reset until the sweep has ended   0 until both sides are out of reset
-   host_event_tvalid    0 until both sides are out of reset          0 until both sides are out of reset
+   host_cmd_tready      0 from the reset until the sweep has ended.  0 until both sides are out of reset
+                        Beats taken before it falls are lost with
+                        the command FIFO
+   host_event_tvalid    An offered event stays, with its data,       0 until both sides are out of reset
+                        until it is taken, and an event in the skid
+                        register follows it. Then 0 until both
+                        sides are out of reset
    ===================  ===========================================  ==========================================
 
 Unaffected ports keep working and can stall only by back-pressure, for example when events wait to be posted.
@@ -548,5 +560,6 @@ started are lost.
 
 The host side keeps an in-packet flag, which only ``host_rst_n`` clears. If a command was partly sent when a core
 reset came, its remaining beats are taken once the port is ready again and dropped up to and including the next
-beat with ``host_cmd_tlast`` = 1. No event is posted for them. A host reset clears the flag, and the next beat is
+beat with ``host_cmd_tlast`` = 1. No event is posted for them. A beat taken before ``host_cmd_tready`` fell counts as
+sent, even when the core was already in reset. A host reset clears the flag, and the next beat is
 taken as the first beat of a command.

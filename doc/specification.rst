@@ -104,6 +104,11 @@ from which the whole word, armed bit included, is forwarded. A bank therefore ta
 and different counters every second cycle. The add takes its operand from the RAM's registered output or from a
 forward, and this loop closes in one cycle (section 5.2).
 
+An update taken back to back on the same counter can reach the write-back register in a read slot. Its word then
+stays there, marked dirty, until the next write slot, and is forwarded to any update of the same counter until
+then. Another counter is taken only into an empty request register and only when its read falls in the next read
+slot, so it reaches the write-back register after the waiting word has been written, and no update is lost.
+
 Arms and sets from the host enter the same pipeline as updates that add 0. An arm on a counter already at its
 threshold therefore fires at once, and no update in flight is overwritten. A fire clears the armed bit in the word
 that is written back and forwarded, and pushes (list head, counter) into the fire queue. A full fire queue stalls
@@ -120,7 +125,8 @@ named descriptor again. Host writes wait for list reads.
 
 The scheduler offers two jobs a cycle, and slot 0 is older than slot 1. The crossbar takes slot 1 only together
 with or after slot 0, and hands each job to an idle lane. A stride of more than eight destinations is split between
-two lanes, one taking the even and the other the odd steps, each with a step of twice the stride, reduced mod N. A
+two lanes, one taking the even and the other the odd steps, each with a step of twice the stride, reduced mod N.
+The odd half starts at (start + stride) mod N. Every rank and step that a lane adds is therefore below N. A
 fenced descriptor is held in the crossbar until every lane has written the last header of every job handed before
 it, resend jobs included.
 
@@ -146,6 +152,10 @@ headers, not only the first, is marked as fenced, and a fenced header waits at t
 header that entered either bank before it has left. Marking only the first header would let a later header of the
 same descriptor, written into the other bank, leave ahead of earlier headers. A resent header joins its class
 queue at the tail and is never marked.
+
+Each port has a transmit register with a skid register behind it. The bank decides its read from registered
+state, and a header read in a cycle in which the port stalls moves from the RAM output into the skid register, so
+each port still sends one header a cycle (section 5.1).
 
 2.6  Host interface, decoder and resend unit
 --------------------------------------------
@@ -272,22 +282,34 @@ and keeps a maximum-delay bound in the constraints rather than a false path.
 
 Registers are reset synchronously, because no ASAP7 scan flip-flop has an asynchronous reset. Each reset port is
 synchronized in its own domain by a two-stage synchronizer. The enable of every clock gate is its functional enable
-ORed with its domain's synchronized reset, which lasts at least two cycles, so that registers behind a closed gate
-still see the reset. The gates of the asynchronous FIFOs' word registers are the exception. Those words have no
-reset, and a load during a reset could change a word that the other side is still reading.
+ORed with the reset of the registers behind it, which lasts at least two cycles, so that registers behind a closed
+gate still see the reset. For most gates this is the domain's synchronized reset. The command decoder and the
+FIFOs' read and write control, which the other domain's reset also clears, have no gate, and the gate of each
+FIFO's read register takes that side's combined reset. The gates of the asynchronous FIFOs' word registers are the
+exception. Those words have no reset, and a load during a reset could change a word that the other side is still
+reading.
 
-Each asynchronous FIFO is reset as a whole when either domain's reset is asserted. Each side holds its own reset
-ORed with the other side's, brought over by a synchronizer, and neither side's port is ready until both sides are
-out of reset. The command decoder is reset together with the FIFO's core side, and the resend delay by the core
-reset alone. The host side keeps an in-packet flag that only ``host_rst_n`` clears, so that after a reset from the
-core side it drops the rest of a command that was cut.
+Each asynchronous FIFO is reset as a whole when either domain's reset is asserted. Each side sends its own reset,
+stretched by two cycles so that the other clock samples it, and holds its own reset ORed with the other side's. A
+side that sees the other's reset stops at once, and it leaves reset only after it has seen the other side enter
+and leave reset. Both pointer pairs therefore restart from zero together, also after a reset that ends before the
+other side has seen it. Neither side's port is ready until both sides are out of reset. The command decoder is
+reset together with the FIFO's core side, and the resend delay by the core reset alone. The host side keeps an
+in-packet flag that only ``host_rst_n`` clears, so that after a reset from the core side it drops the rest of a
+command that was cut.
+
+Every input port closes before the logic behind it is reset. The host command port closes in the host cycle in
+which the core's reset arrives, a cycle before the FIFO's host side is reset, and the synchronized host reset
+closes it a cycle before it resets the host side. The counter-event and ack readies fall at the first edge of a
+core reset, and their skid registers are reset a cycle later. The host event port has a port register and a skid
+register that only ``host_rst_n`` resets, so a core reset alone never withdraws an offered event.
 
 A core reset alone clears the counters, the fire queue, the lanes, the header queue, the resend FIFO, both FIFOs,
-the decoder and the resend delay, and keeps the list RAMs and rank tables. The counters are cleared by the
-128-cycle sweep, and the event, ack and command ports stay not ready until it ends. A host reset alone resets both
-FIFOs and the decoder, and keeps everything else, so traffic on the core ports goes on. The state and the ports
-after each reset, and what a command cut by a reset has written, are specified in the interface specification,
-section 12.
+the decoder and the resend delay, and keeps the list RAMs, the rank tables and the host event port. The counters
+are cleared by the 128-cycle sweep, and the event, ack and command ports stay not ready until it ends. A host reset
+alone resets both FIFOs, the host event port and the decoder, and keeps everything else, so traffic on the core
+ports goes on. The state and the ports after each reset, and what a command cut by a reset has written, are
+specified in the interface specification, section 12.
 
 4.3  Modes and scan
 -------------------
@@ -335,8 +357,14 @@ interface's registers are kept close to that mean.
 Every data and handshake port is registered at the pin. A ready that depended on the same cycle's counter number would run
 from one north port to another in the same cycle, leaving 1162.8 - 35 - 580 - 580 = -32.2 ps. The counter-event and
 ack ports therefore drive ready from a flip-flop, and a second skid entry takes the word that arrives in the cycle in
-which ready falls. On the transmit side, ``tx0_ready`` and ``tx1_ready`` arrive at 465 ps and have 662.8 ps to load
-the transmit register and advance the bank's read.
+which ready falls.
+
+A ready input loads only its port register, a skid flag and a flip-flop. On the transmit side, the bank's read, with
+its free list and class queues, is decided from registered state. A header read in a cycle in which the port
+stalls moves into the skid register behind the transmit register, and the RAM output, which holds until the next
+read, is the stage behind that. Each port therefore still sends one header a cycle and loses or repeats none, and
+``tx0_ready`` and ``tx1_ready`` drive a few gates within their 662.8 ps. The host event port is built the same way
+on ``host_clk``.
 
 5.2  Counter loop
 -----------------

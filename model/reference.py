@@ -29,6 +29,7 @@ COUNTER_MAX = (1 << 24) - 1
 MAX_COMMAND_BEATS = 8
 MAX_EXPLICIT_RANKS = 8
 MAX_STRIDE_COUNT = 512
+EVENT_PORT_DEPTH = 2
 
 OPCODE_DESCRIPTOR_WRITE = 1
 OPCODE_ARM              = 2
@@ -397,6 +398,7 @@ class ScatterEngine:
         self.acks = deque()
         self.headers = []
         self.host_events = []
+        self.optional_host_events = []
         self.touched = set()
 
     def idle(self):
@@ -517,6 +519,39 @@ class ScatterEngine:
 
     def deliver_ack(self):
         self.ack(self.acks.popleft())
+
+    # Resets of one domain alone
+
+    def core_reset(self, taken, offered):
+        # taken holds the host events that the host has taken, offered those in
+        # the host event port's two registers. Both are kept, and every other
+        # event raised before the reset may or may not be posted.
+        self.keep_host_events(taken, offered)
+        self.counters = [CounterWord() for _ in range(COUNTERS)]
+        self.resend_delay = 0
+        self.fire_queue.clear()
+        self.lists.clear()
+        self.jobs.clear()
+        self.nacks.clear()
+        self.acks.clear()
+
+    def host_reset(self, taken):
+        # The core keeps its state. Events not yet taken were in a FIFO, which is
+        # emptied, or still in the core, which posts them after the reset.
+        self.keep_host_events(taken, ())
+
+    def keep_host_events(self, taken, offered):
+        offered = list(offered)
+        if len(offered) > EVENT_PORT_DEPTH:
+            raise ValueError(f"the host event port holds at most {EVENT_PORT_DEPTH} events")
+        kept = list(taken) + offered
+        rest = list(self.host_events)
+        for event in kept:
+            if event not in rest:
+                raise ValueError(f"host event {event:#x} was not raised")
+            rest.remove(event)
+        self.host_events = kept
+        self.optional_host_events += rest
 
 
 # =============================================================================

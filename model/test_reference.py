@@ -191,6 +191,7 @@ def test_split_stride_hand_case():
 
 
 @pytest.mark.parametrize("start, stride, count, size", [
+    (8, 7, 9, 10),
     (9, 7, 37, 10),
     (11, 0, 12, 20),
     (26, 26, 60, 27),
@@ -411,6 +412,72 @@ def test_nack_resends_with_flag_and_no_ack():
     header = engine.send_header(0)
     assert fields(header) == (0x4001, 1, 0, 9, 5, 0, 1)
     assert len(engine.acks) == 2
+
+
+# =============================================================================
+# Resets of one domain alone
+# =============================================================================
+
+RESET_LIST = ref.descriptor_write(5, [ref.explicit_descriptor([1, 2], completion_counter=40, group_size=8, last=1)])
+
+
+def engine_after(beats, events):
+    engine = ref.ScatterEngine()
+    ref.run_case(plain_table() + beats, [ref.counter_event(*e) for e in events], engine=engine)
+    return engine
+
+
+def test_core_reset_keeps_lists_rank_table_and_offered_events():
+    engine = engine_after(RESET_LIST + ref.control_write(0, 300) + ref.arm(1, 1, 5, notify=True), [(1, 1)])
+    notify = ref.notify_event(1, 5)
+    list_done = ref.list_done_event(1, 5)
+    assert sorted(engine.host_events) == sorted([notify, list_done])
+    assert len(engine.headers) == 2
+
+    engine.core_reset(taken=(), offered=[notify])
+    assert engine.host_events == [notify]
+    assert engine.optional_host_events == [list_done]
+    assert engine.resend_delay == 0
+    assert all(counter == ref.CounterWord() for counter in engine.counters)
+
+    # List RAM and rank table survive, so the same list runs again
+    outcome = ref.run_case(ref.arm(2, 1, 5), [ref.counter_event(2, 1)], engine=engine)
+    assert [fields(h) for h in outcome.headers] == 2 * [(0x4001, 1, 0, 40, 5, 0, 0)] + 2 * [(0x4002, 2, 0, 40, 5, 0, 0)]
+    assert sorted(engine.host_events) == sorted([notify, ref.list_done_event(2, 5)])
+
+
+def test_core_reset_keeps_both_events_of_the_port():
+    engine = engine_after(RESET_LIST + ref.arm(1, 1, 5, notify=True), [(1, 1)])
+    events = list(engine.host_events)
+    engine.core_reset(taken=(), offered=events)
+    assert sorted(engine.host_events) == sorted(events)
+    assert engine.optional_host_events == []
+
+
+def test_host_reset_keeps_core_state():
+    engine = engine_after(RESET_LIST + ref.control_write(0, 300) + ref.arm(1, 2, 5, notify=True) + [(0x9, True)],
+                          [(1, 1)])
+    discard = ref.discard_event(9, ref.DISCARD_UNKNOWN_OPCODE)
+    assert engine.host_events == [discard]
+    engine.host_reset(taken=())
+    assert engine.host_events == []
+    assert engine.optional_host_events == [discard]
+    assert engine.resend_delay == 300
+    assert engine.counters[1] == ref.CounterWord(value=1, threshold=2, head=5, armed=True, notify=True)
+
+    # The armed counter fires on the next event
+    ref.run_case([], [ref.counter_event(1, 1)], engine=engine)
+    assert len(engine.headers) == 2
+    assert sorted(engine.host_events) == sorted([ref.notify_event(1, 5), ref.list_done_event(1, 5)])
+
+
+def test_reset_refuses_events_never_raised_or_beyond_the_port():
+    engine = engine_after(RESET_LIST + ref.arm(1, 1, 5, notify=True), [(1, 1)])
+    with pytest.raises(ValueError):
+        engine.core_reset(taken=(), offered=[ref.notify_event(3, 5)])
+    engine.host_events.append(ref.discard_event(9, ref.DISCARD_UNKNOWN_OPCODE))
+    with pytest.raises(ValueError):
+        engine.core_reset(taken=(), offered=list(engine.host_events))
 
 
 # =============================================================================

@@ -15,6 +15,7 @@ module async_fifo #(
   input  logic             write_commit,
   input  logic             write_rewind,
   output logic             write_active,
+  output logic             write_open,
   output logic [3:0]       write_free,
 
   input  logic             read_clk,
@@ -103,6 +104,10 @@ module async_fifo #(
     .d   (read_in_reset),
     .q   (write_peer_busy)
   );
+
+  // The write port closes in the cycle in which the other side's reset
+  // arrives, one cycle before the write side is reset.
+  assign write_open = write_active && !write_peer_reset;
 
   always_ff @(posedge write_clk) begin
     write_reset_delay <= {write_reset_delay[0], write_reset};

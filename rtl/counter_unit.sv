@@ -70,6 +70,19 @@ module counter_unit (
   end
 
   // ==========================================================================
+  // Port reset
+  // ==========================================================================
+
+  // Both readies fall at the first edge of a reset and the skid registers are
+  // reset a cycle later, so a word taken at that edge is never taken by a
+  // register in reset. It is then lost with the rest of the counter state.
+  logic port_reset;
+
+  always_ff @(posedge clk) begin
+    port_reset <= reset;
+  end
+
+  // ==========================================================================
   // Counter event port: two-entry skid register
   // ==========================================================================
 
@@ -90,15 +103,21 @@ module counter_unit (
 
   always_ff @(posedge clk) begin
     if (reset) begin
+      counter_event_ready <= 1'b0;
+    end else begin
+      counter_event_ready <= ready_next & (event_count_next != 2'd2);
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (port_reset) begin
       event_count <= 2'd0;
       event_write_pointer <= 1'b0;
       event_read_pointer <= 1'b0;
-      counter_event_ready <= 1'b0;
     end else begin
       event_count <= event_count_next;
       event_write_pointer <= event_write_pointer ^ event_push;
       event_read_pointer <= event_read_pointer ^ event_pop;
-      counter_event_ready <= ready_next & (event_count_next != 2'd2);
     end
   end
 
@@ -134,15 +153,21 @@ module counter_unit (
 
   always_ff @(posedge clk) begin
     if (reset) begin
+      ack_ready <= 1'b0;
+    end else begin
+      ack_ready <= ready_next & (ack_count_next != 2'd2);
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (port_reset) begin
       ack_count <= 2'd0;
       ack_write_pointer <= 1'b0;
       ack_read_pointer <= 1'b0;
-      ack_ready <= 1'b0;
     end else begin
       ack_count <= ack_count_next;
       ack_write_pointer <= ack_write_pointer ^ ack_push;
       ack_read_pointer <= ack_read_pointer ^ ack_pop;
-      ack_ready <= ready_next & (ack_count_next != 2'd2);
     end
   end
 

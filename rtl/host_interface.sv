@@ -43,6 +43,7 @@ module host_interface (
   // Host reset and core status
   // ---------------------------------------------------------------------------
   logic host_rst_n_sync;
+  logic host_close;
   logic host_reset;
   logic core_ready_host;
 
@@ -55,7 +56,13 @@ module host_interface (
     .q   (host_rst_n_sync)
   );
 
-  assign host_reset = ~host_rst_n_sync;
+  // The synchronized reset first closes the command port, and the host side
+  // is reset a cycle later, so no beat is taken by logic that is in reset.
+  assign host_close = ~host_rst_n_sync;
+
+  always_ff @(posedge host_clk) begin
+    host_reset <= host_close;
+  end
 
   synchronizer #(
     .WIDTH  (1),
@@ -115,6 +122,7 @@ module host_interface (
   logic [129:0] command_entry;
   logic         command_rewind;
   logic         command_active;
+  logic         command_open;
   logic [3:0]   command_free;
   logic         command_space;
   logic         drop_pending;
@@ -169,11 +177,13 @@ module host_interface (
   assign command_space = command_free > ({3'b000, beat_valid} + {3'b000, host_cmd_tready});
   assign drop_pending  = over_long && !beat_valid && !host_cmd_tready;
 
+  // The port closes as soon as either reset reaches the host side, a cycle
+  // before the FIFO's write side is reset.
   always_ff @(posedge host_clk) begin
-    if (host_reset) begin
+    if (host_close) begin
       host_cmd_tready <= 1'b0;
     end else begin
-      host_cmd_tready <= command_active && core_ready_host && (command_space || drop_pending);
+      host_cmd_tready <= command_open && core_ready_host && (command_space || drop_pending);
     end
   end
 
@@ -191,6 +201,7 @@ module host_interface (
     .write_commit   (beat_last),
     .write_rewind   (command_rewind),
     .write_active   (command_active),
+    .write_open     (command_open),
     .write_free     (command_free),
     .read_clk       (core_clk),
     .read_reset     (core_reset),
@@ -292,9 +303,14 @@ module host_interface (
   end
 
   // ---------------------------------------------------------------------------
-  // Event FIFO and host event port
+  // Event FIFO
   // ---------------------------------------------------------------------------
-  // The FIFO's output register is the pin register of the event port.
+  logic        event_open;
+  logic        event_skid_valid;
+  logic        fifo_event_valid;
+  logic [63:0] fifo_event_data;
+  logic        unused_event_open;
+
   async_fifo #(
     .WIDTH (64)
   ) u_event_fifo (
@@ -306,13 +322,69 @@ module host_interface (
     .write_commit   (1'b1),
     .write_rewind   (1'b0),
     .write_active   (event_active),
+    .write_open     (unused_event_open),
     .write_free     (event_free),
     .read_clk       (host_clk),
     .read_reset     (host_reset),
     .read_active    (unused_event_read_active),
-    .read_valid     (host_event_tvalid),
-    .read_data      (host_event_tdata),
-    .read_ready     (host_event_tready)
+    .read_valid     (fifo_event_valid),
+    .read_data      (fifo_event_data),
+    .read_ready     (!event_skid_valid)
   );
+
+  // ---------------------------------------------------------------------------
+  // Host event port
+  // ---------------------------------------------------------------------------
+  // The port register and a skid register behind it are reset by host_rst_n
+  // alone, so a core reset never withdraws an offered beat. The FIFO output
+  // moves on whenever the skid register is empty, and host_event_tready loads
+  // only the port register and the skid flag.
+  logic        event_fill;
+  logic        event_skid_load;
+  logic        event_port_clk;
+  logic        event_skid_clk;
+  logic [63:0] event_skid_data;
+
+  assign event_open      = !host_event_tvalid || host_event_tready;
+  assign event_fill      = event_open && (event_skid_valid || fifo_event_valid);
+  assign event_skid_load = fifo_event_valid && !event_skid_valid;
+
+  always_ff @(posedge host_clk) begin
+    if (host_reset) begin
+      host_event_tvalid <= 1'b0;
+      event_skid_valid <= 1'b0;
+    end else begin
+      event_skid_valid <= !event_open && (event_skid_valid || fifo_event_valid);
+      if (event_open) begin
+        host_event_tvalid <= event_skid_valid || fifo_event_valid;
+      end
+    end
+  end
+
+  clock_gate u_event_skid_gate (
+    .clk         (host_clk),
+    .enable      (event_skid_load || host_reset),
+    .test_enable (scan_enable),
+    .gated_clk   (event_skid_clk)
+  );
+
+  always_ff @(posedge event_skid_clk) begin
+    event_skid_data <= fifo_event_data;
+  end
+
+  clock_gate u_event_port_gate (
+    .clk         (host_clk),
+    .enable      (event_fill || host_reset),
+    .test_enable (scan_enable),
+    .gated_clk   (event_port_clk)
+  );
+
+  always_ff @(posedge event_port_clk) begin
+    if (event_skid_valid) begin
+      host_event_tdata <= event_skid_data;
+    end else begin
+      host_event_tdata <= fifo_event_data;
+    end
+  end
 
 endmodule

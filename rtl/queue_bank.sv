@@ -55,7 +55,7 @@ module queue_bank (
   // The class to read is chosen one cycle ahead from the next state of the
   // queues and the holds, so the read address and the head update start
   // from registers. The choice is made both for a read in this cycle and for
-  // none, because whether the read goes depends on the late tx_ready.
+  // none, and read_go picks one of them.
   logic [6:0]      head_entry [4];
   logic [6:0]      tail_entry [4];
   logic [3:0]      occupied;
@@ -67,7 +67,7 @@ module queue_bank (
   logic [6:0]      read_entry;
   logic [6:0]      read_link;
   logic            pending;
-  logic            tx_load;
+  logic            skid_valid;
   logic            any_after_read;
   logic [1:0]      class_after_read;
   logic            any_after_idle;
@@ -110,9 +110,10 @@ module queue_bank (
     end
   end
 
-  // A read is issued only if the RAM output is free after this cycle
-  assign tx_load    = pending && (!tx_valid || tx_ready);
-  assign read_go    = read_any && !reset && (!pending || tx_load);
+  // A read is issued only if the RAM output is free after this cycle. The
+  // decision uses registered state alone: with the skid register empty, the
+  // RAM output always moves on, to the port or into the skid register.
+  assign read_go    = read_any && !reset && (!pending || !skid_valid);
   assign read_entry = head_entry[read_class];
   assign read_valid = read_go;
 
@@ -252,42 +253,82 @@ module queue_bank (
   assign unused_read_high = ^read_data[127:64];
 
   // ---------------------------------------------------------------------------
-  // Transmit register
+  // Transmit register and skid register
   // ---------------------------------------------------------------------------
-  // The RAM holds its output until the next read, so it serves as the second
-  // stage behind the transmit register.
+  // tx_ready loads only the transmit register, the skid flag and a flop. The
+  // RAM output, which holds until the next read, and the skid register are
+  // the two stages behind the transmit register, so a header read in a cycle
+  // in which the port stalls is kept and the port still takes one a cycle.
+  logic        tx_open;
+  logic        tx_fill;
+  logic        skid_load;
   logic        tx_clk;
+  logic        skid_clk;
   logic [61:0] tx_header;
   logic [1:0]  tx_epoch;
+  logic [61:0] skid_header;
+  logic [1:0]  skid_epoch;
+
+  assign tx_open   = !tx_valid || tx_ready;
+  assign tx_fill   = tx_open && (skid_valid || pending);
+  assign skid_load = pending && !skid_valid;
 
   always_ff @(posedge clk) begin
     if (reset) begin
       pending <= 1'b0;
+      skid_valid <= 1'b0;
       tx_valid <= 1'b0;
     end else begin
-      pending <= read_go || (pending && !tx_load);
-      if (tx_load) begin
-        tx_valid <= 1'b1;
-      end else if (tx_ready) begin
-        tx_valid <= 1'b0;
+      pending <= read_go || (pending && skid_valid);
+      skid_valid <= !tx_open && (skid_valid || pending);
+      if (tx_open) begin
+        tx_valid <= skid_valid || pending;
       end
     end
   end
 
+  clock_gate u_skid_gate (
+    .clk         (clk),
+    .enable      (skid_load || reset),
+    .test_enable (scan_enable),
+    .gated_clk   (skid_clk)
+  );
+
+  always_ff @(posedge skid_clk) begin
+    skid_header <= read_data[61:0];
+    skid_epoch <= read_data[63:62];
+  end
+
   clock_gate u_tx_gate (
     .clk         (clk),
-    .enable      (tx_load || reset),
+    .enable      (tx_fill || reset),
     .test_enable (scan_enable),
     .gated_clk   (tx_clk)
   );
 
   always_ff @(posedge tx_clk) begin
-    tx_header <= read_data[61:0];
-    tx_epoch <= read_data[63:62];
+    if (skid_valid) begin
+      tx_header <= skid_header;
+      tx_epoch <= skid_epoch;
+    end else begin
+      tx_header <= read_data[61:0];
+      tx_epoch <= read_data[63:62];
+    end
   end
 
-  assign tx_data     = {66'd0, tx_header};
-  assign leave_valid = tx_valid && tx_ready;
-  assign leave_epoch = tx_epoch;
+  assign tx_data = {66'd0, tx_header};
+
+  // Departures reach the fence epochs a cycle late, which only delays a release
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      leave_valid <= 1'b0;
+    end else begin
+      leave_valid <= tx_valid && tx_ready;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    leave_epoch <= tx_epoch;
+  end
 
 endmodule

@@ -728,6 +728,7 @@ module scatter_engine_tb;
   logic [127:0] logged_header     [$];
   int           logged_edge       [$];
   int           logged_port       [$];
+  bit           fence_rule_online   = 1'b1;
   int           headers_taken       = 0;
   int           first_header_edge   = -1;
   int           last_header_edge    = -1;
@@ -815,7 +816,7 @@ module scatter_engine_tb;
         else if (instance_fence[id]) fenced.push_back(id);
       end
     end
-    foreach (fenced[i]) fence_check(fenced[i], edge_number);
+    if (fence_rule_online) foreach (fenced[i]) fence_check(fenced[i], edge_number);
   endfunction
 
   function automatic void monitor_transmit(int edge_number);
@@ -832,7 +833,9 @@ module scatter_engine_tb;
       valid = (p == 0) ? tx0_valid : tx1_valid;
       data  = (p == 0) ? tx0_data : tx1_data;
       if (core_cycle >= RESET_SETTLE) begin
-        if (tx_previous_valid[p] && !tx_previous_taken[p] && core_rst_n) begin
+        // The synchronized core reset still withdraws valid for a few cycles after a short reset pulse ends
+        if (tx_previous_valid[p] && !tx_previous_taken[p] && core_rst_n
+            && core_cycle > core_reset_release_cycle + RESET_SETTLE) begin
           if (!valid) fail($sformatf("tx%0d: valid fell before the transfer of %h", p, tx_previous_data[p]));
           else if (data != tx_previous_data[p]) fail($sformatf("tx%0d: data changed before the transfer", p));
         end
@@ -952,9 +955,11 @@ module scatter_engine_tb;
   bit           command_taken            = 1'b0;
   int           beats_taken              = 0;
   int           last_beat_edge           = -1;
+  real          last_beat_ns             = 0.0;
   int           command_ready_edge       = -1;
   int           command_first_edge       = -1;
 
+  bit           host_event_continues      = 1'b0;
   bit           host_event_previous_valid = 1'b0;
   bit           host_event_previous_taken = 1'b0;
   logic [63:0]  host_event_previous_data  = '0;
@@ -963,10 +968,22 @@ module scatter_engine_tb;
   real host_reset_assert_ns    = 0.0;
   real host_reset_release_ns   = 0.0;
 
+  // Only host_rst_n, the reset of the stream itself, may withdraw a beat that is offered and not yet taken
   function automatic void monitor_host_event();
-    if (host_event_previous_valid && !host_event_previous_taken && host_rst_n && core_rst_n) begin
-      if (!host_event_tvalid) fail($sformatf("host_event_tvalid fell before the transfer of %h", host_event_previous_data));
-      else if (host_event_tdata != host_event_previous_data) fail("host_event_tdata changed before the transfer");
+    host_event_continues = host_event_previous_valid && !host_event_previous_taken && host_rst_n;
+    if (host_event_continues) begin
+      if (!host_event_tvalid) begin
+        if (!core_rst_n || $realtime < core_reset_release_ns + RESET_SETTLE * (core_period_ns + HOST_PERIOD_NS))
+          fail($sformatf("host event held through a core reset: host_event_tvalid fell before the transfer of %h",
+                         host_event_previous_data));
+        else
+          fail($sformatf("host_event_tvalid fell before the transfer of %h", host_event_previous_data));
+        host_event_continues = 1'b0;
+      end else if (host_event_tdata != host_event_previous_data) begin
+        fail($sformatf("host_event_tdata changed from %h to %h before the transfer", host_event_previous_data,
+                       host_event_tdata));
+        host_event_continues = 1'b0;
+      end
     end
     host_event_previous_taken = host_event_tvalid && host_event_tready;
     host_event_previous_valid = host_event_tvalid;
@@ -986,7 +1003,10 @@ module scatter_engine_tb;
     if (quiet) begin
       host_event_optional.delete();
       if (host_cmd_tready) fail("host_cmd_tready while a reset is in effect");
-      if (host_event_tvalid) fail("host_event_tvalid while a reset is in effect");
+
+      // A beat offered before a core reset alone stays until the host takes it, and no other beat is offered
+      if (host_event_continues) host_event_optional[host_event_tdata] = 1;
+      else if (host_event_tvalid) fail("host_event_tvalid while a reset is in effect");
     end
     if (core_rst_n && now < core_reset_release_ns + SWEEP_CYCLES * core_period_ns && host_cmd_tready)
       fail("host_cmd_tready before the counter sweep ended");
@@ -1018,6 +1038,7 @@ module scatter_engine_tb;
       command_taken   = 1'b1;
       beats_taken++;
       last_beat_edge  = edge_number;
+      last_beat_ns    = $realtime;
       last_move_cycle = core_cycle;
       if (command_first_edge < 0) command_first_edge = edge_number;
       model_command_beat(host_cmd_tdata, host_cmd_tlast, core_reset_window, core_cycle + 1);
@@ -1836,6 +1857,82 @@ module scatter_engine_tb;
         fail($sformatf("mixed lists: %0.4f headers per cycle, at least %0.2f required", rate, HEADERS_PER_CYCLE_MIN));
     endtask
 
+    // Strides of more than eight destinations whose step is close to N, so that twice the step passes N. Every
+    // descriptor is compared with its own expansion as a multiset, rank and node ID included.
+    task long_strides();
+      int           address;
+      int           sizes   [5];
+      int           counts  [5];
+      int           size;
+      int           stride;
+      int           start;
+      int           base;
+      int           tag;
+      int           shown;
+      logic [127:0] expected [$];
+      logic [127:0] seen     [$];
+      string        ranks_seen;
+      bit           same;
+      sizes  = '{10, 13, 64, 509, 512};
+      counts = '{9, 10, 12, 15, 16};
+      note("long strides near N: N = 10, start 8, stride 7, nine destinations, and strides N - 1 and N - 2 of 9 to 16 destinations");
+
+      list_scratch.push_back(stride_descriptor(0, 0, 0, 340, 'h0600, 20, 10, 8, 7, 9));
+      tag = 'h0601;
+      foreach (sizes[n]) begin
+        for (int step = 1; step <= 2; step++) begin
+          foreach (counts[c]) begin
+            size   = sizes[n];
+            stride = size - step;
+            start  = (size - 1 - c) % size;
+            base   = (37 * tag) % 512;
+            list_scratch.push_back(stride_descriptor(0, 0, tag % 4, 341, tag, base, size, start, stride, counts[c]));
+            tag++;
+          end
+        end
+      end
+      list_scratch[list_scratch.size() - 1][2] = 1'b1;
+      address = 300;
+      issue_descriptors(address);
+      settle_commands("long strides near N");
+
+      capture_begin("long strides near N");
+      issue_arm(60, 0, address, 0);
+      capture_end("long strides near N");
+
+      for (int a = address; a <= address + 50; a++) begin
+        expand(model_list[a], a);
+        expected = expansion;
+        seen.delete();
+        foreach (captured_headers[h]) if (int'(captured_headers[h][44:36]) == a) seen.push_back(captured_headers[h]);
+        expected.sort();
+        seen.sort();
+        same = seen.size() == expected.size();
+        foreach (seen[i]) if (same && seen[i] != expected[i]) same = 1'b0;
+        if (!same) begin
+          ranks_seen = "";
+          shown      = 0;
+          foreach (captured_headers[h]) begin
+            if (int'(captured_headers[h][44:36]) == a && shown < 16) begin
+              ranks_seen = {ranks_seen, $sformatf(" %0d", captured_headers[h][24:16])};
+              shown++;
+            end
+          end
+          fail($sformatf("long strides near N: descriptor %0d (N = %0d, start %0d, stride %0d, %0d destinations) sent %0d headers with ranks%s, expected %0d headers with ranks%s",
+                         a, model_list[a][49:40], model_list[a][58:50], model_list[a][67:59], model_list[a][77:68],
+                         seen.size(), ranks_seen, expansion.size(), rank_list(expansion)));
+        end
+      end
+      note($sformatf("long strides near N: 51 descriptors, %0d headers compared", captured_headers.size()));
+    endtask
+
+    function string rank_list(logic [127:0] headers [$]);
+      string text;
+      text = "";
+      foreach (headers[i]) text = {text, $sformatf(" %0d", headers[i][24:16])};
+      return text;
+    endfunction
+
     task test_expansion();
       start_up();
       load_random_rank_table();
@@ -1915,6 +2012,10 @@ module scatter_engine_tb;
       wait_cycles(300);
       tx_stall[1] = 1'b0;
       wait_drained("mixed lists behind a stalled port");
+      set_back_pressure(100, 100, 100, 0, 0, 0);
+      ack_mode = ACK_NONE;
+      long_strides();
+
       set_back_pressure(70, 80, 80, 20, 20, 10);
       ack_mode = ACK_AUTO;
 
@@ -2006,6 +2107,77 @@ module scatter_engine_tb;
     // ==========================================================================
     // Run fences
     // ==========================================================================
+
+    // Class 1 headers of list E wait in the bank of a stalled port, then list F of one fenced class 0 descriptor
+    // runs. No header of F may leave either port before the last header of E has left.
+    task fence_across_banks(int held_port, bit fill_both, int fenced_head, int counter, string label);
+      int first_fenced;
+      int last_earlier;
+      int fenced_port;
+      int earlier_port;
+      int earlier_logged;
+      int fenced_logged;
+      int fenced_address;
+      int fenced_size;
+      int address;
+
+      // List E fills the bank of the held port, and with fill_both the other bank too until it is released
+      tx_stall[held_port]     = 1'b1;
+      tx_stall[1 - held_port] = fill_both;
+      issue_arm(counter, 0, 100, 0);
+      settle_commands(label);
+      wait_list_done(latest_fire(100), label);
+      wait_cycles(100);
+      tx_stall[1 - held_port] = 1'b0;
+      wait_cycles(100);
+
+      // List F, then the held port is released. The fence rule is checked once from the log, so that a
+      // violation gives one line instead of one for every header.
+      fence_rule_online = 1'b0;
+      logged_header.delete();
+      logged_edge.delete();
+      logged_port.delete();
+      log_headers = 1'b1;
+      issue_arm(counter + 1, 0, fenced_head, 0);
+      settle_commands(label);
+      wait_cycles(200);
+      tx_stall[held_port] = 1'b0;
+      wait_drained(label);
+      log_headers       = 1'b0;
+      fence_rule_online = 1'b1;
+
+      fenced_address = fenced_head;
+      first_fenced   = NEVER;
+      last_earlier   = -1;
+      earlier_logged = 0;
+      fenced_logged  = 0;
+      foreach (logged_header[i]) begin
+        address = int'(logged_header[i][44:36]);
+        if (address >= 100 && address < 103) begin
+          earlier_logged++;
+          if (logged_edge[i] > last_earlier) begin
+            last_earlier = logged_edge[i];
+            earlier_port = logged_port[i];
+          end
+        end else if (address == fenced_address) begin
+          fenced_logged++;
+          if (logged_edge[i] < first_fenced) begin
+            first_fenced = logged_edge[i];
+            fenced_port  = logged_port[i];
+          end
+        end
+      end
+      fenced_size = header_count(model_list[fenced_address]);
+      if (earlier_logged == 0 || fenced_logged != fenced_size)
+        fail($sformatf("fence across banks, %s: %0d headers of list E were still queued when F ran and %0d of %0d headers of F were seen, so the case was not reached",
+                       label, earlier_logged, fenced_logged, fenced_size));
+      else if (first_fenced < last_earlier)
+        fail($sformatf("fence across banks, %s: a header of fenced descriptor %0d left port %0d at edge %0d, before the last earlier header left port %0d at edge %0d",
+                       label, fenced_address, fenced_port, first_fenced, earlier_port, last_earlier));
+      else
+        note($sformatf("fence across banks, %s: %0d earlier headers left by edge %0d, the %0d fenced headers from edge %0d",
+                       label, earlier_logged, last_earlier, fenced_logged, first_fenced));
+    endtask
 
     task test_fences();
       int          fire;
@@ -2105,6 +2277,28 @@ module scatter_engine_tb;
       issue_nack(26, 12);
       issue_nack(29, 5);
       wait_drained("resent headers of fenced descriptors");
+
+      // Fence across banks: list E of 24 class 1 headers, and fenced class 0 lists of 2, 8 and 20 destinations
+      note("fence across banks: earlier class 1 headers held in one bank, then a fenced class 0 descriptor");
+      for (int i = 0; i < 3; i++) begin
+        for (int r = 0; r < 8; r++) rank_fields[9 * r +: 9] = 9'(random_range(STREAM_TEST, 0, 127));
+        list_scratch.push_back(explicit_descriptor(i == 2, 0, 1, 323, 'h00E0 + i, 300, 128, 8, rank_fields));
+      end
+      issue_descriptors(100);
+      list_scratch.push_back(explicit_descriptor(1, 1, 0, 324, 'h00F0, 310, 64, 2, ranks(5, 6)));
+      issue_descriptors(110);
+      list_scratch.push_back(explicit_descriptor(1, 1, 0, 325, 'h00F1, 320, 64, 8, ranks(0, 1, 2, 3, 4, 5, 6, 7)));
+      issue_descriptors(112);
+      list_scratch.push_back(stride_descriptor(1, 1, 0, 326, 'h00F2, 330, 64, 3, 5, 20));
+      issue_descriptors(114);
+      settle_commands("fence across banks");
+      set_back_pressure(100, 100, 100, 0, 0, 0);
+      fence_across_banks(1, 1'b0, 110, 40, "port 1 held, two fenced destinations");
+      fence_across_banks(1, 1'b1, 110, 42, "both ports held, port 0 released first, two fenced destinations");
+      fence_across_banks(1, 1'b1, 112, 44, "both ports held, port 0 released first, eight fenced destinations");
+      fence_across_banks(1, 1'b1, 114, 46, "both ports held, port 0 released first, twenty fenced destinations");
+      fence_across_banks(0, 1'b1, 114, 48, "both ports held, port 1 released first, twenty fenced destinations");
+      fence_across_banks(0, 1'b0, 110, 50, "port 0 held, two fenced destinations");
     endtask
 
     // ==========================================================================
@@ -2542,6 +2736,80 @@ module scatter_engine_tb;
       note($sformatf("set race: the SET came first in %0d of 16 trials", high));
     endtask
 
+    // Counter A takes a_count updates in consecutive cycles on the event port, and counter B of the same bank one
+    // update b_offset cycles after the first, on the event port or the ack port. Each value is then read back by an
+    // ARM one above it, which must not fire, and an ARM at it, which must.
+    task same_bank_trials();
+      int    shapes;
+      int    a_count  [8];
+      int    b_offset [8];
+      bit    b_on_ack [8];
+      int    counter_a [$];
+      int    counter_b [$];
+      int    value_a   [$];
+      int    value_b   [$];
+      string shape     [$];
+      string port_name;
+      int    first;
+      int    span;
+      int    above;
+      int    at;
+      a_count  = '{2, 2, 2, 2, 2, 3, 3, 3};
+      b_offset = '{2, 1, 2, 3, 3, -1, 3, 2};
+      b_on_ack = '{0, 1, 1, 0, 1, 0, 0, 1};
+      shapes   = 8;
+      note("same-bank write-back: two or three updates of counter A in consecutive cycles, counter B of its bank 1 to 3 cycles after the first");
+
+      for (int parity = 0; parity < 2; parity++) begin
+        for (int s = 0; s < shapes; s++) begin
+          first = 256 + 8 * counter_a.size() + counter_a.size() % 4;
+          counter_a.push_back(first);
+          counter_b.push_back(first + 4);
+          value_a.push_back(a_count[s]);
+          value_b.push_back(b_offset[s] >= 0 ? 1 : 0);
+          port_name = "event";
+          if (b_on_ack[s]) port_name = "ack";
+          if (b_offset[s] < 0) shape.push_back($sformatf("A x%0d, parity %0d", a_count[s], parity));
+          else shape.push_back($sformatf("A x%0d, B %0d cycles after the first A on the %s port, parity %0d", a_count[s],
+                                         b_offset[s], port_name, parity));
+          span = (b_offset[s] + 1 > a_count[s]) ? b_offset[s] + 1 : a_count[s];
+          for (int cycle = 0; cycle < span; cycle++) begin
+            if (cycle < a_count[s]) add_pattern(0, first, 1);
+            else if (!b_on_ack[s] && cycle == b_offset[s]) add_pattern(0, first + 4, 1);
+            else add_pattern(0, -1, 0);
+            if (b_on_ack[s]) add_pattern(1, cycle == b_offset[s] ? first + 4 : -1, 1);
+          end
+          play_pattern(parity, "same-bank write-back");
+        end
+      end
+
+      // Read every value back through ARMs
+      capture_begin("same-bank write-back probes");
+      foreach (counter_a[t]) begin
+        issue_arm(counter_a[t], value_a[t] + 1, LIST_A, 0);
+        issue_arm(counter_b[t], value_b[t] + 1, LIST_B, 0);
+      end
+      settle_commands("same-bank write-back probes");
+      foreach (counter_a[t]) begin
+        issue_arm(counter_a[t], value_a[t], LIST_C, 0);
+        issue_arm(counter_b[t], value_b[t], LIST_D, 0);
+      end
+      capture_end("same-bank write-back probes");
+      foreach (counter_a[t]) begin
+        above = count_captured_event(list_done_event(counter_a[t], LIST_A));
+        at    = count_captured_event(list_done_event(counter_a[t], LIST_C));
+        if (above != 0 || at != 1)
+          fail($sformatf("same-bank write-back, %s: counter A (%0d) must hold %0d, but an ARM at %0d fired %0d times and an ARM at %0d fired %0d times",
+                         shape[t], counter_a[t], value_a[t], value_a[t] + 1, above, value_a[t], at));
+        above = count_captured_event(list_done_event(counter_b[t], LIST_B));
+        at    = count_captured_event(list_done_event(counter_b[t], LIST_D));
+        if (above != 0 || at != 1)
+          fail($sformatf("same-bank write-back, %s: counter B (%0d) must hold %0d, but an ARM at %0d fired %0d times and an ARM at %0d fired %0d times",
+                         shape[t], counter_b[t], value_b[t], value_b[t] + 1, above, value_b[t], at));
+      end
+      note($sformatf("same-bank write-back: %0d patterns played and read back", counter_a.size()));
+    endtask
+
     task test_counters();
       int counter;
       int pick [8];
@@ -2677,6 +2945,7 @@ module scatter_engine_tb;
 
       arm_race_trials();
       set_race_trials();
+      same_bank_trials();
     endtask
 
     // ==========================================================================
@@ -2777,6 +3046,265 @@ module scatter_engine_tb;
       issue_descriptors(50);
       list_scratch.push_back(reserved_descriptor(1, 0, 'h7300));
       issue_descriptors(60);
+    endtask
+
+    // ==========================================================================
+    // Commands and host events at a core reset
+    // ==========================================================================
+
+    // Core reset of exactly the given number of core cycles
+    task core_reset_cycles(int cycles);
+      core_reset_assert();
+      repeat (cycles - 1) @(negedge core_clk);
+      core_reset_release();
+      if (!core_reset_applied) begin
+        model_core_reset();
+        core_reset_applied = 1'b1;
+      end
+    endtask
+
+    // Unknown opcodes 6 and 7, an 8-beat DESCRIPTOR_WRITE of reserved descriptors over the one-header lists at 70
+    // to 76, and opcodes 8 to 11 are offered back to back from the host cycle after core_rst_n falls. A command
+    // with a beat taken during the reset runs at most once and whole, and one taken after it runs exactly once.
+    task commands_at_core_reset();
+      logic [127:0] old_descriptor [7];
+      logic [127:0] old_header;
+      logic [127:0] beat;
+      int           opcodes [6];
+      int           positions [6];
+      int           first_taken;
+      int           during;
+      int           discards;
+      int           headers;
+      int           new_lists;
+      real          assert_ns;
+      bit           write_cut;
+      bit           write_inside;
+      string        label;
+      label     = "commands at a core reset";
+      opcodes   = '{6, 7, 8, 9, 10, 11};
+      positions = '{0, 1, 10, 11, 12, 13};
+      note("commands at a core reset: one-beat and 8-beat commands offered from the host cycle after core_rst_n falls");
+      for (int i = 0; i < 7; i++) begin
+        old_descriptor[i] = explicit_descriptor(1, 0, i % 4, 336, 'h7600 + i, i, 512, 1, ranks(0));
+        list_scratch.push_back(old_descriptor[i]);
+      end
+      issue_descriptors(70);
+      settle_commands(label);
+
+      capture_begin(label);
+      first_taken = beats_taken;
+      core_reset_assert();
+      assert_ns = $realtime;
+      for (int i = 0; i < 2; i++) host_queue.push_back({1'b1, beat_zero(opcodes[i], '0)});
+      beat        = beat_zero(OP_DESCRIPTOR_WRITE, field_mask(24, 16));
+      beat[24:16] = 9'd70;
+      host_queue.push_back({1'b0, beat});
+      for (int i = 0; i < 7; i++) host_queue.push_back({i == 6, reserved_descriptor(1, 1, 'h7680 + i)});
+      for (int i = 2; i < 6; i++) host_queue.push_back({1'b1, beat_zero(opcodes[i], '0)});
+      wait_cycles(CORE_RESET_HOLD);
+      during = beats_taken - first_taken;
+      core_reset_release();
+      if (during > 0)
+        note($sformatf("commands at a core reset: the port took %0d beats after core_rst_n fell, the last %0.2f ns after it",
+                       during, last_beat_ns - assert_ns));
+      wait_ready(label);
+      check_first_transfers(label, 0, 0, 1);
+      settle_commands(label);
+      for (int i = 0; i < 7; i++) issue_arm(470 + i, 0, 70 + i, 0);
+      capture_end(label);
+
+      // One-beat commands
+      for (int i = 0; i < 6; i++) begin
+        discards = count_captured_event(discard_event(opcodes[i], 2));
+        if (positions[i] < during ? discards > 1 : discards != 1)
+          fail($sformatf("commands at a core reset: opcode %0d, taken %s the reset, posted %0d DISCARD events, expected %s",
+                         opcodes[i], positions[i] < during ? "during" : "after", discards,
+                         positions[i] < during ? "at most one" : "exactly one"));
+      end
+      if (count_captured_event(discard_event(15, 2)) != 0)
+        fail("commands at a core reset: a descriptor beat of the cut DESCRIPTOR_WRITE was taken as a command");
+      discards = 0;
+      for (int i = 0; i < 6; i++) if (positions[i] < during) discards += count_captured_event(discard_event(opcodes[i], 2));
+      note($sformatf("commands at a core reset: of the one-beat commands taken during the reset, %0d ran", discards));
+
+      // The DESCRIPTOR_WRITE: dropped whole when the reset cut it, written whole or not at all when it was taken
+      // entirely during the reset, written when taken after it
+      write_cut    = 2 < during && 9 >= during;
+      write_inside = 9 < during;
+      new_lists    = 0;
+      for (int i = 0; i < 7; i++) begin
+        old_header = header_for_rank(old_descriptor[i], 70 + i, 0, 1'b0);
+        headers    = count_captured_address(70 + i);
+        if (headers == 0) begin
+          new_lists++;
+          model_list[70 + i] = reserved_descriptor(1, 1, 'h7680 + i);
+        end else if (headers == 1) begin
+          model_list[70 + i] = old_descriptor[i];
+          foreach (captured_headers[h])
+            if (int'(captured_headers[h][44:36]) == 70 + i && captured_headers[h] != old_header)
+              fail($sformatf("commands at a core reset: list %0d sent %h, expected its old header %h", 70 + i,
+                             captured_headers[h], old_header));
+        end else begin
+          fail($sformatf("commands at a core reset: list %0d sent %0d headers, expected 0 or 1", 70 + i, headers));
+        end
+      end
+      if (write_cut && new_lists != 0)
+        fail($sformatf("commands at a core reset: the DESCRIPTOR_WRITE cut by the reset (%0d of its 8 beats taken during it) wrote %0d descriptors",
+                       during - 2, new_lists));
+      else if (write_inside && new_lists != 0 && new_lists != 7)
+        fail($sformatf("commands at a core reset: a DESCRIPTOR_WRITE taken during the reset wrote %0d of 7 descriptors",
+                       new_lists));
+      else if (!write_cut && !write_inside && new_lists != 7)
+        fail($sformatf("commands at a core reset: the DESCRIPTOR_WRITE taken after the reset wrote %0d of 7 descriptors",
+                       new_lists));
+    endtask
+
+    // A decoder held by a full fire queue keeps committed commands in the command FIFO. Counter events on bank 0
+    // fire the 64-header list at 300 with both ports stalled until the event port stops, so bank 0 waits on the
+    // fire queue. An ARM on bank 0 and one on bank 1 then hold the decoder, and behind them the command FIFO takes
+    // DESCRIPTOR_WRITEs over the one-header lists at 80 and 81, an ARM of the one-header list at 90, and filler
+    // ARMs. After a core reset of reset_cycles core cycles none of the held commands runs, and new commands run
+    // once each.
+    task commands_held_at_core_reset(int reset_cycles);
+      logic [127:0] old_descriptor [2];
+      logic [127:0] old_header;
+      logic [127:0] beat;
+      int           first_taken;
+      int           held;
+      int           headers;
+      string        label;
+      label = $sformatf("commands held through a core reset of %0d cycles", reset_cycles);
+      note($sformatf("%s: committed commands in the command FIFO behind a decoder that waits on a full fire queue", label));
+      for (int i = 0; i < 2; i++) begin
+        old_descriptor[i] = explicit_descriptor(1, 0, i, 337, 'h7900 + 16 * reset_cycles + i, 8 + i, 512, 1, ranks(0));
+        list_scratch.push_back(old_descriptor[i]);
+      end
+      issue_descriptors(80);
+      list_scratch.push_back(explicit_descriptor(1, 0, 2, 337, 'h7990, 10, 512, 1, ranks(0)));
+      issue_descriptors(90);
+      list_scratch.push_back(stride_descriptor(1, 0, 3, 338, 'h79A0, 0, 512, 0, 1, 64));
+      issue_descriptors(300);
+      for (int k = 0; k < 40; k++) issue_arm(200 + 4 * k, 1, 300, 0);
+      settle_commands(label);
+      wait_drained(label);
+
+      // Bank 0 waits on the fire queue
+      tx_stall = '{1'b1, 1'b1};
+      for (int k = 0; k < 40; k++) issue_event(200 + 4 * k, 1);
+      wait_cycles(600);
+      if (event_queue.size() == 0) begin
+        fail($sformatf("%s: the event port took all 40 events, so bank 0 was not held by the fire queue", label));
+        tx_stall = '{1'b0, 1'b0};
+        wait_drained(label);
+        return;
+      end
+
+      // Commands behind the held decoder
+      first_taken = beats_taken;
+      issue_arm(400, 'hFF_FFFF, 300, 0);
+      issue_arm(401, 'hFF_FFFF, 300, 0);
+      for (int i = 0; i < 2; i++) begin
+        beat        = beat_zero(OP_DESCRIPTOR_WRITE, field_mask(24, 16));
+        beat[24:16] = 9'(80 + i);
+        command_scratch.push_back(beat);
+        command_scratch.push_back(reserved_descriptor(1, 0, 'h79B0 + i));
+        issue_command();
+      end
+      issue_arm(248, 0, 90, 0);
+      for (int c = 402; c < 410; c++) issue_arm(c, 'hFF_FFFF, 300, 0);
+      wait_cycles(300);
+      held = beats_taken - first_taken;
+      if (held < 7 || host_queue.size() == 0) begin
+        fail($sformatf("%s: the port took %0d of 15 beats, so the commands were not held in the FIFO", label, held));
+        tx_stall = '{1'b0, 1'b0};
+        event_queue.delete();
+        wait_drained(label);
+        return;
+      end
+
+      captured_headers.delete();
+      captured_events.delete();
+      capture = 1'b1;
+      core_reset_cycles(reset_cycles);
+      tx_stall = '{1'b0, 1'b0};
+      event_queue.delete();
+      issue_arm(260, 0, 80, 0);
+      issue_arm(261, 0, 81, 0);
+      wait_ready(label);
+      check_first_transfers(label, 0, 0, 1);
+      settle_commands(label);
+      capture_end(label);
+
+      if (count_captured_address(300) != 0)
+        fail($sformatf("%s: %0d headers of lists fired before the reset were sent after it", label,
+                       count_captured_address(300)));
+      if (count_captured_address(90) != 0)
+        fail($sformatf("%s: an ARM held in the command FIFO ran after the reset (%0d headers of list 90)", label,
+                       count_captured_address(90)));
+      for (int i = 0; i < 2; i++) begin
+        old_header = header_for_rank(old_descriptor[i], 80 + i, 0, 1'b0);
+        headers    = count_captured_address(80 + i);
+        model_list[80 + i] = old_descriptor[i];
+        if (headers == 0) begin
+          fail($sformatf("%s: the DESCRIPTOR_WRITE of address %0d held in the command FIFO ran after the reset, or the ARM after it did not run",
+                         label, 80 + i));
+          model_list[80 + i] = reserved_descriptor(1, 0, 'h79B0 + i);
+        end else if (headers > 1) begin
+          fail($sformatf("%s: the ARM of list %0d after the reset sent %0d headers, expected one", label, 80 + i, headers));
+        end else begin
+          foreach (captured_headers[h])
+            if (int'(captured_headers[h][44:36]) == 80 + i && captured_headers[h] != old_header)
+              fail($sformatf("%s: list %0d sent %h, expected its old header %h", label, 80 + i, captured_headers[h],
+                             old_header));
+        end
+      end
+      note($sformatf("%s: %0d of 15 beats were taken before the reset", label, held));
+    endtask
+
+    // The host holds host_event_tready low with an event offered, and a core reset alone comes. The event stays
+    // offered, unchanged, until the host takes it.
+    task host_event_at_core_reset();
+      logic [63:0] held;
+      int          errors_before;
+      int          taken;
+      string       label;
+      label = "host event held through a core reset";
+      note("host event held through a core reset: host_event_tready low with host_event_tvalid high, then core_rst_n alone");
+      host_event_stall = 1'b1;
+      issue_arm(262, 0, 60, 1);
+      settle_commands(label);
+      for (int i = 0; i < 200 && !host_event_tvalid; i++) @(negedge host_clk);
+      if (!host_event_tvalid) begin
+        fail({label, ": no host event offered, so the case was not reached"});
+        host_event_stall = 1'b0;
+        return;
+      end
+      held          = host_event_tdata;
+      errors_before = error_count;
+      captured_headers.delete();
+      captured_events.delete();
+      capture = 1'b1;
+
+      // Event, ack and command offered during the reset, taken in the first cycle the ports are ready
+      core_reset_assert();
+      wait_cycles(OFFER_DELAY);
+      issue_event(263, 1);
+      issue_ack(264, 1);
+      issue_arm(265, 0, 60, 0);
+      wait_cycles(CORE_RESET_HOLD - OFFER_DELAY);
+      core_reset_release();
+      wait_ready(label);
+      check_first_transfers(label, 1, 1, 1);
+      wait_cycles(100);
+      host_event_stall = 1'b0;
+      capture_end(label);
+      taken = count_captured_event(held);
+      if (error_count == errors_before && taken != 1)
+        fail($sformatf("%s: the event %h offered before the reset was taken %0d times, expected once", label, held, taken));
+      expect_value(263, 1, label);
+      expect_value(264, 1, label);
+      probe_counters(label);
     endtask
 
     task test_core_reset();
@@ -2912,6 +3440,100 @@ module scatter_engine_tb;
       wait_drained("events on every counter after the sweep");
       for (int c = 0; c < 512; c++) expect_value(c, 1000, "every counter after the sweep");
       probe_counters("every row of every bank after the sweep");
+
+      // Commands and host events at a core reset
+      core_reset_pulse();
+      wait_ready("before the commands at a core reset");
+      set_back_pressure(100, 100, 100, 0, 0, 0);
+      ack_mode = ACK_NONE;
+      commands_at_core_reset();
+      commands_held_at_core_reset(2);
+      commands_held_at_core_reset(int'($ceil(SHORTEST_RESET_NS / core_period_ns)));
+      host_event_at_core_reset();
+    endtask
+
+    // An 8-beat RANK_WRITE of fourteen words from word first_word is cut by a host reset delay core cycles after
+    // its last beat was taken, with an ARM offered from the first cycle after the reset. The ARM fires a stride
+    // list that reads words first_word - 1 to first_word + 15: each word holds its old or its new value whole, the
+    // new ones are a prefix of the command, and the words around it keep their old values.
+    task rank_packet_host_reset(int first_word, int delay, int trial);
+      logic [15:0] old_node [68];
+      logic [15:0] new_node [68];
+      logic [15:0] seen_node [68];
+      bit          seen_entry [68];
+      int          rank;
+      int          word;
+      int          written;
+      bit          gap;
+      bit          is_old;
+      bit          is_new;
+      string       label;
+      label = $sformatf("host reset in a rank packet, %0d cycles after its last beat", delay);
+      list_scratch.push_back(stride_descriptor(1, 0, trial % 4, 339, 'h7A00 + trial, 4 * (first_word - 1), 512, 0, 1, 68));
+      issue_descriptors(130);
+      settle_commands(label);
+      for (int e = 0; e < 68; e++) begin
+        old_node[e]   = model_node[4 * (first_word - 1) + e];
+        new_node[e]   = (e >= 4 && e < 60) ? ~old_node[e] : old_node[e];
+        seen_entry[e] = 1'b0;
+        node_plan[4 * (first_word - 1) + e] = new_node[e];
+      end
+
+      capture_begin(label);
+      issue_rank_words(first_word, 14);
+      wait_commands(label);
+      wait_cycles(delay);
+      host_reset_assert();
+      wait_host_cycles(HOST_RESET_HOLD);
+      issue_arm(480 + trial, 0, 130, 0);
+      host_reset_release();
+      wait_ready(label);
+      check_first_transfers(label, 0, 0, 1);
+      capture_end(label);
+
+      // A second ARM reads the table again when the first did not run
+      if (count_captured_address(130) != 68) begin
+        fail($sformatf("%s: the ARM offered in the first cycle after the reset gave %0d headers, expected 68", label,
+                       count_captured_address(130)));
+        capture_begin(label);
+        issue_arm(496 + trial, 0, 130, 0);
+        capture_end(label);
+        if (count_captured_address(130) != 68) return;
+      end
+      foreach (captured_headers[h]) begin
+        rank = int'(captured_headers[h][24:16]);
+        if (int'(captured_headers[h][44:36]) == 130 && rank < 68) begin
+          seen_node[rank]  = captured_headers[h][15:0];
+          seen_entry[rank] = 1'b1;
+        end
+      end
+      written = 0;
+      gap     = 1'b0;
+      for (int w = 0; w < 17; w++) begin
+        word   = first_word - 1 + w;
+        is_old = 1'b1;
+        is_new = 1'b1;
+        for (int i = 0; i < 4; i++) begin
+          if (!seen_entry[4 * w + i] || seen_node[4 * w + i] != old_node[4 * w + i]) is_old = 1'b0;
+          if (!seen_entry[4 * w + i] || seen_node[4 * w + i] != new_node[4 * w + i]) is_new = 1'b0;
+        end
+        if (w == 0 || w > 14) is_new = 1'b0;
+        if (!is_old && !is_new) begin
+          fail($sformatf("%s: rank-table word %0d holds %h %h %h %h, neither its old nor its new value", label, word,
+                         seen_node[4 * w + 3], seen_node[4 * w + 2], seen_node[4 * w + 1], seen_node[4 * w]));
+        end else if (is_new && !is_old) begin
+          if (gap) fail($sformatf("%s: rank-table word %0d was written after a word of the command that was not", label,
+                                  word));
+          written++;
+        end else if (w >= 1 && w <= 14) begin
+          gap = 1'b1;
+        end
+        for (int i = 0; i < 4; i++) begin
+          model_node[4 * word + i] = seen_node[4 * w + i];
+          node_plan[4 * word + i]  = seen_node[4 * w + i];
+        end
+      end
+      note($sformatf("%s: %0d of 14 words written", label, written));
     endtask
 
     task test_host_reset();
@@ -2992,6 +3614,12 @@ module scatter_engine_tb;
       arm_stream_trial(17, 2);
       arm_stream_trial(24, 1);
       arm_stream_trial(30, 0);
+
+      // Host reset while the decoder is in a rank packet
+      note("host reset in a rank packet: host_rst_n alone while the decoder writes an 8-beat RANK_WRITE");
+      set_back_pressure(100, 100, 100, 0, 0, 0);
+      ack_mode = ACK_NONE;
+      for (int trial = 0; trial < 12; trial++) rank_packet_host_reset(1 + 9 * trial, trial, trial);
     endtask
 
     // Thirty-two single-beat ARMs, each firing its own one-header list at once. The ARMs that ran before the reset
