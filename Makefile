@@ -37,14 +37,16 @@ PLACE_IN     := $(BUILD)/gpl/$(DESIGN).odb $(LIB)/place.tcl $(LIB)/timing.tcl \
                 $(BLOCK)/rules.tcl $(SDC) $(COMMON)
 CTS_IN       := $(BUILD)/place/$(DESIGN).odb $(LIB)/cts.tcl $(LIB)/timing.tcl \
                 $(BLOCK)/clock.tcl $(BLOCK)/rules.tcl $(SDC) $(COMMON)
-ROUTE_IN     := $(BUILD)/cts/$(DESIGN).odb $(LIB)/route.tcl $(BLOCK)/rules.tcl $(SDC) $(COMMON)
-FINAL_IN     := $(BUILD)/route/$(DESIGN).odb $(LIB)/final.tcl $(LIB)/gds.sh $(BLOCK)/eco.tcl $(COMMON)
+GROUTE_IN    := $(BUILD)/cts/$(DESIGN).odb $(LIB)/groute.tcl $(BLOCK)/rules.tcl $(SDC) $(COMMON)
+ROUTE_IN     := $(BUILD)/groute/$(DESIGN).odb $(LIB)/route.tcl $(BLOCK)/rules.tcl $(COMMON)
+ECO_IN       := $(BUILD)/route/$(DESIGN).odb $(LIB)/eco.tcl $(BLOCK)/eco.tcl $(BLOCK)/rules.tcl $(SDC) $(COMMON)
+FINAL_IN     := $(BUILD)/eco/$(DESIGN).odb $(LIB)/final.tcl $(LIB)/gds.sh $(COMMON)
 VIEWS_IN     := $(BUILD)/final/$(DESIGN).odb $(LIB)/views.tcl $(LIB)/liberty.tcl $(SDC) $(COMMON)
 
 # =============================================================================
 # Targets
 # =============================================================================
-.PHONY: all synth floorplan gpl place cts route final views model ci clean FORCE
+.PHONY: all synth floorplan gpl place cts groute route eco final views signoff model ci clean FORCE
 .DELETE_ON_ERROR:
 
 all: views
@@ -54,12 +56,23 @@ floorplan: $(BUILD)/floorplan/$(DESIGN).odb
 gpl:       $(BUILD)/gpl/$(DESIGN).odb
 place:     $(BUILD)/place/$(DESIGN).odb
 cts:       $(BUILD)/cts/$(DESIGN).odb
+groute:    $(BUILD)/groute/$(DESIGN).odb
 route:     $(BUILD)/route/$(DESIGN).odb
+eco:       $(BUILD)/eco/$(DESIGN).odb
 final:     $(BUILD)/final/$(DESIGN).gds
 views:     $(BUILD)/views/$(DESIGN).lef
 
 model:
 	$(MAKE) -C model
+
+# Every stage to the views, then the sign-off command and the project's own
+# checks. The verdict is the sign-off command's last line and the own checks'
+# exit status, and the target fails unless both pass.
+signoff: views
+	signoff run signoff/$(DESIGN).toml --out build/signoff | tee build/signoff.log; \
+	    tail -1 build/signoff.log | grep -q '^SIGNOFF PASS'; verdict=$$?; \
+	    scripts/own_checks.sh build/own_checks; own=$$?; \
+	    test $$verdict -eq 0 && test $$own -eq 0
 
 # The checks of every landing: sign-off of the function, the model's tests,
 # the flow through global placement and the floorplan check
@@ -91,10 +104,16 @@ $(BUILD)/place/inputs.sha: $(BUILD)/gpl/$(DESIGN).odb FORCE
 $(BUILD)/cts/inputs.sha: $(BUILD)/place/$(DESIGN).odb FORCE
 	@$(STAMP) $@ $(TOOLS) $(CTS_IN)
 
-$(BUILD)/route/inputs.sha: $(BUILD)/cts/$(DESIGN).odb FORCE
+$(BUILD)/groute/inputs.sha: $(BUILD)/cts/$(DESIGN).odb FORCE
+	@$(STAMP) $@ $(TOOLS) $(GROUTE_IN)
+
+$(BUILD)/route/inputs.sha: $(BUILD)/groute/$(DESIGN).odb FORCE
 	@$(STAMP) $@ $(TOOLS) $(ROUTE_IN)
 
-$(BUILD)/final/inputs.sha: $(BUILD)/route/$(DESIGN).odb FORCE
+$(BUILD)/eco/inputs.sha: $(BUILD)/route/$(DESIGN).odb FORCE
+	@$(STAMP) $@ $(TOOLS) $(ECO_IN)
+
+$(BUILD)/final/inputs.sha: $(BUILD)/eco/$(DESIGN).odb FORCE
 	@$(STAMP) $@ $(TOOLS) $(FINAL_IN)
 
 $(BUILD)/views/inputs.sha: $(BUILD)/final/$(DESIGN).gds FORCE
@@ -131,12 +150,21 @@ $(BUILD)/cts/$(DESIGN).odb: $(BUILD)/cts/inputs.sha
 	@FLOW_INPUT=$(BUILD)/cts/$(DESIGN).odb FLOW_MODE=shift FLOW_PARASITICS=placement FLOW_CLOCKS=propagated \
 	    $(RUN) cts timing_shift $(OPENROAD) $(LIB)/timing.tcl
 
-$(BUILD)/route/$(DESIGN).odb: $(BUILD)/route/inputs.sha
+$(BUILD)/groute/$(DESIGN).odb: $(BUILD)/groute/inputs.sha
 	@FLOW_INPUT=$(BUILD)/cts/$(DESIGN).odb \
+	    $(RUN) groute groute $(OPENROAD) $(LIB)/groute.tcl
+
+$(BUILD)/route/$(DESIGN).odb: $(BUILD)/route/inputs.sha
+	@FLOW_INPUT=$(BUILD)/groute/$(DESIGN).odb \
 	    $(RUN) route route $(OPENROAD) $(LIB)/route.tcl
 
-$(BUILD)/final/$(DESIGN).gds: $(BUILD)/final/inputs.sha
+# The block's changes on the routed database, a scripted round of repair
+$(BUILD)/eco/$(DESIGN).odb: $(BUILD)/eco/inputs.sha
 	@FLOW_INPUT=$(BUILD)/route/$(DESIGN).odb \
+	    $(RUN) eco eco $(OPENROAD) $(LIB)/eco.tcl
+
+$(BUILD)/final/$(DESIGN).gds: $(BUILD)/final/inputs.sha
+	@FLOW_INPUT=$(BUILD)/eco/$(DESIGN).odb \
 	    $(RUN) final final $(OPENROAD) $(LIB)/final.tcl
 	@$(RUN) final gds $(LIB)/gds.sh
 

@@ -270,6 +270,14 @@ proc report_floorplan_summary {} {
 proc read_checked_sdc {mode} {
     global timing_modes scan_enable_port
     set path [dict get $timing_modes $mode]
+
+    # SDC reads add to the constraints in force, so the pins that an earlier
+    # shift read held are freed first
+    if {$mode ne "shift" && [info exists ::shift_scan_pins]} {
+        unset_case_analysis $::shift_scan_pins
+        unset ::shift_scan_pins
+    }
+
     sta::redirect_string_begin
     set failed [catch {read_sdc $path} message]
     set text [sta::redirect_string_end]
@@ -294,6 +302,7 @@ proc read_checked_sdc {mode} {
             -filter "lib_pin_name == SE"]
         unset_case_analysis [get_ports $scan_enable_port]
         set_case_analysis 1 $scan_pins
+        set ::shift_scan_pins $scan_pins
         set_false_path -to $gate_pins
     }
 

@@ -1,6 +1,6 @@
 # =============================================================================
 # cts.tcl
-# Clock tree, timing repair after the tree, legalization
+# Clock trunk and tree, timing repair after the tree, legalization
 # =============================================================================
 # Environment: FLOW_BLOCK, FLOW_OUT, FLOW_INPUT (placed database)
 
@@ -16,25 +16,70 @@ dont_use_cells
 estimate_parasitics -placement
 
 # =============================================================================
-# Trunk and tree
+# Trunk
 # =============================================================================
 source $::env(FLOW_BLOCK)/clock.tcl
+detailed_placement
+foreach inst $trunk_insts {
+    $inst setPlacementStatus FIRM
+}
+
+# =============================================================================
+# Tree
+# =============================================================================
+# No non-default rule: the upper nets already keep to M6 and M7, which have
+# lost a quarter of their tracks, and double spacing there stalled the global
+# router.
 set_wire_rc -clock -layers $trunk_layers
-clock_tree_synthesis -root_buf $trunk_buffer -buf_list {BUFx4_ASAP7_75t_SL BUFx8_ASAP7_75t_SL BUFx12f_ASAP7_75t_SL} \
-    -sink_clustering_enable -repair_clock_nets
+clock_tree_synthesis -buf_list $tree_buffers -root_buf [lindex $tree_buffers end] \
+    -sink_clustering_enable -repair_clock_nets -apply_ndr none
+hang_memory_clocks
+mark_upper_clock_nets
+detailed_placement
+write_db $out/tree.odb
 
 # Port delays count from the built tree's mean arrival
 set ::clock_tree_built 1
-read_sdc [dict get $timing_modes func]
+read_checked_sdc func
+estimate_parasitics -placement
+write_report tree.rpt {
+    say "Slow and fast corners, placement parasitics, before repair (ps)"
+    report_clock_min_period
+    report_clock_skew -digits 1
+    report_clock_latency -digits 1
+    report_worst_slack -max -digits 1
+    report_worst_slack -min -digits 1
+}
+
+# =============================================================================
+# Setup repair
+# =============================================================================
+repair_timing -setup -setup_margin $repair_setup_margin -repair_tns 100 \
+    -max_utilization $repair_max_utilization
+detailed_placement
 estimate_parasitics -placement
 
 # =============================================================================
-# Repair
+# Hold repair, both modes
 # =============================================================================
-# Setup only. Hold on the memory inputs needs the memories' clock pins taken
-# off the macro tree first, and its repair comes with the designed trunk.
-repair_timing -setup -setup_margin $repair_setup_margin -repair_tns 100
+# Shift mode is repaired with the scan flops' SE pins held and the clock gates
+# free (see read_checked_sdc), which times the chain and the functional paths
+# together at the shift clocks. Hold checks do not depend on the period, so
+# this covers both modes' hold for every register.
+repair_timing -hold -hold_margin $repair_hold_margin -max_buffer_percent 30 \
+    -max_utilization $repair_max_utilization
 detailed_placement
+read_checked_sdc shift
+estimate_parasitics -placement
+repair_timing -hold -hold_margin $repair_hold_margin -max_buffer_percent 30 \
+    -max_utilization $repair_max_utilization
+detailed_placement
+read_checked_sdc func
+estimate_parasitics -placement
+repair_timing -setup -setup_margin $repair_setup_margin -repair_tns 100 \
+    -max_utilization $repair_max_utilization
+detailed_placement
+
 check_placement -verbose
 global_connect
 check_supplies

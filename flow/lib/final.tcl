@@ -1,14 +1,13 @@
 # =============================================================================
 # final.tcl
-# ECO hook, fill, netlist and DEF for streaming
+# Fill, netlist and DEF for streaming
 # =============================================================================
-# Environment: FLOW_BLOCK, FLOW_OUT, FLOW_INPUT (routed database)
+# Environment: FLOW_BLOCK, FLOW_OUT, FLOW_INPUT (ECO database)
 
 source [file dirname [info script]]/common.tcl
 source [file dirname [info script]]/checks.tcl
 
 read_stage_db $::env(FLOW_INPUT) {SS}
-source $::env(FLOW_BLOCK)/eco.tcl
 
 # Each flavour's implant needs fillers of its own flavour
 set fillers {}

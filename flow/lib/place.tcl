@@ -22,20 +22,6 @@ write_report before_repair.rpt {
 # =============================================================================
 # Electrical repair
 # =============================================================================
-# SLVT is held back from buffering and sizing for slew and load, and given to
-# setup repair only, where it buys the most per cell. The scan enable is
-# freed meanwhile, because the repair leaves a net held constant unbuffered,
-# and in shift mode it switches.
-proc repair_electrical {} {
-    global repair_slew_margin repair_cap_margin scan_enable_port
-    set slvt [get_lib_cells */*_ASAP7_75t_SL]
-    set_dont_use $slvt
-    unset_case_analysis [get_ports $scan_enable_port]
-    repair_design -slew_margin $repair_slew_margin -cap_margin $repair_cap_margin
-    set_case_analysis 0 [get_ports $scan_enable_port]
-    unset_dont_use $slvt
-    dont_use_cells
-}
 repair_electrical
 
 # =============================================================================

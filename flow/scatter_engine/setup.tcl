@@ -88,6 +88,7 @@ set place_density          0.62
 set repair_slew_margin     10
 set repair_cap_margin      10
 set repair_setup_margin    0.0
+set repair_hold_margin     10.0
 set repair_max_utilization 80
 set slvt_ceiling_pct       25.0
 set grt_adjustment         0.25
