@@ -39,7 +39,8 @@ CTS_IN       := $(BUILD)/place/$(DESIGN).odb $(LIB)/cts.tcl $(LIB)/timing.tcl \
                 $(BLOCK)/clock.tcl $(BLOCK)/rules.tcl $(SDC) $(COMMON)
 GROUTE_IN    := $(BUILD)/cts/$(DESIGN).odb $(LIB)/groute.tcl $(BLOCK)/rules.tcl $(SDC) $(COMMON)
 ROUTE_IN     := $(BUILD)/groute/$(DESIGN).odb $(LIB)/route.tcl $(BLOCK)/rules.tcl $(COMMON)
-ECO_IN       := $(BUILD)/route/$(DESIGN).odb $(LIB)/eco.tcl $(BLOCK)/eco.tcl $(BLOCK)/rules.tcl $(SDC) $(COMMON)
+ECO_IN       := $(BUILD)/route/$(DESIGN).odb $(LIB)/extract.tcl $(LIB)/eco.tcl $(BLOCK)/eco.tcl $(BLOCK)/rules.tcl \
+                $(SDC) $(COMMON)
 FINAL_IN     := $(BUILD)/eco/$(DESIGN).odb $(LIB)/final.tcl $(LIB)/gds.sh $(COMMON)
 VIEWS_IN     := $(BUILD)/final/$(DESIGN).odb $(LIB)/views.tcl $(LIB)/liberty.tcl $(SDC) $(COMMON)
 
@@ -160,8 +161,12 @@ $(BUILD)/route/$(DESIGN).odb: $(BUILD)/route/inputs.sha
 
 # The block's changes on the routed database, a scripted round of repair
 $(BUILD)/eco/$(DESIGN).odb: $(BUILD)/eco/inputs.sha
-	@FLOW_INPUT=$(BUILD)/route/$(DESIGN).odb \
+	@FLOW_INPUT=$(BUILD)/route/$(DESIGN).odb FLOW_NAME=routed \
+	    $(RUN) eco extract_routed $(OPENROAD) $(LIB)/extract.tcl
+	@FLOW_INPUT=$(BUILD)/route/$(DESIGN).odb FLOW_SPEF=$(BUILD)/eco/routed.spef \
 	    $(RUN) eco eco $(OPENROAD) $(LIB)/eco.tcl
+	@FLOW_INPUT=$(BUILD)/eco/$(DESIGN).odb FLOW_NAME=eco \
+	    $(RUN) eco extract_eco $(OPENROAD) $(LIB)/extract.tcl
 
 $(BUILD)/final/$(DESIGN).gds: $(BUILD)/final/inputs.sha
 	@FLOW_INPUT=$(BUILD)/eco/$(DESIGN).odb \

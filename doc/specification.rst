@@ -171,8 +171,9 @@ taken, and passes them to the scheduler in order once due.
 -------------------------
 
 The first-header latency is budgeted in Table 3, in clock edges after the edge at which the event is taken into the
-port register. The header is valid on the port after edge 13 and is taken at edge 14, which is the figure that the
-sustained workload reports. The bound is 20, so 6 edges are left for wire stages found at placement.
+port register. The budget has the header valid on the port after edge 13. The sustained workload reports 15
+cycles from the event's transfer to the header's, and a request that waits one cycle for the bank's read slot takes
+16. The bound is 20, so at least 4 cycles are left for wire stages found at placement.
 
 .. table:: Table 3. First-header latency
 
@@ -497,6 +498,18 @@ in Table 13.
 The trunk and the upper levels of the tree need SLVT buffers, and SLVT is held within 25% of all cells. The host
 clock enters on the west edge and feeds only the host band.
 
+The clock stage builds the network in the order below.
+
+- The trunk is two SLVT BUFx16f buffers, one in the core beside the port and one at the sink centroid, which is
+  the tree root. The wire between them runs on M6 and M7. A third buffer half way added about 12 ps.
+- The memories' clock pins are taken off the root, and the tree builder then builds the register tree and one
+  tree below each clock gate, with SLVT BUFx12f and BUFx16f buffers.
+- Each memory gets an SLVT BUFx12f beside its pins, driven from the net above the nearest leaf buffer of the
+  free-running tree. A memory clock pin loads 25 fF, about as much as a leaf cluster, and on a leaf net it would
+  arrive up to 60 ps late.
+- Every core_clk net above the leaves, including the trunk, is marked as a clock net, so that the global router
+  keeps it on M6 and M7. Leaf nets use the signal layers.
+
 6.6  Manufacturability rules
 ----------------------------
 
@@ -565,21 +578,27 @@ in BENCH PASS.
                            with one uncontended event. Prints the first-header latency and the
                            headers per cycle
    +test=expansion         Explicit lists, split and unsplit strides, and dissemination with k = 1,
-                           2 and 3 at wrapping group sizes, against the model's cases
+                           2 and 3 at wrapping group sizes, against the model's cases. Split strides
+                           near N (N - 1 and N - 2, 9 to 16 destinations)
    +test=rounds            Multi-round collectives through completion counters, with NOTIFY and
                            LIST_DONE events, against the model's cases
-   +test=fences            Fences across lanes, and a fence with a resend
+   +test=fences            Fences across lanes, a fence with a resend, and a fenced descriptor
+                           behind headers queued in the other bank with either port held
    +test=resend            A nack resent after the programmed delay, a nack for a header still
                            queued, and a list rewritten after its NOTIFY with a nack in flight
    +test=commands          8- and 9-beat commands, an unknown opcode, rank packets, a control
                            write, back-to-back commands of eight beats
    +test=counters          Back-to-back events across a threshold, an arm after the threshold, an
                            arm racing an event, SET, saturation, an event and an ack on one counter
-                           in one cycle
+                           in one cycle. Two or three updates of one counter with another counter
+                           of the same bank one to three cycles later, at both slot phases
    +test=core_reset        Core reset alone in mid-traffic, in a multi-beat command, and with a port
-                           stalled and its bank full, with an access in the first cycle after
+                           stalled and its bank full, with an access in the first cycle after.
+                           Commands offered as the reset arrives and held in the FIFO through it,
+                           and a host event held through it with host_event_tready low
    +test=host_reset        Host reset alone in mid-traffic and in a multi-beat command, with an
-                           access in the first cycle after
+                           access in the first cycle after. A host reset at each word of a rank
+                           packet
    +test=stress +seed=1    Random traffic and random back-pressure on every port
    +test=stress +seed=2    The same with another seed
    +test=protocol          Each counterexample of the protocol models
@@ -588,3 +607,7 @@ in BENCH PASS.
 Short scripts of the project cover what sign-off does not: a scan shift simulation through every chain, a
 four-state simulation in which no control output is unknown after reset, and the check of the manufacturability
 rules on the routed block. The flow's runs, from the trial placement on, are recorded in runs/.
+
+The RTL was frozen at the change that registered the transmit readies and the host event port, after the second
+review of the plan. A later change of the RTL needs a reason from a report, a review or a failing test, and the
+coverage bars of the sign-off command are part of every landing's checks from the freeze on.

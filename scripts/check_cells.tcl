@@ -12,12 +12,12 @@
 # SLVT counts standard cells, ties included, and leaves out taps (CORE
 # WELLTAP) and fill (CORE SPACER, which holds the filler and decap cells).
 # Utilization counts those cells, taps and macros over the core, as
-# sign-off does. The starting figure is read on the floorplan stage, and its
-# 3 points of tolerance allow for the taps, ties and scan flops that the
-# floorplan stage adds to the synthesized cells.
+# sign-off does, and is reported at the floorplan stage and on the database.
+# The specification's starting utilization is the synthesized netlist's cells
+# and the macros over the core, which check_floorplan.tcl holds to 52%. The
+# floorplan stage's figure is higher by the scan ties, taps and scan flops
+# that it adds, so it is not held to that target here.
 set slvt_ceiling_pct        25.0
-set target_utilization_pct  52.0
-set utilization_tolerance   3.0
 set stage_root              build/scatter_engine
 
 # =============================================================================
@@ -161,9 +161,8 @@ if {[catch {
     # Utilization
     # =========================================================================
     set start [utilization $floorplan_areas]
-    report [expr {abs($start - $target_utilization_pct) <= $utilization_tolerance}] "utilization at the floorplan" \
-        [format "%.1f%% (%s; %.0f%% +/- %.0f)" $start [used_text $floorplan_counts $floorplan_areas] \
-        $target_utilization_pct $utilization_tolerance]
+    note "utilization at the floorplan" \
+        [format "%.1f%% (%s)" $start [used_text $floorplan_counts $floorplan_areas]]
 
     set now [utilization $areas]
     note "utilization of the database" \

@@ -48,7 +48,7 @@ signoff_step() {
 # =============================================================================
 # Function
 # =============================================================================
-signoff_step function --only lock,design,bench,mutants
+signoff_step function --only lock,design,bench,coverage,mutants
 step model python3 -m pytest -q model/
 
 # =============================================================================

@@ -1,10 +1,15 @@
 include = "signoff/scatter_engine.limits.toml"
 design  = "design.json"
 
+# The stage folder can be moved with -D stages=PATH, to judge a database of
+# another build
+[vars]
+stages = "build/scatter_engine"
+
 [files]
-synth = "build/scatter_engine/synth/scatter_engine.v"
-odb   = "build/scatter_engine/final/scatter_engine.odb"
-gds   = "build/scatter_engine/final/scatter_engine.gds"
+synth = "$stages/synth/scatter_engine.v"
+odb   = "$stages/final/scatter_engine.odb"
+gds   = "$stages/final/scatter_engine.gds"
 
 [[mode]]
 name = "func"
