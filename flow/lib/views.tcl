@@ -92,3 +92,9 @@ define_process_corner -ext_model_index 0 X
 extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
 write_spef $out/$design.spef
 write_sdc -no_timestamp $out/$design.sdc
+
+# =============================================================================
+# Picture
+# =============================================================================
+source [file dirname [info script]]/report.tcl
+save_pictures
