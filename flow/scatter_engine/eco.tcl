@@ -6,12 +6,12 @@
 # extracted parasitics loaded. Hold misses left by the extracted wires are
 # repaired with buffers, and setup with cells of the same footprint, so the
 # placed cells stay where they are. Only the new cells are legalized, and
-# only their nets and those of resized cells are routed again.
+# only the nets of new, resized or moved cells are routed again.
 
 set eco_block [ord::get_db_block]
-set eco_masters [dict create]
+set eco_cells [dict create]
 foreach inst [$eco_block getInsts] {
-    dict set eco_masters [$inst getName] [[$inst getMaster] getName]
+    dict set eco_cells [$inst getName] [list [[$inst getMaster] getName] {*}[$inst getLocation]]
     if {[$inst getPlacementStatus] eq "PLACED"} {
         $inst setPlacementStatus LOCKED
     }
@@ -28,15 +28,26 @@ repair_timing -setup -setup_margin $repair_setup_margin -match_cell_footprint \
     -skip_buffering -skip_gate_cloning -skip_pin_swap
 detailed_placement
 
-# Changed cells and their nets
-set eco_changed 0
-set eco_nets [dict create]
+# A new cell that found no legal site among the locked ones is legalized
+# again with every cell free, and the cells that this moves count as changed.
 foreach inst [$eco_block getInsts] {
     if {[$inst getPlacementStatus] eq "LOCKED"} {
         $inst setPlacementStatus PLACED
     }
+}
+if {[catch {check_placement -verbose} message]} {
+    puts "eco: $message after legalizing the new cells alone, legalizing all cells"
+    detailed_placement
+    check_placement -verbose
+}
+
+# Changed cells and their nets
+set eco_changed 0
+set eco_nets [dict create]
+foreach inst [$eco_block getInsts] {
     set name [$inst getName]
-    if {[dict exists $eco_masters $name] && [dict get $eco_masters $name] eq [[$inst getMaster] getName]} continue
+    set now [list [[$inst getMaster] getName] {*}[$inst getLocation]]
+    if {[dict exists $eco_cells $name] && [dict get $eco_cells $name] eq $now} continue
     incr eco_changed
     foreach iterm [$inst getITerms] {
         set net [$iterm getNet]
