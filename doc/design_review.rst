@@ -137,3 +137,30 @@ the specification, section 8, and the trial placement records are kept in runs/.
            host_event_tvalid falls before the transfer.             host_rst_n resets, so an offered event stays
                                                                     until it is taken.
    ======  ==============================================  =======  ============================================  ==================================
+
+
+================================
+2  Runs on the Routed Block
+================================
+
+DR-5, DR-11 and DR-12 are covered by timing on the routed block. Their readings on the first routed and streamed
+block (run 11, before its ECO round) are given in Table 2, at SS with sign-off's extracted parasitics and the
+functional constraints.
+
+.. table:: Table 2. Routed-block readings
+
+   ======  ==================================================================  ==================================
+   Case    Paths read                                                          Worst setup slack
+   ======  ==================================================================  ==================================
+   DR-5    counter_event_ready and ack_ready, from their registers to the      +401.7 ps and +425.1 ps
+           pins
+   DR-5    counter event and ack inputs to their skid registers                +36.2 ps (ack_entry[35])
+   DR-11   counter loop, into the 232 sum_forward registers                    +17.7 ps (bank 2, from
+                                                                               address_from_sum)
+   DR-12   list RAM read data to the lanes, through the crossbar               -5.4 ps (lane 2 job_last)
+   DR-12   lanes and scheduler into the list RAM inputs                        +124.9 ps
+   ======  ==================================================================  ==================================
+
+The ready outputs and the counter loop meet their budgets on the routed block. The list RAM read path misses by
+5.4 ps and is among the setup misses of that run, which the ECO round repairs. The placement picture of run 11
+shows the list RAMs facing each other across the scheduler as planned.

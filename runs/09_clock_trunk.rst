@@ -65,14 +65,26 @@ registers' clock pins, so its enable path loses that much of the cycle. After re
 not repair slew after routing. The stage now runs ``repair_design`` ahead of the timing repair and a last setup
 pass after the hold repair.
 
-4. Detailed routing
--------------------
+4. Detailed routing and the ECO round
+-------------------------------------
 
-The detailed router was started on this database at six threads. Its first pass had 7,308 violations at 70%.
+The detailed router finished this database at six threads in 50 minutes 21 seconds with no violation left
+(``DRT-0199 Number of violations = 0``) and no antenna violation (the kit's cells carry no antenna data). On the
+extracted wires (OpenRCX with the platform's rules) the block read -19.3 ps of setup (TNS -35.1 ps) and -4.6 ps of
+hold in func mode, and +728.8 ps of setup and -4.6 ps of hold in shift mode.
+
+The first ECO round extracted and repaired in one session. It inserted 207 hold buffers and swapped 3 cells, and its
+detailed route then stopped on 2,631 broken nets (``checkConnectivity break, net tx0_valid``), because extraction
+drops the router's patches from the wires. Extraction now runs in a session of its own. The second round, from that
+SPEF, inserted 212 cells and stopped in the router's second pass with ``DRT-1231 Pin u_list_scheduler.gen_skid[0].
+entry_address[3]$_DFF_P_/SE does not have access point``, a pin on a net that the round had not touched. That is
+open, and the trial was stopped there.
 
 5. Not checked
 --------------
 
-The tree figures rest on the placement estimate with M6 and M7 wire RC for every clock net, and none of them has
-been read on extracted parasitics. ``scripts/check_clock.tcl`` on the global-route database, which estimates with
-the platform's clock wire RC of 51 ohm/um, read 102.4 ps of skew and 458.8 ps of insertion delay.
+The tree settings were compared on the placement estimate with M6 and M7 wire RC for every clock net, and only
+setting c was read on extracted parasitics. ``scripts/check_clock.tcl`` on the global-route database, which
+estimates with the platform's clock wire RC of 51 ohm/um, read 102.4 ps of skew and 458.8 ps of insertion delay. On
+the routed database with the extracted SPEF it read 110.7 ps of skew and 396.3 ps of insertion delay (registers
+285.6 to 391.3 ps, memories 336.3 to 396.3 ps), so the placement estimate of the settings was about 40 ps short.

@@ -23,8 +23,16 @@ Run    Stage       WNS place       TNS place    WNS route       Hold      Overfl
 07     synth       --              --           --              --        --        --     --          07_lane_count
 08     place       +25.3           0            +0.6            -11.1     0         --     6,583.1     08_stitched_placement
 08     place       shift +804.9    0            --              -11.1     --        --     --          08_stitched_placement
+09     groute      +0.0            0            -27.9           -11.1     0         --     --          09_clock_trunk
+09     route       --              --           -19.3 (ext.)    -4.6      --        0      --          09_clock_trunk
+11     route       +0.7 (cts)      0            -51.7           -1.4      0         0      7,849.3     11_first_full_pass
+11     sign-off    --              --           -10.2 (ext.)    -15.9     --        0      7,849.3     11_first_full_pass
 =====  ==========  ==============  ===========  ==============  ========  ========  =====  ==========  ====================
 
 Run 06 took run 04's placement through the thin clock-tree stage with
-propagated clocks; its global route was stopped, so no run has a DRC count
-yet.
+propagated clocks, and its global route was stopped. From run 09 on, clocks
+are propagated through the built tree, "route" is the global-route estimate
+or, marked "ext.", extracted parasitics, and hold is after repair at SS and
+FF. Run 09 is a trial on run 08's netlist. Run 11 is the first routed and
+streamed block of the frozen RTL, judged by a whole sign-off run; its DRC
+count is the router's and sign-off's (no marker outside the stock rules).

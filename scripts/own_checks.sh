@@ -6,13 +6,17 @@
 # Usage: scripts/own_checks.sh [OUT]
 # Runs every check that the sign-off command does not make, on the final
 # stage's database, netlist and parasitics, and writes each log to OUT
-# (build/own_checks by default). Exit 0 only when every check passes.
+# (build/own_checks by default). STAGES moves the stage folder, and
+# CLOCK_SPEF names other parasitics for the clock check. Exit 0 only when
+# every check passes.
 set -uo pipefail
 
 cd "$(dirname "$0")/.."
 
 out=${1:-build/own_checks}
-final=build/scatter_engine/final
+stages=${STAGES:-build/scatter_engine}
+final=$stages/final
+spef=${CLOCK_SPEF:-$stages/views/scatter_engine.spef}
 rm -rf "$out"
 mkdir -p "$out"
 
@@ -37,10 +41,10 @@ openroad="openroad -no_init -no_splash -threads 4 -exit"
 check scan_flush     scripts/scan_flush.sh "$final/scatter_engine.v"
 check reset_check    scripts/reset_check.sh
 check rules          env RULES_DB=$final/scatter_engine.odb $openroad scripts/check_rules.tcl
-check clock          env CLOCK_DB=$final/scatter_engine.odb CLOCK_SPEF=build/scatter_engine/views/scatter_engine.spef \
+check clock          env CLOCK_DB=$final/scatter_engine.odb CLOCK_SPEF=$spef \
                          $openroad scripts/check_clock.tcl
 check cells          env CELLS_DB=$final/scatter_engine.odb \
-                         CELLS_FLOORPLAN_DB=build/scatter_engine/floorplan/scatter_engine.odb \
+                         CELLS_FLOORPLAN_DB=$stages/floorplan/scatter_engine.odb \
                          $openroad scripts/check_cells.tcl
 check floorplan      env FLOORPLAN_CHAINS=required FLOORPLAN_DB=$final/scatter_engine.odb \
                          $openroad scripts/check_floorplan.tcl

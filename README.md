@@ -7,65 +7,71 @@ reaches its threshold fires its list, four expansion lanes turn each descriptor 
 bump completion counters, which fire the next round. The block is built on the ASAP7 kit at 860 MHz, with about
 50,000 placed instances and fourteen SRAM macros, by the project's own Yosys and OpenROAD flow.
 
-![Placed block, run 08](runs/08_layout.png)
+![Final block, run 11](runs/11_layout.png)
 
-The figures below come from commit 31630b5: the testbench through `signoff run --only lock,design,bench,mutants`
-and the flow's run 08 through placement with stitched chains (`runs/08_stitched_placement.rst`). Timing is at SS (0.63 V, 100 C) with 5% derates,
-the 10% memory derate and the clock uncertainties, on ideal clocks. Figures that include the memories rest on their
-typical-only view and are estimates. No clock tree or routing has been built on the block yet, so nothing here is
-signed off.
+The block is not signed off. The figures below come from run 11 (`runs/11_first_full_pass.rst`): the frozen RTL of
+commit 5b71fa5 taken by `make views` of commit b8027f3 to the routed database, the final stage and GDS run by hand
+on it because the ECO stage failed, one whole `signoff run` with the configuration of commit 62ab3b3, and the
+project's own checks. Timing is at SS (0.63 V, 100 C), TT and FF with 5% derates, the 10% memory derate and the
+clock uncertainties, on sign-off's extracted parasitics. Figures that include the memories rest on their
+typical-only view and are estimates.
 
 | Target | Specification | Measured | Where |
 |---|---|---|---|
-| Core clock, func setup | 1162.8 ps | WNS +25.3 ps on placement parasitics, +0.6 ps on global-route parasitics | run 08 |
-| Host clock, func setup | 2000 ps | met (inside the func figure) | run 08 |
-| Scan shift setup | 10 ns | WNS +804.9 ps | run 08 |
-| Hold at SS and FF | 0 ps | -11.1 ps on ideal clocks, not repaired | run 08 |
-| Port budgets | host 800 ps, events and acks 580 ps, transmit 465 ps | in `constraints/`, met inside the func figure | run 08 |
-| Core skew, insertion delay | 80 ps, 350 ps | not measured: no clock tree | |
-| SLVT share | at most 25% of cells | 0.3% | run 08 |
-| Starting utilization | 52% | 52.1% (55.6% placed, with scan flops, taps and repair buffers) | run 08 |
-| Static IR drop per rail | 3% | 2.05% VDD, 1.35% VSS (default activity, estimate) | run 08 |
-| Cells | about 50,000 | 42,969 synthesized, 46,788 placed, LANES = 4 | runs 07, 08 |
+| Core clock, func setup | 1162.8 ps at SS | WNS -10.2 ps (10 endpoints); +205.1 ps at TT, +282.1 ps at FF | run 11, sign-off |
+| Host clock, func setup | 2000 ps | met (inside the func figure) | run 11, sign-off |
+| Scan shift setup | 10 ns | WNS +720.6 ps at SS | run 11, sign-off |
+| Hold at SS and FF | 0 ps | -15.9 ps at SS, -7.5 ps at FF (16 and 3 scan-input endpoints) | run 11, sign-off |
+| Port budgets | host 800 ps, events and acks 580 ps, transmit 465 ps | in `constraints/`; port skew 38.2 ps | run 11, sign-off |
+| Core skew | 80 ps | 189.7 ps | run 11, `scripts/check_clock.tcl` |
+| Core insertion delay | 350 ps | 546.6 ps (mean arrival 381.1 ps) | run 11, `scripts/check_clock.tcl` |
+| Clock layers above the leaves | M6 and M7 | 104 of 263 nets also on M3 to M5 | run 11, `scripts/check_rules.tcl` |
+| Reserved M6 and M7 tracks, padding | no block wire, one site | met | run 11, `scripts/check_rules.tcl` |
+| SLVT share | at most 25% of cells | 2.86% | run 11, `scripts/check_cells.tcl` |
+| Starting utilization | 52% | 52.5% (61.4% routed, with scan flops, taps and repair buffers) | run 11, `scripts/check_floorplan.tcl` |
+| Static IR drop per rail | 3% | 2.04% (12.8 mV), workload activity, memories at their stated power | run 11, sign-off |
+| Cells | about 50,000 | 43,607 synthesized, 56,597 placed (10,864 hold buffers among them), LANES = 4 | run 11 |
+| DRC, LVS | no class of error beyond a stock block's | 0 markers outside the stock rules; LVS clean | run 11, sign-off |
 | Header rate | 1.98 headers per cycle | 2.000 | `+test=workload` |
 | First-header latency | 20 cycles | 15 | `+test=workload` |
-| Mutants | 26 of 30, 14 of 20 | 26 of 30, 17 of 20 | `runs/10_mutants.rst` |
-| Coverage | 90% of lines and branches | 99.8% lines, 99.8% branches | testbench |
-| Sign-off | SIGNOFF PASS | not run whole; lock, design, bench and mutants pass | |
+| Mutants | 26 of 30, 14 of 20 | 27 of 30, 17 of 20 | sign-off |
+| Coverage | 90% of lines and branches | 99.8% lines, 99.8% branches | sign-off |
+| Sign-off | SIGNOFF PASS | SIGNOFF FAIL: 24 checks pass; rtl, slack, clocks and electrical fail | run 11 |
 
 
 ## Status
 
-Closed: the specification (`doc/`), the reference model and its cases, the two Murphi protocol models, the full
-RTL at LANES = 4, the self-checking testbench (twelve runs, all passing), the mutant check, both constraint sets,
-and the flow from synthesis through placement on the designed floorplan, which meets the placed timing target
-(within 5% of the period) in both modes. CI runs the function sign-off with mutants, the model's tests, the flow
-through global placement with its stage checks, `signoff --early` on that database and the floorplan check.
+The RTL is frozen at commit 5b71fa5. A later change of the RTL needs a reason from a report, a review or a failing
+test, and CI holds the coverage bars from the freeze on.
 
-Open, in the order they will be worked:
+Closed: the specification (`doc/`), the reference model and its cases, the two Murphi protocol models, the RTL at
+LANES = 4 with the six cases of the second review of the plan answered (DR-13 to DR-18 in
+`doc/design_review.rst`), the self-checking testbench (twelve runs, all passing), coverage and the mutant check,
+both constraint sets, and the flow from synthesis to a routed and streamed block with no router violation: the
+designed clock trunk from the south-west port, one buffer per memory, hold repair in both modes, global routing
+without overflow, detailed routing, fill and GDS. One whole `signoff run` has judged that block (run 11), and
+DRC, LVS, IR drop, power, equivalence, gate-level simulation, crossings and structure pass. The scan flush passes
+on the final netlist (16 of 16 chains, 8,730 flops) and the four-state reset check on the RTL.
 
-- Clock tree: the designed trunk from the south-west port on M6 and M7, hold repair in both modes, and the
-  memories' clock pins on the register tree. A trial with the stock tree (`runs/06_later_stage_trial.rst`) read
-  -2.9 ps setup and -56.8 ps hold, and the global router then had not finished after 50 minutes, because the stock
-  tree puts many short clock nets on the layers that have lost a quarter of their tracks.
-- Routing, GDS, the hand-off views (abstract LEF, Liberty per corner, netlist, SPEF, SDC) and a whole `signoff run`
-  with its pending list. `make signoff` does not exist yet.
-- The 16 chains are stitched in global placement and flushed by `scripts/scan_flush.sh` on a stitched trial
-  netlist; shift-mode hold after the tree is expected to need hundreds to thousands of hold buffers
-  (`runs/20_scan_chains.rst`).
-- The project's own checks of the routed block (manufacturability rules, skew and insertion delay, SLVT share) are
-  written and seen to fail on their bad inputs, but have run only on a scratch tree and a partial scratch route
-  of an older netlist, where core_clk read 123.7 ps of skew and 381.4 ps of insertion delay and 127 upper clock
-  nets used M3 to M5: the clock layer range is not yet kept by the router. `scripts/check_cells.tcl` misses its floorplan-stage utilization
-  (56.9%, counting the scan ties) where `scripts/check_floorplan.tcl` passes the starting utilization (52.1%); the
-  two definitions are to be reconciled (`runs/30_layout_checks.rst`).
-- RTL: tx0_ready and tx1_ready are not registered at the pin as the specification says every port is; the header
-  queue's class decode is the worst path on global-route parasitics; header bits 127 to 62 are zero by format, so
-  the upper register file of each queue bank stores only zeros; with the fourth lane serving resends, LANES = 3
-  saves no area, so LANES stays at 4.
-- Seven mutants survive with recorded reasons (`runs/10_mutants.rst`), and the resend unit's due-time wrap
-  (65,536 cycles) is the only uncovered code.
+Open, each listed with its figure in `signoff/pending`:
 
+- Slack, clock slew and slew: the routed block misses setup by 10.2 ps and hold by 15.9 ps, and 211 clock pins
+  behind ICGx1 gates see up to 173.7 ps of slew at TT against 60 ps. The ECO round of commit 62ab3b3 (port
+  buffers, ICGx3 for gates that drive a tree or more than four registers, slew, hold and setup repair) had not
+  finished when this landed, so no routed database through make exists yet; run 11's final stage was run by hand
+  on the routed database (`runs/11_first_full_pass.rst`).
+- Clock skew and insertion delay (189.7 ps and 546.6 ps at SS): the latest registers sit behind the lanes' ICGx1
+  job clock gates, whose outputs run on M6 and M7. Two tree structures have been tried (`runs/09_clock_trunk.rst`).
+- Clock layers: 104 of 263 core_clk nets above the leaves carry wires on M3 to M5. The global router keeps them on
+  M6 and M7, and the detailed router leaves those layers inside the guides' columns.
+- The sign-off check rtl finds 1,618 registers whose next states differ from the RTL, while gate-level simulation
+  passes on both netlists and equivalence proves the final netlist equal to the synthesized one.
+- The hand-off views have been written by `flow/lib/views.tcl` from run 11's database (abstract LEF, netlist,
+  SPEF, SDC), but not through make, and the Liberty views per corner have not been written from it.
+- Six mutants survive with recorded reasons (`runs/10_mutants.rst`), and the resend unit's due-time wrap (65,536
+  cycles) is the only uncovered code.
+- Header bits 127 to 62 are zero by format, so the upper register file of each queue bank stores only zeros; the
+  flow keeps it with a keep attribute.
 
 ## Building
 
@@ -76,9 +82,10 @@ Python 3 with pytest, jq, and rumur for the protocol models. The ASAP7 platform 
 
 | Command | What it does |
 |---|---|
-| `make ci` | The test command: sign-off of lock, design, bench and mutants, the model's tests, the flow through global placement, `signoff --early` on that database and the floorplan check |
+| `make ci` | The test command: sign-off of lock, design, bench, coverage and mutants, the model's tests, the flow through global placement, `signoff --early` on that database and the floorplan check |
 | `make synth`, `floorplan`, `gpl`, `place` | Flow stages; each saves its database under `build/scatter_engine/STAGE/` and reruns only when the content of its inputs changes |
-| `make cts`, `route`, `final`, `views` | Later stages and the hand-off views (trial scripts, not yet run through) |
+| `make cts`, `groute`, `route`, `eco`, `final`, `views` | Clock tree, global route, detailed route, the ECO round on the routed block, fill and GDS, and the hand-off views (abstract LEF, Liberty per corner, netlist, SPEF, SDC) |
+| `make signoff` | Every stage to the views, then `signoff run` and `scripts/own_checks.sh`; hours |
 | `make model` | The Murphi protocol models (outside CI, about five minutes) |
 
 ## Contents
