@@ -21,7 +21,7 @@ typical-only view and are estimates.
 | Core clock, func setup | 1162.8 ps at SS | WNS -10.2 ps (10 endpoints); +205.1 ps at TT, +282.1 ps at FF | run 11, sign-off |
 | Host clock, func setup | 2000 ps | met (inside the func figure) | run 11, sign-off |
 | Scan shift setup | 10 ns | WNS +720.6 ps at SS | run 11, sign-off |
-| Hold at SS and FF | 0 ps | -15.9 ps at SS, -7.5 ps at FF (16 and 3 scan-input endpoints) | run 11, sign-off |
+| Hold at SS and FF | 0 ps | -15.9 ps at SS, -7.5 ps at FF (16 and 3 endpoints, the worst on scan inputs) | run 11, sign-off |
 | Port budgets | host 800 ps, events and acks 580 ps, transmit 465 ps | in `constraints/`; port skew 38.2 ps | run 11, sign-off |
 | Core skew | 80 ps | 189.7 ps | run 11, `scripts/check_clock.tcl` |
 | Core insertion delay | 350 ps | 546.6 ps (mean arrival 381.1 ps) | run 11, `scripts/check_clock.tcl` |
