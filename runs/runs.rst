@@ -27,6 +27,7 @@ Run    Stage       WNS place       TNS place    WNS route       Hold      Overfl
 09     route       --              --           -19.3 (ext.)    -4.6      --        0      --          09_clock_trunk
 11     route       +0.7 (cts)      0            -51.7           -1.4      0         0      7,849.3     11_first_full_pass
 11     sign-off    --              --           -10.2 (ext.)    -15.9     --        0      7,849.3     11_first_full_pass
+12     eco         --              --           -1.6 (ext.)     +5.0      --        0      --          12_eco_round
 =====  ==========  ==============  ===========  ==============  ========  ========  =====  ==========  ====================
 
 Run 06 took run 04's placement through the thin clock-tree stage with

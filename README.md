@@ -9,7 +9,9 @@ bump completion counters, which fire the next round. The block is built on the A
 
 ![Final block, run 11](runs/11_layout.png)
 
-The block is not signed off. The figures below come from run 11 (`runs/11_first_full_pass.rst`): the frozen RTL of
+The block is not signed off. The figures below come from run 11 (`runs/11_first_full_pass.rst`) and, where marked,
+run 12 (`runs/12_eco_round.rst`, the ECO round of commit 62ab3b3 through make, judged by a partial sign-off run on
+parasitics, slack, clocks, electrical and routing). Run 11 is the frozen RTL of
 commit 5b71fa5 taken by `make views` of commit b8027f3 to the routed database, the final stage and GDS run by hand
 on it because the ECO stage failed, one whole `signoff run` with the configuration of commit 62ab3b3, and the
 project's own checks. Timing is at SS (0.63 V, 100 C), TT and FF with 5% derates, the 10% memory derate and the
@@ -18,13 +20,13 @@ typical-only view and are estimates.
 
 | Target | Specification | Measured | Where |
 |---|---|---|---|
-| Core clock, func setup | 1162.8 ps at SS | WNS -10.2 ps (10 endpoints); +205.1 ps at TT, +282.1 ps at FF | run 11, sign-off |
+| Core clock, func setup | 1162.8 ps at SS | WNS -1.6 ps (1 endpoint) after the ECO round; -10.2 ps before it, +205.1 ps at TT, +282.1 ps at FF | runs 12 and 11, sign-off |
 | Host clock, func setup | 2000 ps | met (inside the func figure) | run 11, sign-off |
 | Scan shift setup | 10 ns | WNS +720.6 ps at SS | run 11, sign-off |
-| Hold at SS and FF | 0 ps | -15.9 ps at SS, -7.5 ps at FF (16 and 3 endpoints, the worst on scan inputs) | run 11, sign-off |
+| Hold at SS and FF | 0 ps | met in both modes after the ECO round (+5.0 ps); -15.9 ps at SS and -7.5 ps at FF before it | runs 12 and 11, sign-off |
 | Port budgets | host 800 ps, events and acks 580 ps, transmit 465 ps | in `constraints/`; port skew 38.2 ps | run 11, sign-off |
-| Core skew | 80 ps | 189.7 ps | run 11, `scripts/check_clock.tcl` |
-| Core insertion delay | 350 ps | 546.6 ps (mean arrival 381.1 ps) | run 11, `scripts/check_clock.tcl` |
+| Core skew | 80 ps | 142.1 ps after the ECO round (OpenRCX parasitics); 189.7 ps before it (sign-off's) | runs 12 and 11, `scripts/check_clock.tcl` |
+| Core insertion delay | 350 ps | 481.4 ps after the ECO round (OpenRCX); 546.6 ps before it (sign-off's; mean arrival 381.1 ps) | runs 12 and 11, `scripts/check_clock.tcl` |
 | Clock layers above the leaves | M6 and M7 | 104 of 263 nets also on M3 to M5 | run 11, `scripts/check_rules.tcl` |
 | Reserved M6 and M7 tracks, padding | no block wire, one site | met | run 11, `scripts/check_rules.tcl` |
 | SLVT share | at most 25% of cells | 2.86% | run 11, `scripts/check_cells.tcl` |
@@ -36,7 +38,7 @@ typical-only view and are estimates.
 | First-header latency | 20 cycles | 15 | `+test=workload` |
 | Mutants | 26 of 30, 14 of 20 | 27 of 30, 17 of 20 | sign-off |
 | Coverage | 90% of lines and branches | 99.8% lines, 99.8% branches | sign-off |
-| Sign-off | SIGNOFF PASS | SIGNOFF FAIL: 24 checks pass; rtl, slack, clocks and electrical fail | run 11 |
+| Sign-off | SIGNOFF PASS | SIGNOFF FAIL on the routed block: 24 checks pass; rtl, slack, clocks and electrical fail. After the ECO round slack (1 endpoint), electrical (10 slew pins) and clock slew still fail | runs 11 and 12 |
 
 
 ## Status
@@ -55,19 +57,20 @@ on the final netlist (16 of 16 chains, 8,730 flops) and the four-state reset che
 
 Open, each listed with its figure in `signoff/pending`:
 
-- Slack, clock slew and slew: the routed block misses setup by 10.2 ps and hold by 15.9 ps, and 211 clock pins
-  behind ICGx1 gates see up to 173.7 ps of slew at TT against 60 ps. The ECO round of commit 62ab3b3 (port
-  buffers, ICGx3 for gates that drive a tree or more than four registers, slew, hold and setup repair) had not
-  finished when this landed, so no routed database through make exists yet; run 11's final stage was run by hand
-  on the routed database (`runs/11_first_full_pass.rst`).
-- Clock skew and insertion delay (189.7 ps and 546.6 ps at SS): the latest registers sit behind the lanes' ICGx1
+- Slack, clock slew and slew: the ECO round (run 12, through make, with a partial sign-off run) leaves setup 1.6 ps
+  short on one endpoint and 10 pins over the slew limit, and 207 clock pins still see up to 174.4 ps of slew at TT
+  against 60 ps. Upsizing the clock gates did not change that, so the leaf nets are examined next. No whole sign-off
+  run has judged the ECO database yet; run 11's whole run judged the routed database, whose final stage was run by
+  hand (`runs/11_first_full_pass.rst`, `runs/12_eco_round.rst`).
+- Clock skew and insertion delay (142.1 ps and 481.4 ps at SS after the ECO round): the latest registers sit behind the lanes' ICGx1
   job clock gates, whose outputs run on M6 and M7. Two tree structures have been tried (`runs/09_clock_trunk.rst`).
 - Clock layers: 104 of 263 core_clk nets above the leaves carry wires on M3 to M5. The global router keeps them on
   M6 and M7, and the detailed router leaves those layers inside the guides' columns.
 - The sign-off check rtl finds 1,618 registers whose next states differ from the RTL, while gate-level simulation
   passes on both netlists and equivalence proves the final netlist equal to the synthesized one.
-- The hand-off views have been written by `flow/lib/views.tcl` from run 11's database (abstract LEF, netlist,
-  SPEF, SDC), but not through make, and the Liberty views per corner have not been written from it.
+- The hand-off views (abstract LEF, Liberty at SS, TT and FF each in a session of its own, netlist, SPEF, SDC) were
+  written by make from the ECO database of run 12, which has not passed sign-off; they have not been read by a
+  top level.
 - Six mutants survive with recorded reasons (`runs/10_mutants.rst`), and the resend unit's due-time wrap (65,536
   cycles) is the only uncovered code.
 - Header bits 127 to 62 are zero by format, so the upper register file of each queue bank stores only zeros; the
