@@ -38,6 +38,7 @@ clock_tree_synthesis -buf_list $tree_buffers -root_buf [lindex $tree_buffers end
     -sink_clustering_max_diameter [expr {round($leaf_span)}] -repair_clock_nets -apply_ndr none
 hang_gate_clocks
 hang_memory_clocks
+split_leaf_nets
 mark_upper_clock_nets
 source [file dirname [info script]]/scan_restitch.tcl
 detailed_placement

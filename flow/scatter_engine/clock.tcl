@@ -410,3 +410,79 @@ proc mark_upper_clock_nets {} {
     }
     puts "clock: $upper core_clk nets above the leaves marked for the clock layers"
 }
+
+# The tree builder leaves a leaf net wider than a leaf cluster where a clock
+# has too few registers for its sink clustering: on run 14 one host_clk leaf
+# buffer reached event FIFO registers 31 um away, at 139 ps of slew at TT.
+# Such a net is split into leaf clusters, and every cluster but the one
+# nearest the buffer gets a copy of the buffer, driven from the same net, so
+# that the level count stays the same. A net that also feeds tree buffers is
+# left whole, since a copy would put those branches a level lower.
+proc split_leaf_nets {} {
+    global root_net leaf_span
+    set block [ord::get_db_block]
+    set nets [concat [clock_leaf_nets $root_net] [clock_leaf_nets [$block findNet host_clk]]]
+    set copies 0
+    set split 0
+    foreach net $nets {
+        set driver NULL
+        set sinks {}
+        set feeds_tree 0
+        foreach iterm [$net getITerms] {
+            if {[$iterm isOutputSignal]} {
+                set driver $iterm
+                continue
+            }
+            set output [[$iterm getInst] findITerm Y]
+            if {$output ne "NULL" && [$output getNet] ne "NULL"} {
+                set feeds_tree 1
+            }
+            lassign [$iterm getAvgXY] ok x y
+            lappend sinks [list $iterm $x $y]
+        }
+        if {$driver eq "NULL" || $feeds_tree} continue
+        if {![string match BUF* [[[$driver getInst] getMaster] getName]]} continue
+        set xs [lsort -integer [lmap sink $sinks {lindex $sink 1}]]
+        set ys [lsort -integer [lmap sink $sinks {lindex $sink 2}]]
+        set span [microns [expr {[lindex $xs end] - [lindex $xs 0] + [lindex $ys end] - [lindex $ys 0]}]]
+        if {$span <= $leaf_span} continue
+
+        set buffer [$driver getInst]
+        lassign [$driver getAvgXY] ok bx by
+        set placed {}
+        foreach cluster [leaf_clusters $sinks] {
+            set cx 0
+            set cy 0
+            foreach sink $cluster {
+                incr cx [lindex $sink 1]
+                incr cy [lindex $sink 2]
+            }
+            set cx [expr {$cx / [llength $cluster]}]
+            set cy [expr {$cy / [llength $cluster]}]
+            lappend placed [list [expr {abs($cx - $bx) + abs($cy - $by)}] $cx $cy $cluster]
+        }
+        set number 0
+        foreach entry [lrange [lsort -integer -index 0 $placed] 1 end] {
+            lassign $entry distance cx cy cluster
+            incr number
+            set master [$buffer getMaster]
+            set copy [odb::dbInst_create $block $master [$buffer getName]_split_$number]
+            $copy setOrient R0
+            $copy setLocation [expr {$cx - [$master getWidth] / 2}] $cy
+            $copy setPlacementStatus PLACED
+            [$copy findITerm A] connect [[$buffer findITerm A] getNet]
+            set copy_net [odb::dbNet_create $block [$net getName]_split_$number]
+            $copy_net setSigType CLOCK
+            [$copy findITerm Y] connect $copy_net
+            foreach sink $cluster {
+                set iterm [lindex $sink 0]
+                $iterm disconnect
+                $iterm connect $copy_net
+            }
+            incr copies
+        }
+        puts [format "clock: %s split, %.1f um wide, into %d leaf clusters" [$net getName] $span [expr {$number + 1}]]
+        incr split
+    }
+    puts "clock: $split leaf nets wider than a leaf cluster split, $copies leaf buffers added"
+}

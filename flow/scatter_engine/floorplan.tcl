@@ -128,17 +128,19 @@ set die_w [expr {double([$die xMax]) / $units}]
 set die_h [expr {double([$die yMax]) / $units}]
 
 # Clocks and resets first, each reset beside its clock, on the M5 (x) and M4
-# (y) tracks, which start at 0.012 um with a 0.048 um pitch
+# (y) tracks, which start at 0.012 um with a 0.048 um pitch. The pins are
+# drawn at the layer's minimum width, as place_pins draws the others, because
+# the deck forbids a width that is an even multiple of it (M4.W.3).
 set core_clk_x [expr {[snap [expr {$core_x + 4.0}] 0.048] + 0.012}]
 set host_clk_y [expr {[snap [expr {$die_h / 2}] 0.048] + 0.012}]
 place_pin -pin_name core_clk   -layer $pin_layer_vertical -location [list $core_clk_x 0] \
-    -pin_size {0.048 0.40} -force_to_die_boundary
+    -pin_size {0.024 0.40} -force_to_die_boundary
 place_pin -pin_name core_rst_n -layer $pin_layer_vertical -location [list [expr {$core_clk_x + 0.960}] 0] \
-    -pin_size {0.048 0.40} -force_to_die_boundary
+    -pin_size {0.024 0.40} -force_to_die_boundary
 place_pin -pin_name host_clk   -layer $pin_layer_horizontal -location [list 0 $host_clk_y] \
-    -pin_size {0.40 0.048} -force_to_die_boundary
+    -pin_size {0.40 0.024} -force_to_die_boundary
 place_pin -pin_name host_rst_n -layer $pin_layer_horizontal -location [list 0 [expr {$host_clk_y - 0.960}]] \
-    -pin_size {0.40 0.048} -force_to_die_boundary
+    -pin_size {0.40 0.024} -force_to_die_boundary
 
 # Counter events and acks above the counter logic
 set north_from [expr {$core_x + $counter_west + $ram_width}]
