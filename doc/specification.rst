@@ -474,6 +474,9 @@ their skid registers at the pins, and the transmit pins beside the queue banks.
 
 The densest edge is the east one, with 260 pins on 145 um, or one pin per 0.56 um (one M4 track in eleven).
 
+Every pin is drawn on a track at its layer's minimum width of 0.024 um. The deck forbids an M4 or M5 width that is
+an even multiple of the minimum (M4.W.3), which the clock and reset pins of run 14, drawn 0.048 um wide, broke.
+
 6.4  Macros and hold channels
 -----------------------------
 
@@ -531,6 +534,10 @@ The clock stage builds the network in the order below.
   size and span as the gates', from SLVT BUFx12f and BUFx16f buffers.
 - Each memory gets an SLVT BUFx12f beside its pins, driven from the net above the nearest leaf buffer of the
   free-running tree. A memory clock pin loads 25 fF, about as much as a leaf cluster.
+- A leaf net of either clock that is still wider than a leaf cluster is cut into clusters in the same way, and
+  each cluster but the one nearest the leaf buffer gets a copy of that buffer, driven from the same net, so the
+  level count does not change. The host tree has too few registers for the tree builder's sink clustering, and on
+  run 14 one of its leaf buffers reached event FIFO registers 31 um away, with 139 ps of clock slew at TT.
 - Every core_clk net above the leaves, including the trunk, is marked as a clock net. Before detailed routing its
   guides are held to M6 and M7 apart from one tile at each pin, and these nets are routed first and alone, so
   that no signal net has taken their tracks.
