@@ -48,13 +48,14 @@ GROUTE_IN    := $(BUILD)/cts/$(DESIGN).odb $(LIB)/groute.tcl $(BLOCK)/rules.tcl 
 ROUTE_IN     := $(BUILD)/groute/$(DESIGN).odb $(LIB)/route.tcl $(BLOCK)/rules.tcl $(BLOCK)/clock_routes.tcl $(COMMON)
 ECO_IN       := $(BUILD)/route/$(DESIGN).odb $(LIB)/extract.tcl $(LIB)/eco.tcl $(BLOCK)/eco.tcl $(BLOCK)/rules.tcl \
                 $(SDC) $(COMMON)
-FINAL_IN     := $(BUILD)/eco/$(DESIGN).odb $(LIB)/final.tcl $(LIB)/gds.sh $(COMMON)
+SWAP_IN      := $(BUILD)/eco/$(DESIGN).odb $(BUILD)/eco/eco.spef $(LIB)/swap.tcl $(SDC) $(COMMON)
+FINAL_IN     := $(BUILD)/swap/$(DESIGN).odb $(LIB)/final.tcl $(LIB)/gds.sh $(COMMON)
 VIEWS_IN     := $(BUILD)/final/$(DESIGN).odb $(LIB)/views.tcl $(LIB)/liberty.tcl $(SDC) $(COMMON)
 
 # =============================================================================
 # Targets
 # =============================================================================
-.PHONY: all synth floorplan gpl place cts groute route eco final views signoff model ci clean FORCE
+.PHONY: all synth floorplan gpl place cts groute route eco swap final views signoff model ci clean FORCE
 .DELETE_ON_ERROR:
 
 all: views
@@ -67,6 +68,7 @@ cts:       $(BUILD)/cts/$(DESIGN).odb
 groute:    $(BUILD)/groute/$(DESIGN).odb
 route:     $(BUILD)/route/$(DESIGN).odb
 eco:       $(BUILD)/eco/$(DESIGN).odb
+swap:      $(BUILD)/swap/$(DESIGN).odb
 final:     $(BUILD)/final/$(DESIGN).gds
 views:     $(BUILD)/views/$(DESIGN).lef
 
@@ -139,7 +141,10 @@ $(BUILD)/route/inputs.sha: $(BUILD)/groute/$(DESIGN).odb FORCE
 $(BUILD)/eco/inputs.sha: $(BUILD)/route/$(DESIGN).odb FORCE
 	@$(STAMP) $@ $(TOOLS) $(ECO_IN)
 
-$(BUILD)/final/inputs.sha: $(BUILD)/eco/$(DESIGN).odb FORCE
+$(BUILD)/swap/inputs.sha: $(BUILD)/eco/$(DESIGN).odb FORCE
+	@$(STAMP) $@ $(TOOLS) $(SWAP_IN)
+
+$(BUILD)/final/inputs.sha: $(BUILD)/swap/$(DESIGN).odb FORCE
 	@$(STAMP) $@ $(TOOLS) $(FINAL_IN)
 
 $(BUILD)/views/inputs.sha: $(BUILD)/final/$(DESIGN).gds FORCE
@@ -193,8 +198,13 @@ $(BUILD)/eco/$(DESIGN).odb: $(BUILD)/eco/inputs.sha
 	@FLOW_INPUT=$(BUILD)/eco/$(DESIGN).odb FLOW_NAME=eco \
 	    $(RUN) eco extract_eco $(OPENROAD) $(LIB)/extract.tcl
 
+# Threshold-voltage swaps for what the ECO round's new wires left
+$(BUILD)/swap/$(DESIGN).odb: $(BUILD)/swap/inputs.sha
+	@FLOW_INPUT=$(BUILD)/eco/$(DESIGN).odb FLOW_SPEF=$(BUILD)/eco/eco.spef \
+	    $(RUN) swap swap $(OPENROAD) $(LIB)/swap.tcl
+
 $(BUILD)/final/$(DESIGN).gds: $(BUILD)/final/inputs.sha
-	@FLOW_INPUT=$(BUILD)/eco/$(DESIGN).odb \
+	@FLOW_INPUT=$(BUILD)/swap/$(DESIGN).odb \
 	    $(RUN) final final $(OPENROAD) $(LIB)/final.tcl
 	@$(RUN) final gds $(LIB)/gds.sh
 

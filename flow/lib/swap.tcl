@@ -1,0 +1,147 @@
+# =============================================================================
+# swap.tcl
+# Threshold-voltage swaps on the repaired, routed block
+# =============================================================================
+# Environment: FLOW_BLOCK, FLOW_OUT, FLOW_INPUT (ECO database), FLOW_SPEF (its
+# extracted parasitics)
+#
+# The ECO round routes every signal net again after its repair, and the new
+# wires leave a few picoseconds of setup or hold unmet. A cell of another
+# threshold-voltage flavour has the same layout, pins and width, so swapping
+# it needs no placement or routing and the parasitics stay valid.
+
+source [file dirname [info script]]/common.tcl
+source [file dirname [info script]]/checks.tcl
+source [file dirname [info script]]/report.tcl
+
+read_stage_db $::env(FLOW_INPUT) {SS FF}
+set ::clock_tree_built 1
+read_checked_sdc func
+foreach corner {slow fast} {
+    read_spef -corner $corner $::env(FLOW_SPEF)
+}
+
+# =============================================================================
+# Flavours
+# =============================================================================
+# Slowest first. A swap keeps the cell's width, or it is not made.
+set swap_flavours {R L SL}
+set swap_rounds   8
+set swap_paths    50
+set swap_count    0
+
+proc swap_master {inst step} {
+    global swap_flavours
+    set master [$inst getMaster]
+    if {![regexp {^(.*_ASAP7_75t_)(R|L|SL)$} [$master getName] -> stem flavour]} {
+        return NULL
+    }
+    set index [expr {[lsearch -exact $swap_flavours $flavour] + $step}]
+    if {$index < 0 || $index >= [llength $swap_flavours]} {
+        return NULL
+    }
+    set other [[ord::get_db] findMaster $stem[lindex $swap_flavours $index]]
+    if {$other eq "NULL" || [$other getWidth] != [$master getWidth]} {
+        return NULL
+    }
+    return $other
+}
+
+# Cells that drive the data path of a timing path, in path order, each with
+# the name of its output pin
+proc path_cells {path_end} {
+    set cells {}
+    set seen {}
+    foreach pin [[$path_end path] pins] {
+        if {![$pin is_driver] || [$pin is_top_level_port]} continue
+        set inst [sta::sta_to_db_inst [$pin instance]]
+        if {$inst eq "NULL" || [$inst isDoNotTouch] || [$inst isFixed] || $inst in $seen} continue
+        lappend seen $inst
+        lappend cells [list $inst [get_full_name $pin]]
+    }
+    return $cells
+}
+
+# Pins are found again by name, since a swap rebuilds the cell's pins
+proc pin_slack {name min_max} {
+    return [get_property [sta::find_pin $name] slack_$min_max]
+}
+
+# One round: each failing endpoint's cells are swapped one step, in path
+# order, while the endpoint gains and the other check keeps its slack
+# through the cell. Setup swaps go faster and hold swaps slower.
+proc swap_round {min_max} {
+    global swap_paths swap_count
+    set check [expr {$min_max eq "max" ? "min" : "max"}]
+    set step  [expr {$min_max eq "max" ? 1 : -1}]
+    set ends [find_timing_paths -path_delay $min_max -slack_max 0 \
+        -group_path_count $swap_paths -endpoint_path_count 1]
+    set targets {}
+    foreach path_end $ends {
+        lappend targets [list [get_full_name [$path_end pin]] [path_cells $path_end]]
+    }
+    set swapped 0
+    foreach target $targets {
+        lassign $target endpoint cells
+        set slack [pin_slack $endpoint $min_max]
+        foreach cell $cells {
+            if {$slack >= 0} break
+            lassign $cell inst output
+            set other [swap_master $inst $step]
+            if {$other eq "NULL"} continue
+            set kept [expr {min(0.0, [pin_slack $output $check])}]
+            set master [[$inst getMaster] getName]
+            replace_cell [$inst getName] [$other getName]
+            set gained [pin_slack $endpoint $min_max]
+            if {$gained > $slack && [pin_slack $output $check] >= $kept} {
+                set slack $gained
+                incr swapped
+                incr swap_count
+            } else {
+                replace_cell [$inst getName] $master
+            }
+        }
+    }
+    return [list [llength $targets] $swapped]
+}
+
+proc swap_mode {mode} {
+    global swap_rounds
+    read_checked_sdc $mode
+    foreach min_max {max min} {
+        for {set round 1} {$round <= $swap_rounds} {incr round} {
+            lassign [swap_round $min_max] failing swapped
+            puts "swap: $mode $min_max round $round, $failing failing endpoints, $swapped cells swapped"
+            if {$failing == 0 || $swapped == 0} break
+        }
+    }
+}
+
+proc report_modes {prefix title} {
+    foreach mode {func shift} {
+        read_checked_sdc $mode
+        write_report ${prefix}_$mode.rpt {
+            say "Mode $mode, slow and fast corners, extracted parasitics, $title (ps)"
+            report_worst_slack -max -digits 1
+            report_tns -max -digits 1
+            report_worst_slack -min -digits 1
+            report_tns -min -digits 1
+            report_checks -path_delay max -group_path_count 5 -format end
+            report_checks -path_delay min -group_path_count 5 -format end
+        }
+    }
+}
+
+# =============================================================================
+# Swaps
+# =============================================================================
+report_modes before "before the swaps"
+swap_mode func
+swap_mode shift
+swap_mode func
+puts "swap: $swap_count cells swapped in all"
+report_modes timing "after the swaps"
+
+global_connect
+check_supplies
+write_db $out/$design.odb
