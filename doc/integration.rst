@@ -11,8 +11,8 @@ The scatter engine is handed to chip integration as one hardened block on the AS
 NIC's top level. It has two asynchronous clock domains, core_clk at 860 MHz and host_clk at 500 MHz, fourteen
 kit SRAM macros inside, supply pins on M9 and signal pins on M4 and M5. A quarter of its M6 and M7 tracks is left
 free for the NIC's datapath, which crosses the block. The block is not signed off, and each figure below names the
-run that it comes from (runs/). Run 14 is the block of the RTL frozen at commit 2eac5c9, and the views read in
-run 31 are run 12's, of the earlier RTL and die.
+run that it comes from (runs/). Run 15 is the block of the RTL frozen at commit 2eac5c9, taken by ``make signoff``
+from the floorplan to its views, and run 32 read those views.
 
 
 ===========
@@ -20,8 +20,8 @@ run 31 are run 12's, of the earlier RTL and die.
 ===========
 
 The hand-off views are written by ``make views`` into ``build/scatter_engine/views/``, and the GDS by the final
-stage into ``build/scatter_engine/final/``. They are listed in Table 1. No views have been written from run 14,
-whose ECO round failed, and the views read in run 31 come from run 12's ECO database.
+stage into ``build/scatter_engine/final/``. They are listed in Table 1. The views read in run 32 are run 15's, which
+is not signed off, so they are not release views.
 
 .. table:: Table 1. Hand-off views
 
@@ -44,8 +44,8 @@ whose ECO round failed, and the views read in run 31 come from run 12's ECO data
 ==========
 
 The pins are placed by edge as given in Table 2. Horizontal edges carry their pins on M5 and vertical edges on M4,
-each pin on a track of its layer. The counts are those of the specification, section 6.3, and the LEF of run 12's
-views, read in run 31, has the same counts on the same layers.
+each pin on a track of its layer. The counts are those of the specification, section 6.3, and the LEF of run 15's
+views, read in run 32, has the same counts on the same layers.
 
 .. table:: Table 2. Pins by edge
 
@@ -59,9 +59,8 @@ views, read in run 31, has the same counts on the same layers.
                        from 10 um east of the core edge to the middle of the edge
    =====  =====  ====  ===================================================================================
 
-Signal pins are 0.024 x 0.084 um and the four clock and reset pins 0.048 x 0.400 um. The die of run 12's views is
-174.744 x 145.800 um. The closing run's die is 185.652 x 155.520 um (specification, section 6.1), with the same
-pin rules.
+Signal pins are 0.024 x 0.084 um and the four clock and reset pins 0.024 x 0.400 um. The die is 185.652 x
+155.520 um (specification, section 6.1), and the GDS of run 15 has the same box as its LEF (run 32).
 
 
 =============================
@@ -84,10 +83,10 @@ The core clock's insertion delay, which the NIC balances with the MAC, is limite
 targets table). On run 14's routed block it is 376.6 ps at SS on sign-off's parasitics, with a mean over all sinks
 of 319.2 ps; it was 546.6 ps on run 11.
 The port budgets of section 5 count from the mean clock arrival that the constraints take for each clock, which
-is 365.2 ps for core_clk and 166.5 ps for host_clk at SS on run 12's views (run 31). The registers that face the
+is 282.1 ps for core_clk and 122.1 ps for host_clk at SS on run 15's views (run 32). The registers that face the
 block's ports must therefore be clocked that much later than the block's clock pins. The timing models give the
-spread of arrivals as clock-tree paths, 299.8 to 448.0 ps for core_clk and 121.1 to 182.7 ps for host_clk at SS
-(run 12's views, run 31).
+spread of arrivals as clock-tree paths, 207.7 to 353.7 ps for core_clk and 62.8 to 116.4 ps for host_clk at SS
+(run 32).
 
 
 ============
@@ -139,10 +138,10 @@ delays are 0 ps, every input is driven by BUFx4_ASAP7_75t_R and every output dri
    =========================  ========  ============  =============  ================
 
 Every data and handshake port is registered at the pin. Read through a timing model under a top, with the outside
-registers clocked at the middle of the model's clock-tree arrivals, run 12's views show up to 63.6 ps more slack at
-SS than the block's own timing of its netlist and parasitics (run 31). Most of the difference goes when the block is
-timed without its 5% derates, so the model carries no derate, and the top must keep that margin or time the block
-flat.
+registers clocked at the middle of the model's clock-tree arrivals, run 15's views show up to 61.2 ps more setup
+slack and 41.9 ps more hold slack at SS than the block's own timing of its netlist and parasitics (run 32). On run
+12's views most of the difference went when the block was timed without its 5% derates (run 31), so the model
+carries no derate, and the top must keep that margin or time the block flat.
 
 
 ====================
@@ -174,8 +173,8 @@ the top's tracks.
 The block keeps the tracks free in three ways. The rule script rebuilds the M6 and M7 track grids without them
 and lays a routing obstruction of one wire width (0.032 um) over each across the whole die. The power grid puts
 its M5 to M8 via stacks on the middle track of each group of three free tracks. The abstract obstructs M6 and M7
-only between reserved tracks, a wire spacing short of them. On run 12's LEF (run 31) 569 of 2,278 M6 tracks and
-682 of 2,731 M7 tracks are reserved, none of them is obstructed and every other track is. The rule check found no
+only between reserved tracks, a wire spacing short of them. On run 15's LEF (run 32) 607 of 2,430 M6 tracks and
+725 of 2,901 M7 tracks are reserved, none of them is obstructed and every other track is. The rule check found no
 block wire on a reserved track on run 14's routed block (README).
 
 Core clock nets above the last buffer level route on M6 and M7, apart from pin access.
@@ -189,7 +188,7 @@ stage routes them first. On run 14, 10 of 58 such nets still carry short wires o
 =================
 
 The supply pins VDD and VSS are straps on M9, 1.6 um wide at a pitch of 10.24 um, running north to south over the
-core height. Run 12's abstract has 17 of each. The grid below them is given in Table 6 (``flow/lib/pdn.tcl`` and
+core height. Run 15's abstract has 18 of each. The grid below them is given in Table 6 (``flow/lib/pdn.tcl`` and
 the specification, section 7).
 
 .. table:: Table 6. Power grid
@@ -254,4 +253,4 @@ technology LEF in OpenROAD, the GDS in KLayout, each Liberty under a one-instanc
 and the netlist with its SPEF, each corner in an OpenSTA session of its own. Its report gives the figures of
 sections 2 and 7, the GDS box against the LEF size, and the worst slack of each port group from the model and the
 block side by side. ``VIEWS_DIR``, ``VIEWS_GDS`` and ``VIEWS_OUT`` move its inputs and report. A step that cannot
-run ends it with a FAIL line and a nonzero exit. Run 31 read run 12's views with it.
+run ends it with a FAIL line and a nonzero exit. Run 31 read run 12's views with it, and run 32 run 15's.
