@@ -6,9 +6,10 @@
 # extracted parasitics)
 #
 # The ECO round routes every signal net again after its repair, and the new
-# wires leave a few picoseconds of setup or hold unmet. A cell of another
-# threshold-voltage flavour has the same layout, pins and width, so swapping
-# it needs no placement or routing and the parasitics stay valid.
+# wires leave a few picoseconds of setup or hold unmet and some pins over the
+# slew limit. A cell of another threshold-voltage flavour has the same
+# layout, pins and width, so swapping it needs no placement or routing and
+# the parasitics stay valid.
 
 source [file dirname [info script]]/common.tcl
 source [file dirname [info script]]/checks.tcl
@@ -117,6 +118,69 @@ proc swap_mode {mode} {
     }
 }
 
+# Pins over the slew limit, as the timer lists them
+proc slew_violators {} {
+    global out
+    set path $out/slew_violators.txt
+    sta::redirect_file_begin $path
+    report_check_types -max_slew -violators
+    sta::redirect_file_end
+    set channel [open $path]
+    set names {}
+    foreach line [split [read $channel] "\n"] {
+        if {[regexp {^(\S+)\s+[-0-9.]+\s+[-0-9.]+\s+-[0-9.]+ \(VIOLATED\)} $line -> name] && $name ni $names} {
+            lappend names $name
+        }
+    }
+    close $channel
+    return $names
+}
+
+# A pin over the slew limit gets a faster driver, while the driver keeps its
+# hold slack
+proc slew_round {} {
+    global swap_count
+    set swapped 0
+    set pins [slew_violators]
+    foreach name $pins {
+        set iterm [sta::sta_to_db_pin [sta::find_pin $name]]
+        if {$iterm eq "NULL" || [$iterm getNet] eq "NULL"} continue
+        set driver NULL
+        foreach candidate [[$iterm getNet] getITerms] {
+            if {[$candidate isOutputSignal]} {
+                set driver $candidate
+            }
+        }
+        if {$driver eq "NULL"} continue
+        set inst [$driver getInst]
+        if {[$inst isDoNotTouch] || [$inst isFixed]} continue
+        set other [swap_master $inst 1]
+        if {$other eq "NULL"} continue
+        set output [$inst getName]/[[$driver getMTerm] getName]
+        set slew [get_property [sta::find_pin $name] slew_max]
+        set kept [expr {min(0.0, [pin_slack $output min])}]
+        set master [[$inst getMaster] getName]
+        replace_cell [$inst getName] [$other getName]
+        if {[get_property [sta::find_pin $name] slew_max] < $slew && [pin_slack $output min] >= $kept} {
+            incr swapped
+            incr swap_count
+        } else {
+            replace_cell [$inst getName] $master
+        }
+    }
+    return [list [llength $pins] $swapped]
+}
+
+proc swap_slew {} {
+    global swap_rounds
+    read_checked_sdc func
+    for {set round 1} {$round <= $swap_rounds} {incr round} {
+        lassign [slew_round] failing swapped
+        puts "swap: slew round $round, $failing pins over the limit, $swapped drivers swapped"
+        if {$failing == 0 || $swapped == 0} break
+    }
+}
+
 proc report_modes {prefix title} {
     foreach mode {func shift} {
         read_checked_sdc $mode
@@ -136,6 +200,7 @@ proc report_modes {prefix title} {
 # Swaps
 # =============================================================================
 report_modes before "before the swaps"
+swap_slew
 swap_mode func
 swap_mode shift
 swap_mode func
