@@ -80,8 +80,8 @@ asynchronous FIFO inside the block.
    ========  ==============  =============  =================  ================
 
 The core clock's insertion delay, which the NIC balances with the MAC, is limited to 350 ps at SS (the README's
-targets table). On run 14's routed block it is 376.6 ps at SS on sign-off's parasitics, with a mean over all sinks
-of 319.2 ps; it was 546.6 ps on run 11.
+targets table). On run 15's routed block it is 382.4 ps at SS on sign-off's parasitics, with a mean over all sinks
+of 303.9 ps; it was 376.6 ps on run 14 and 546.6 ps on run 11.
 The port budgets of section 5 count from the mean clock arrival that the constraints take for each clock, which
 is 282.1 ps for core_clk and 122.1 ps for host_clk at SS on run 15's views (run 32). The registers that face the
 block's ports must therefore be clocked that much later than the block's clock pins. The timing models give the
@@ -155,7 +155,7 @@ and in shift (1) both run at 100 MHz. The constraints of each mode are in ``cons
 Scan is full, in 16 chains on the south edge. Chains 0 to 13 (``scan_in[0]`` to ``scan_in[13]``) are on core_clk
 and chains 14 and 15 on host_clk. Each chain is clocked by one domain, and within a domain the chains differ in
 length by at most one flop. A bit taken from ``scan_in[N]`` leaves ``scan_out[N]`` uninverted after as many shift
-clocks as the chain has flops. Run 11's final netlist has 8,730 flops on its chains. The length of each chain is in
+clocks as the chain has flops. Run 15's final netlist has 11,597 flops on its chains. The length of each chain is in
 the stitch's ``scan_chains.rpt`` beside the stage database, which is not among the hand-off views. The tester holds
 both resets inactive while the chains shift.
 
@@ -175,12 +175,12 @@ and lays a routing obstruction of one wire width (0.032 um) over each across the
 its M5 to M8 via stacks on the middle track of each group of three free tracks. The abstract obstructs M6 and M7
 only between reserved tracks, a wire spacing short of them. On run 15's LEF (run 32) 607 of 2,430 M6 tracks and
 725 of 2,901 M7 tracks are reserved, none of them is obstructed and every other track is. The rule check found no
-block wire on a reserved track on run 14's routed block (README).
+block wire on a reserved track on run 15's routed block (README).
 
 Core clock nets above the last buffer level route on M6 and M7, apart from pin access.
 ``flow/scatter_engine/clock_routes.tcl`` holds their guides to M6 and M7 before detailed routing, and the routing
-stage routes them first. On run 14, 10 of 58 such nets still carry short wires off those layers near a pin, against
-104 of 263 on run 11 (README).
+stage routes them first. On run 15, 9 of 58 such nets still carry short wires off those layers near a pin, against
+10 of 58 on run 14 and 104 of 263 on run 11 (README).
 
 
 =================
@@ -204,7 +204,7 @@ the specification, section 7).
    ========  ======================================================================
 
 The static IR drop limit is 3% per rail at SS, or 18.9 mV at 0.63 V, for the block and the NIC's grid together,
-because their drops add. The block's own drop, from its M9 pins, is 1.81% (11.4 mV) on run 14 with the workload
+because their drops add. The block's own drop, from its M9 pins, is 1.81% (11.4 mV) on run 15 with the workload
 activity and the memories at their stated power (README), so the NIC's grid down to those pins may take 1.19%
 (7.5 mV) on each rail. The figure is an estimate, because the memories' power is taken as stated.
 

@@ -5,7 +5,8 @@
 ------
 
 ``scripts/read_views.sh`` read the hand-off views that ``make signoff`` wrote from run 15's final database (SHA-256
-beginning a7adac16), with ``constraints/func.sdc``. It read the abstract with the kit's technology LEF in OpenROAD,
+beginning d84b2bee, the second sign-off run of ``runs/15_eco_round.rst``), with ``constraints/func.sdc``. The views
+of the first run (SHA-256 beginning a7adac16) were read as well and gave the same figures in every line below. It read the abstract with the kit's technology LEF in OpenROAD,
 the GDS in KLayout, each Liberty in an OpenSTA session of its own under a one-instance top, and the netlist with its
 SPEF, the kit's Liberty and the memories' typical view at SS, TT and FF with the functional constraints. Every step
 passed. Run 15 is not signed off (``runs/15_eco_round.rst``), so these are not release views.

@@ -34,6 +34,13 @@ Run    Stage       WNS place       TNS place    WNS route       Hold      Overfl
 14     groute      --              --           -11.3           -9.0      0         --     9,100       14_clock_structure
 14     route       --              --           -21.3 (ext.)    -7.7      --        0      --          14_clock_structure
 14     sign-off    --              --           -21.3 (ext.)    -6.1      --        4      8,939.4     14_clock_structure
+15     place       +21.3           0            -14.2           --        0         --     8,623.2     15_eco_round
+15     cts         +6.8            0            --              0.0       --        --     9,005.4     15_eco_round
+15     groute      --              --           -48.3           -0.9      0         --     9,091.7     15_eco_round
+15     route       --              --           -24.0 (ext.)    -11.5     --        0      --          15_eco_round
+15     eco         --              --           -1.2 (ext.)     -3.2      --        0      --          15_eco_round
+15     swap        --              --           +1.3 (ext.)     +2.1      --        --     --          15_eco_round
+15     sign-off    --              --           +1.3 (ext.)     +2.1      --        0      8,963.2     15_eco_round
 =====  ==========  ==============  ===========  ==============  ========  ========  =====  ==========  ====================
 
 Run 06 took run 04's placement through the thin clock-tree stage with
@@ -46,3 +53,6 @@ count is the router's and sign-off's (no marker outside the stock rules).
 Run 13 is the synthesis of the RTL frozen at commit 2eac5c9, and run 14 its
 first pass through every stage with the clock gates as leaf drivers; its
 route hold is the worse of the two modes.
+Run 15 is the same RTL with legal clock pins and split leaf nets, taken
+through the ECO round and the swap stage by ``make signoff``; its sign-off
+row is the second of its two sign-off runs.
