@@ -91,8 +91,8 @@ bring them under the limit, and they need a buffer. The rows that no longer
 fail were removed from ``signoff/pending``, and the others were given run
 15's figures. The views of the second run were read in run 32.
 
-The own checks of the first run gave the figures below. The second run
-reran them on the same placement and wires.
+The own checks of the second run gave the figures below. The first run's
+differed only in the SLVT share (2.36%).
 
 =======================================  ==============  ==============
 Own check                                Run 14          Run 15
@@ -101,7 +101,7 @@ core_clk skew (sign-off's SPEF)          105.7 ps        145.2 ps
 core_clk insertion delay                 376.6 ps        382.4 ps
 Earliest and latest register             270.9, 376.6    237.3, 382.4
 Upper clock nets off M6 and M7           10 of 58        9 of 58
-SLVT share                               2.33%           2.36%
+SLVT share                               2.33%           2.38%
 Scan flush, reset check, floorplan       pass            pass
 =======================================  ==============  ==============
 
