@@ -89,7 +89,10 @@ Eight of the eleven are enable pins of copies of lane 0's lookup clock gate,
 whose enable net reaches copies across the lane; a faster driver did not
 bring them under the limit, and they need a buffer. The rows that no longer
 fail were removed from ``signoff/pending``, and the others were given run
-15's figures. The views of the second run were read in run 32.
+15's figures. With the new list, ``signoff run --only slack,electrical`` on
+the same build passed slack (36 of 36 items) and left electrical open. DRC
+and clocks were not run again. The views of the second run were read in run
+32.
 
 The own checks of the second run gave the figures below. The first run's
 differed only in the SLVT share (2.36%).

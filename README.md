@@ -40,7 +40,7 @@ view and are estimates.
 | First-header latency | 20 cycles | 15 | `+test=workload` |
 | Mutants | 26 of 30, 14 of 20 | 90% and 85% (six survivors, `runs/10_mutants.rst`) | run 15, sign-off |
 | Coverage | 90% of lines and branches | 99.8% lines, 99.8% branches | run 15, sign-off |
-| Sign-off | SIGNOFF PASS | SIGNOFF FAIL: 24 checks pass; slack and DRC failed only on their pending rows from run 14, under which nothing failed (now removed); clocks and electrical are open | run 15 |
+| Sign-off | SIGNOFF PASS | SIGNOFF FAIL: 24 checks pass; slack and DRC failed only on their pending rows from run 14, under which nothing failed (now removed; `--only slack,electrical` then passed slack); clocks and electrical are open | run 15 |
 
 ## Status
 
