@@ -12,10 +12,11 @@ macros, by the project's own Yosys and OpenROAD flow.
 ![Placed block of run 15: cells coloured by unit, clock tree in black](runs/15_placement.png)
 
 The block is not signed off. The figures below come from run 15 (`runs/15_eco_round.rst`): the RTL frozen at
-commit 2eac5c9, taken by one `make signoff SIGNOFF_ARGS=--record` with the flow of commit cfa2850 from the
-floorplan through the ECO round, the swap stage, fill, GDS, the hand-off views, one whole `signoff run` and the
-project's own checks. The synthesized netlist was reused from the build folder, where its stage had not changed
-since run 13. Timing is at SS (0.63 V, 100 C), TT and FF with 5% derates, the 10% memory derate and the clock
+commit 2eac5c9, taken by `make route` and `make signoff SIGNOFF_ARGS=--record` from the floorplan through the
+ECO round, the swap stage, fill, GDS, the hand-off views, one whole `signoff run` and the project's own checks.
+The figures are those of the second `make signoff`, which reran from the swap stage with the flow of commit
+cfa2850. The synthesized netlist was reused from the build folder, where its stage had not changed since run 13,
+so this was not a run from a clean checkout. Timing is at SS (0.63 V, 100 C), TT and FF with 5% derates, the 10% memory derate and the clock
 uncertainties, on sign-off's extracted parasitics. Figures that include the memories rest on their typical-only
 view and are estimates.
 
@@ -69,13 +70,13 @@ Open, each listed with its figure in `signoff/pending`:
   15 the latest register (382.4 ps) hangs on a clock gate copy 20.5 um away from it, and the earliest (237.3 ps)
   arrives 33.6 ps before run 14's earliest. Whether the leaf net split of run 15 made the early arrivals was not
   read.
-- Clock slew at TT: 3 pins over 60 ps, below that same gate copy.
+- Clock slew at TT: 3 pins over 60 ps, the first below that same gate copy; the other two were not read.
 - Signal slew: 11 pins over 320 ps at SS, eight of them enable pins of copies of lane 0's lookup clock gate. Their
   enable net reaches copies across the lane and was lengthened by the ECO round's reroute, after its repair had
   judged the old wires. A faster driver did not bring them under the limit, and a buffer needs another ECO round.
 - Clock layers: 9 of 58 upper core_clk nets still carry short wires off M6 and M7 near their pins.
-- Global placement's legalization after the repair at global routing moves repair buffers up to 11 um, which cost
-  run 15 48 ps of setup there, mended only by the ECO round.
+- The legalization after the repair in the global routing stage moves cells up to 11 um, which cost run 15 48 ps
+  of setup there, won back only in the ECO round.
 - Release 1.0 has not been made, and the block is not signed off.
 - The placement picture colours most cells by their neighbours' unit, because flat synthesis leaves only
   registers and some nets with their unit's name.
