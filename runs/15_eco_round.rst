@@ -113,8 +113,7 @@ copy of lane 1's destination clock gate (ICGx2) 20.5 um away, whose only
 other register sits beside the gate. It also has the worst clock slew at TT.
 The earliest register, u_core_reset_sync.stage[0] at 237.3 ps, 33.6 ps
 before run 14's earliest, hangs on clknet_5_6__leaf_clock_trunk_net_1, a net
-one level above the leaves that the tree builder gave six registers beside
-its leaf buffers. The next, rank RAM 0's write data registers at 247.2 ps,
+one level above the leaves with six loads. The next, rank RAM 0's write data registers at 247.2 ps,
 sit on leaf nets that the split did not touch (clknet_leaf_9 and 10). Why
 these arrive earlier than on run 14 was not read further.
 

@@ -68,8 +68,8 @@ Open, each listed with its figure in `signoff/pending`:
 - Clock skew and insertion delay (145.2 ps and 382.4 ps): a gated register is reached one clock gate delay after a
   free one, and the tree has five or six levels. This is the third structure (`runs/14_clock_structure.rst`). On run
   15 the latest register (382.4 ps) hangs on a clock gate copy 20.5 um away from it. The earliest (237.3 ps, 33.6 ps
-  before run 14's earliest) is the core reset synchronizer's first stage, which the tree builder hung on a net one
-  level above the leaves; the next (247.2 ps) sit on leaf nets that the split of run 15 did not touch.
+  before run 14's earliest) is the core reset synchronizer's first stage, which hangs on a net one level above
+  the leaves; the next (247.2 ps) sit on leaf nets that the split of run 15 did not touch.
 - Clock slew at TT: 3 pins over 60 ps, the first below that same gate copy; the other two were not read.
 - Signal slew: 11 pins over 320 ps at SS, eight of them enable pins of copies of lane 0's lookup clock gate. Their
   enable net reaches copies across the lane and was lengthened by the ECO round's reroute, after its repair had
