@@ -523,9 +523,10 @@ The clock stage builds the network in the order below.
 - The trunk is two SLVT BUFx16f buffers, one in the core beside the port and one at the sink centroid, which is
   the tree root. The wire between them runs on M6 and M7.
 - Every clock gate becomes a leaf driver. A gate's registers are cut into clusters of at most 20 registers in a
-  box of at most 24 um (width plus height), by halving the box across its longer side, and the gate is cloned
-  once for each further cluster, on the same enable, and placed at its cluster. Each copy is an SLVT ICGx2, ICGx3
-  or ICGx4 by the size of its cluster. A cluster of 20 registers loads its gate with about 22 fF of pins and wire.
+  box of at most 24 um (width plus height) that overlaps no memory, by halving the box across its longer side,
+  and the gate is cloned once for each further cluster, on the same enable, and placed at its cluster. Each copy
+  is an SLVT ICGx2, ICGx3 or ICGx4 by the size of its cluster. A cluster of 20 registers loads its gate with about
+  22 fF of pins and wire.
 - While the tree builder runs, each gate's clock pin is replaced by a stand-in flop at the gate, so that the tree
   builder places the gates in its register clusters and balances them with the free registers. Afterwards each
   gate takes its stand-in's place on a leaf net. A gated register is then reached one gate delay after a free
@@ -534,10 +535,15 @@ The clock stage builds the network in the order below.
   size and span as the gates', from SLVT BUFx12f and BUFx16f buffers.
 - Each memory gets an SLVT BUFx12f beside its pins, driven from the net above the nearest leaf buffer of the
   free-running tree. A memory clock pin loads 25 fF, about as much as a leaf cluster.
-- A leaf net of either clock that is still wider than a leaf cluster is cut into clusters in the same way, and
-  each cluster but the one nearest the leaf buffer gets a copy of that buffer, driven from the same net, so the
-  level count does not change. The host tree has too few registers for the tree builder's sink clustering, and on
-  run 14 one of its leaf buffers reached event FIFO registers 31 um away, with 139 ps of clock slew at TT.
+- A leaf net of either clock that is still wider than a leaf cluster, or reaches across a memory, is cut into
+  clusters in the same way, and each cluster but the one nearest the leaf buffer gets a copy of that buffer,
+  driven from the same net, so the level count does not change. The host tree has too few registers for the tree
+  builder's sink clustering, and on run 14 one of its leaf buffers reached event FIFO registers 31 um away, with
+  139 ps of clock slew at TT.
+- A memory is a wall for the leaf wires, since M1 to M4 are blocked over it and M6 is kept for the upper clock
+  nets and the reserved tracks. On run 15 one gate copy drove registers on both sides of the rank memory column,
+  and another on both sides of a list memory. The router took 104 and 86 um of wire round the memories for spans
+  of about 20 um, which gave 106.8 and 77.3 ps of clock slew at TT. This is why no cluster overlaps a memory.
 - Every core_clk net above the leaves, including the trunk, is marked as a clock net. Before detailed routing its
   guides are held to M6 and M7 apart from one tile at each pin, and these nets are routed first and alone, so
   that no signal net has taken their tracks.

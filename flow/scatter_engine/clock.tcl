@@ -144,13 +144,35 @@ set leaf_size     20
 set leaf_span     24.0
 set gate_masters  {6 ICGx2_ASAP7_75t_SL 12 ICGx3_ASAP7_75t_SL 20 ICGx4_ASAP7_75t_SL}
 
+# A cluster must not reach across a memory either. On run 15 three gate
+# copies drove registers on both sides of the rank memory column or of a list
+# memory, and the router took 100 um of wire round the memory for a 20 um
+# span, which gave up to 107 ps of clock slew at TT.
+set leaf_blocks {}
+foreach inst [macro_insts] {
+    set box [$inst getBBox]
+    lappend leaf_blocks [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+}
+
+proc leaf_crosses_block {x0 y0 x1 y1} {
+    global leaf_blocks
+    foreach box $leaf_blocks {
+        lassign $box bx0 by0 bx1 by1
+        if {$x1 > $bx0 && $x0 < $bx1 && $y1 > $by0 && $y0 < $by1} {
+            return 1
+        }
+    }
+    return 0
+}
+
 proc leaf_clusters {sinks} {
     global leaf_size leaf_span
     set xs [lsort -integer [lmap sink $sinks {lindex $sink 1}]]
     set ys [lsort -integer [lmap sink $sinks {lindex $sink 2}]]
     set width  [microns [expr {[lindex $xs end] - [lindex $xs 0]}]]
     set height [microns [expr {[lindex $ys end] - [lindex $ys 0]}]]
-    if {[llength $sinks] <= $leaf_size && $width + $height <= $leaf_span} {
+    set crosses [leaf_crosses_block [lindex $xs 0] [lindex $ys 0] [lindex $xs end] [lindex $ys end]]
+    if {[llength $sinks] <= $leaf_size && $width + $height <= $leaf_span && !$crosses} {
         return [list $sinks]
     }
     if {[llength $sinks] == 1} {
@@ -414,10 +436,11 @@ proc mark_upper_clock_nets {} {
 # The tree builder leaves a leaf net wider than a leaf cluster where a clock
 # has too few registers for its sink clustering: on run 14 one host_clk leaf
 # buffer reached event FIFO registers 31 um away, at 139 ps of slew at TT.
-# Such a net is split into leaf clusters, and every cluster but the one
-# nearest the buffer gets a copy of the buffer, driven from the same net, so
-# that the level count stays the same. A net that also feeds tree buffers is
-# left whole, since a copy would put those branches a level lower.
+# Such a net, and one that reaches across a memory, is split into leaf
+# clusters, and every cluster but the one nearest the buffer gets a copy of
+# the buffer, driven from the same net, so that the level count stays the
+# same. A net that also feeds tree buffers is left whole, since a copy would
+# put those branches a level lower.
 proc split_leaf_nets {} {
     global root_net leaf_span
     set block [ord::get_db_block]
@@ -445,7 +468,8 @@ proc split_leaf_nets {} {
         set xs [lsort -integer [lmap sink $sinks {lindex $sink 1}]]
         set ys [lsort -integer [lmap sink $sinks {lindex $sink 2}]]
         set span [microns [expr {[lindex $xs end] - [lindex $xs 0] + [lindex $ys end] - [lindex $ys 0]}]]
-        if {$span <= $leaf_span} continue
+        set crosses [leaf_crosses_block [lindex $xs 0] [lindex $ys 0] [lindex $xs end] [lindex $ys end]]
+        if {$span <= $leaf_span && !$crosses} continue
 
         set buffer [$driver getInst]
         lassign [$driver getAvgXY] ok bx by

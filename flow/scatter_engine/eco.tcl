@@ -19,6 +19,65 @@ foreach inst [$eco_block getInsts] {
 global_route -start_incremental
 
 # =============================================================================
+# Slew on the extracted wires
+# =============================================================================
+# repair_design judges a net by its own wire estimate. On run 15 it left the
+# enable net of lane 0's lookup gate copies as it was, although the routed
+# net (235 um of wire over a 37 x 43 um box) gave 425 ps at eight copies. A
+# signal net whose loads exceed the slew limit by more than the repair margin
+# on the extracted parasitics gets a buffer at the centroid of those loads,
+# which then drives them alone. Smaller excesses are left to the repair and
+# to the swap stage.
+set eco_slew_buffer BUFx4f_ASAP7_75t_R
+set eco_slew_report $out/slew_extracted.rpt
+sta::redirect_file_begin $eco_slew_report
+report_check_types -max_slew -violators
+sta::redirect_file_end
+
+set eco_slew_loads [dict create]
+set eco_slew_file [open $eco_slew_report]
+foreach line [split [read $eco_slew_file] "\n"] {
+    if {![regexp {^(\S+)\s+([0-9.]+)\s+([0-9.]+)\s+-[0-9.]+ \(VIOLATED\)} $line -> name limit slew]} continue
+    if {$slew <= $limit * (1.0 + $repair_slew_margin / 100.0)} continue
+    set iterm [sta::sta_to_db_pin [sta::find_pin $name]]
+    if {$iterm eq "NULL" || ![$iterm isInputSignal]} continue
+    set net [$iterm getNet]
+    if {$net eq "NULL" || [$net isSpecial] || [$net getSigType] eq "CLOCK"} continue
+    if {![dict exists $eco_slew_loads [$net getName]] || $name ni [dict get $eco_slew_loads [$net getName]]} {
+        dict lappend eco_slew_loads [$net getName] $name
+    }
+}
+close $eco_slew_file
+
+set units [[ord::get_db_block] getDbUnitsPerMicron]
+dict for {net_name pins} $eco_slew_loads {
+    set x 0.0
+    set y 0.0
+    foreach name $pins {
+        set box [[[sta::sta_to_db_pin [sta::find_pin $name]] getInst] getBBox]
+        set x [expr {$x + ([$box xMin] + [$box xMax]) / 2.0}]
+        set y [expr {$y + ([$box yMin] + [$box yMax]) / 2.0}]
+    }
+    set x [expr {$x / [llength $pins] / $units}]
+    set y [expr {$y / [llength $pins] / $units}]
+    set net_option [expr {[llength $pins] > 1 ? [list -net $net_name] : {}}]
+    insert_buffer -buffer_cell $eco_slew_buffer {*}$net_option -load_pins [lmap name $pins {sta::find_pin $name}] \
+        -location [list $x $y] -buffer_name eco_slew
+    puts [format "eco: %s buffers %d loads over the slew limit at (%.1f, %.1f)" $net_name [llength $pins] $x $y]
+}
+
+# Setup repair would take them out again, since it judges the nets by its
+# own estimate
+set eco_slew_buffers {}
+foreach inst [$eco_block getInsts] {
+    if {[string match eco_slew* [$inst getName]]} {
+        $inst setDoNotTouch 1
+        lappend eco_slew_buffers $inst
+    }
+}
+puts "eco: [llength $eco_slew_buffers] buffers on nets over the slew limit on the extracted wires"
+
+# =============================================================================
 # Slew, hold and setup
 # =============================================================================
 repair_design -slew_margin $repair_slew_margin -cap_margin $repair_cap_margin -match_cell_footprint
@@ -33,6 +92,9 @@ read_checked_sdc func
 # below. Legalization after global routing left run 15 at -48 ps where the
 # repair had reached +0.5 ps, and cell sizing alone may not win that back.
 repair_timing -setup -setup_margin $repair_setup_margin -max_utilization $repair_max_utilization
+foreach inst $eco_slew_buffers {
+    $inst setDoNotTouch 0
+}
 detailed_placement
 
 # Only the new and resized cells are legalized, among the locked ones. A
