@@ -11,8 +11,9 @@ The scatter engine is handed to chip integration as one hardened block on the AS
 NIC's top level. It has two asynchronous clock domains, core_clk at 860 MHz and host_clk at 500 MHz, fourteen
 kit SRAM macros inside, supply pins on M9 and signal pins on M4 and M5. A quarter of its M6 and M7 tracks is left
 free for the NIC's datapath, which crosses the block. The block is not signed off, and each figure below names the
-run that it comes from (runs/). Run 15 is the block of the RTL frozen at commit 2eac5c9, taken by ``make signoff``
-from the floorplan to its views, and run 32 read those views.
+run that it comes from (runs/). Release 1.0 is commit 0cc4389, built from a clean checkout by ``make signoff`` in
+run 16. Run 16's databases, reports and views equal run 15's apart from date fields, so the figures of run 15 and
+the reading of its views in run 32 hold for the release.
 
 
 ===========
@@ -20,8 +21,8 @@ from the floorplan to its views, and run 32 read those views.
 ===========
 
 The hand-off views are written by ``make views`` into ``build/scatter_engine/views/``, and the GDS by the final
-stage into ``build/scatter_engine/final/``. They are listed in Table 1. The views read in run 32 are run 15's, which
-is not signed off, so they are not release views.
+stage into ``build/scatter_engine/final/``. They are listed in Table 1. The views of release 1.0 are those of run 16,
+equal to run 15's that run 32 read. The release is not signed off, and its open items are listed in the README.
 
 .. table:: Table 1. Hand-off views
 

@@ -87,7 +87,12 @@ same slack, and with 11 pins over the slew limit at SS (worst 425.2 ps)::
 
 Eight of the eleven are enable pins of copies of lane 0's lookup clock gate,
 whose enable net reaches copies across the lane; a faster driver did not
-bring them under the limit, and they need a buffer. The rows that no longer
+bring them under the limit, and they need a buffer. (Corrected after run 15:
+the ECO round's reroute did not cause these eight. Read on the routing
+stage's extracted parasitics, the same pins were at up to 424.1 ps before
+the round, on a net of 235 um of wire round the rank memory column, and the
+round's repair_design, which judges a net by its own wire estimate, left the
+net as it was. Run 17 records the fix.) The rows that no longer
 fail were removed from ``signoff/pending``, and the others were given run
 15's figures. With the new list, ``signoff run --only slack,electrical`` on
 the same build passed slack (36 of 36 items) and left electrical open. DRC
