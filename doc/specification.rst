@@ -544,6 +544,9 @@ The clock stage builds the network in the order below.
   nets and the reserved tracks. On run 15 one gate copy drove registers on both sides of the rank memory column,
   and another on both sides of a list memory. The router took 104 and 86 um of wire round the memories for spans
   of about 20 um, which gave 106.8 and 77.3 ps of clock slew at TT. This is why no cluster overlaps a memory.
+  For the same reason a leaf buffer with a memory between it and its nearest cluster is moved to that cluster,
+  since the net above it may cross the memory on M6 and M7. On run 17 two host_clk leaf buffers stood west of the
+  even list memory with their registers east of it, at up to 105.8 ps of clock slew at TT.
 - Every core_clk net above the leaves, including the trunk, is marked as a clock net. Before detailed routing its
   guides are held to M6 and M7 apart from one tile at each pin, and these nets are routed first and alone, so
   that no signal net has taken their tracks.

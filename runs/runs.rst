@@ -41,6 +41,14 @@ Run    Stage       WNS place       TNS place    WNS route       Hold      Overfl
 15     eco         --              --           -1.2 (ext.)     -3.2      --        0      --          15_eco_round
 15     swap        --              --           +1.3 (ext.)     +2.1      --        --     --          15_eco_round
 15     sign-off    --              --           +1.3 (ext.)     +2.1      --        0      8,963.2     15_eco_round
+16     sign-off    --              --           +1.3 (ext.)     +2.1      --        0      8,963.2     16_release_1_0
+17     cts         +1.3            0            --              0.0       --        --     9,033.3     17_leaf_clusters
+17     groute      --              --           -1.0            -7.2      0         --     9,144.2     17_leaf_clusters
+17     route       --              --           -26.4 (ext.)    -10.3     --        1      --          17_leaf_clusters
+17     eco         --              --           +5.3 (ext.)     +0.6      --        0      --          17_leaf_clusters
+17     sign-off    --              --           +5.3 (ext.)     +0.6      --        0      9,022.4     17_leaf_clusters
+18     cts         +1.3            0            --              0.0       --        --     9,033.5     17_leaf_clusters
+18     groute      --              --           -17.5           -6.5      0         --     9,101.1     17_leaf_clusters
 =====  ==========  ==============  ===========  ==============  ========  ========  =====  ==========  ====================
 
 Run 06 took run 04's placement through the thin clock-tree stage with
@@ -56,3 +64,10 @@ route hold is the worse of the two modes.
 Run 15 is the same RTL with legal clock pins and split leaf nets, taken
 through the ECO round and the swap stage by ``make signoff``; its sign-off
 row is the second of its two sign-off runs.
+Run 16 is the release run, a clean checkout of commit 0cc4389 built by
+``make signoff``; every stage's reports equal run 15's. Run 17 is a trial of
+commit 704d844 from run 15's placement with the stage scripts outside make
+(4 and 6 threads); its sign-off row is sign-off's slack on its own
+parasitics, and its route DRC is the router's count before the ECO round.
+Run 18 adds the move of leaf buffers across a memory, from the same
+placement at 8 threads outside make, to global routing only.

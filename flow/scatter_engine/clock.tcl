@@ -440,13 +440,17 @@ proc mark_upper_clock_nets {} {
 # clusters, and every cluster but the one nearest the buffer gets a copy of
 # the buffer, driven from the same net, so that the level count stays the
 # same. A net that also feeds tree buffers is left whole, since a copy would
-# put those branches a level lower.
+# put those branches a level lower. On run 17 two host_clk leaf buffers stood
+# west of the even list memory and their registers east of it, at up to 106 ps
+# of slew at TT, so a buffer with a memory between it and its nearest cluster
+# moves to that cluster.
 proc split_leaf_nets {} {
     global root_net leaf_span
     set block [ord::get_db_block]
     set nets [concat [clock_leaf_nets $root_net] [clock_leaf_nets [$block findNet host_clk]]]
     set copies 0
     set split 0
+    set moved 0
     foreach net $nets {
         set driver NULL
         set sinks {}
@@ -468,11 +472,12 @@ proc split_leaf_nets {} {
         set xs [lsort -integer [lmap sink $sinks {lindex $sink 1}]]
         set ys [lsort -integer [lmap sink $sinks {lindex $sink 2}]]
         set span [microns [expr {[lindex $xs end] - [lindex $xs 0] + [lindex $ys end] - [lindex $ys 0]}]]
-        set crosses [leaf_crosses_block [lindex $xs 0] [lindex $ys 0] [lindex $xs end] [lindex $ys end]]
+        lassign [$driver getAvgXY] ok bx by
+        set crosses [leaf_crosses_block [expr {min($bx, [lindex $xs 0])}] [expr {min($by, [lindex $ys 0])}] \
+            [expr {max($bx, [lindex $xs end])}] [expr {max($by, [lindex $ys end])}]]
         if {$span <= $leaf_span && !$crosses} continue
 
         set buffer [$driver getInst]
-        lassign [$driver getAvgXY] ok bx by
         set placed {}
         foreach cluster [leaf_clusters $sinks] {
             set cx 0
@@ -485,8 +490,23 @@ proc split_leaf_nets {} {
             set cy [expr {$cy / [llength $cluster]}]
             lappend placed [list [expr {abs($cx - $bx) + abs($cy - $by)}] $cx $cy $cluster]
         }
+        set placed [lsort -integer -index 0 $placed]
+
+        # The buffer keeps the nearest cluster, and moves to it if a memory
+        # lies between them, since the net above it may cross on M6 and M7
+        lassign [lindex $placed 0] distance cx cy cluster
+        set cluster_xs [lmap sink $cluster {lindex $sink 1}]
+        set cluster_ys [lmap sink $cluster {lindex $sink 2}]
+        if {[leaf_crosses_block [tcl::mathfunc::min $bx {*}$cluster_xs] [tcl::mathfunc::min $by {*}$cluster_ys] \
+                [tcl::mathfunc::max $bx {*}$cluster_xs] [tcl::mathfunc::max $by {*}$cluster_ys]]} {
+            $buffer setLocation [expr {$cx - [[$buffer getMaster] getWidth] / 2}] $cy
+            incr moved
+            puts [format "clock: %s moved %.1f um to its registers across a memory" [$buffer getName] \
+                [microns $distance]]
+        }
+
         set number 0
-        foreach entry [lrange [lsort -integer -index 0 $placed] 1 end] {
+        foreach entry [lrange $placed 1 end] {
             lassign $entry distance cx cy cluster
             incr number
             set master [$buffer getMaster]
@@ -505,8 +525,10 @@ proc split_leaf_nets {} {
             }
             incr copies
         }
-        puts [format "clock: %s split, %.1f um wide, into %d leaf clusters" [$net getName] $span [expr {$number + 1}]]
-        incr split
+        if {$number > 0} {
+            puts [format "clock: %s split, %.1f um wide, into %d leaf clusters" [$net getName] $span [expr {$number + 1}]]
+            incr split
+        }
     }
-    puts "clock: $split leaf nets wider than a leaf cluster split, $copies leaf buffers added"
+    puts "clock: $split leaf nets split, $copies leaf buffers added, $moved moved to their registers"
 }

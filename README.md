@@ -9,39 +9,40 @@ payload table that the host writes. Network acks bump completion counters, which
 resend a header after a programmed delay. The block is built on the ASAP7 kit at 860 MHz, with fourteen SRAM
 macros, by the project's own Yosys and OpenROAD flow.
 
-![Placed block of run 15: cells coloured by unit, clock tree in black](runs/15_placement.png)
+![Placed block of runs 15 and 16: cells coloured by unit, clock tree in black](runs/15_placement.png)
 
-The block is not signed off. The figures below come from run 15 (`runs/15_eco_round.rst`): the RTL frozen at
-commit 2eac5c9, taken by `make route` and `make signoff SIGNOFF_ARGS=--record` from the floorplan through the
-ECO round, the swap stage, fill, GDS, the hand-off views, one whole `signoff run` and the project's own checks.
-The figures are those of the second `make signoff`, which reran from the swap stage with the flow of commit
-cfa2850. The synthesized netlist was reused from the build folder, where its stage had not changed since run 13,
-so this was not a run from a clean checkout. Timing is at SS (0.63 V, 100 C), TT and FF with 5% derates, the 10% memory derate and the clock
-uncertainties, on sign-off's extracted parasitics. Figures that include the memories rest on their typical-only
-view and are estimates.
+Release 1.0 is commit 0cc4389 (tag release-1.0). It is not signed off. The figures below come from run 16, the release run
+(`runs/16_release_1_0.rst`): a clean checkout of that commit built by one `make signoff SIGNOFF_ARGS=--release`
+from an empty build folder, through every stage, the ECO round, the swap stage, fill, GDS, the hand-off views, one
+whole `signoff run --release` and the project's own checks, in 3 h 56 min. Its databases, reports and views are
+equal to run 15's apart from date fields, so run 15's records and pictures describe the release. Timing is at SS
+(0.63 V, 100 C), TT and FF with 5% derates, the 10% memory derate and the clock uncertainties, on sign-off's
+extracted parasitics. Figures that include the memories rest on their typical-only view and are estimates. The
+column "After the release" gives run 17, a trial of the flow changes made after the release (section Status).
 
-| Target | Specification | Measured | Where |
-|---|---|---|---|
-| Core clock, func setup | 1162.8 ps at SS | met, +1.3 ps (-21.3 ps on run 14 before its ECO round) | run 15, sign-off |
-| Host clock and scan shift setup | 2000 ps, 10 ns | met | run 15, sign-off |
-| Hold at SS and FF | 0 ps | met in both modes, +2.1 ps at FF | run 15, sign-off |
-| Port budgets | host 800 ps, events and acks 580 ps, transmit 465 ps | in `constraints/`; met, port skew 50.4 ps against 58.1 ps | run 15, sign-off |
-| Core skew | 80 ps | 145.2 ps (105.7 ps on run 14) | run 15, `scripts/check_clock.tcl` on sign-off's SPEF |
-| Core insertion delay | 350 ps | 382.4 ps (376.6 ps on run 14) | run 15, `scripts/check_clock.tcl` on sign-off's SPEF |
-| Clock slew | 60 ps at TT (sign-off) | 106.8 ps on 3 of 11,624 clock pins (139.4 ps on 26 pins on run 14) | run 15, sign-off |
-| Signal slew | 320 ps (Liberty) | 11 pins over at SS, worst 425.2 ps (24 pins before the swap stage's slew step) | run 15, sign-off |
-| Clock layers above the leaves | M6 and M7 | 9 of 58 nets also off M6 and M7 beyond 1 um of a pin (10 of 58 on run 14) | run 15, `scripts/check_rules.tcl` |
-| Reserved M6 and M7 tracks, padding | no block wire, one site | met | run 15, `scripts/check_rules.tcl` |
-| SLVT share | at most 25% of cells | 2.38% | run 15, `scripts/check_cells.tcl` |
-| Starting utilization | 52% | 52.0% of the frozen 181.332 x 151.200 um core (58.2% routed) | run 15, `scripts/check_floorplan.tcl` |
-| Static IR drop per rail | 3% | 1.81% (11.4 mV), workload activity, memories at their stated power | run 15, sign-off |
-| Cells | about 50,000 | 55,203 synthesized (sign-off's count), 58,026 placed, LANES = 4 | run 15, sign-off |
-| DRC, LVS | no class of error beyond a stock block's | no marker outside the stock rules in 61 of 304 windows; LVS clean | run 15, sign-off |
-| Header rate | 1.98 headers per cycle | 2.000 | `+test=workload` |
-| First-header latency | 20 cycles | 15 | `+test=workload` |
-| Mutants | 26 of 30, 14 of 20 | 90% and 85% (six survivors, `runs/10_mutants.rst`) | run 15, sign-off |
-| Coverage | 90% of lines and branches | 99.8% lines, 99.8% branches | run 15, sign-off |
-| Sign-off | SIGNOFF PASS | SIGNOFF FAIL: 24 checks pass; slack and DRC failed only on their pending rows from run 14, under which nothing failed (now removed; `--only slack,electrical` then passed slack); clocks and electrical are open | run 15 |
+| Target | Specification | Release 1.0 (run 16) | After the release (run 17) | Where |
+|---|---|---|---|---|
+| Core clock, func setup | 1162.8 ps at SS | met, +1.3 ps | met, +5.3 ps | sign-off |
+| Host clock and scan shift setup | 2000 ps, 10 ns | met | met | sign-off |
+| Hold at SS and FF | 0 ps | met in both modes, +2.1 ps at FF | met, +0.6 ps at FF | sign-off |
+| Port budgets | host 800 ps, events and acks 580 ps, transmit 465 ps | in `constraints/`; met, port skew 50.4 ps against 58.1 ps | met, port skew 55.2 ps | sign-off |
+| Core skew | 80 ps | 145.2 ps (best 105.7 ps, run 14) | 142.4 ps | `scripts/check_clock.tcl` on sign-off's SPEF |
+| Core insertion delay | 350 ps | 382.4 ps (best 376.6 ps, run 14) | 384.3 ps | `scripts/check_clock.tcl` on sign-off's SPEF |
+| Clock slew | 60 ps at TT (sign-off) | 106.8 ps on 3 of 11,624 clock pins | 105.8 ps on 19 pins, all host_clk | sign-off |
+| Signal slew | 320 ps (Liberty) | 11 pins over at SS, worst 425.2 ps | met, worst 318.1 ps | sign-off |
+| Clock layers above the leaves | M6 and M7 | 9 of 58 nets also off M6 and M7 beyond 1 um of a pin | 11 of 60 nets | `scripts/check_rules.tcl` |
+| Reserved M6 and M7 tracks, padding | no block wire, one site | met | met | `scripts/check_rules.tcl` |
+| SLVT share | at most 25% of cells | 2.38% | 2.46% | `scripts/check_cells.tcl` |
+| Starting utilization | 52% | 52.0% of the frozen 181.332 x 151.200 um core (58.2% routed) | 52.0% (58.4% routed) | `scripts/check_floorplan.tcl` |
+| Static IR drop per rail | 3% | 1.81% (11.4 mV), workload activity, memories at their stated power | not run | sign-off |
+| Cells | about 50,000 | 55,203 synthesized (sign-off's count), 58,026 placed, LANES = 4 | 58,620 placed | sign-off |
+| DRC, LVS | no class of error beyond a stock block's | no marker outside the stock rules in 61 of 304 windows; LVS clean | the same | sign-off |
+| Scan flush, reset check | 16 chains, no unknown control output | 16 of 16 chains; pass | 16 of 16 chains; pass | own scripts |
+| Header rate | 1.98 headers per cycle | 2.000 | (same RTL) | `+test=workload` |
+| First-header latency | 20 cycles | 15 | (same RTL) | `+test=workload` |
+| Mutants | 26 of 30, 14 of 20 | 90% and 85% (six survivors, `runs/10_mutants.rst`) | not run | sign-off |
+| Coverage | 90% of lines and branches | 99.8% lines, 99.8% branches | not run | sign-off |
+| Sign-off | SIGNOFF PASS | SIGNOFF FAIL with `--release`: 26 checks pass, and clocks and electrical fail on exactly their pending items | not a whole run of the project (section Status) | sign-off |
 
 ## Status
 
@@ -55,29 +56,31 @@ testbench checks of every header bit; the specification, the interface specifica
 check; the synthesis script, which keeps every register of the RTL, so that sign-off's rtl check proves the netlist
 against the RTL; the outline of 181.332 x 151.200 um for 52% starting utilization, held by the floorplan check in
 CI; the clock structure with every clock gate a leaf driver; scan chains reordered along the clock leaves; the
-upper clock nets routed first on M6 and M7; and the whole flow through `make signoff`, ECO round included. In run
-15 the ECO round routed every signal net again and the swap stage mended what the new wires left, so setup and
-hold are met in both modes at every corner on sign-off's parasitics. The clock and reset pins are now drawn at the
-layers' minimum width, and DRC shows no marker outside the stock rules. In run 15's sign-off run every check
-passes apart from the open items below, and the scan flush (16 of 16 chains), the four-state reset check, the
-floorplan check and the cell check pass. The hand-off views of run 15 were read as chip integration would, and
-every step passed (`runs/32_view_reading.rst`).
+upper clock nets routed first on M6 and M7; and the whole flow through `make signoff` from a clean checkout, ECO
+round included. In the release run setup and hold are met in both modes at every corner on sign-off's parasitics,
+DRC shows no marker outside the stock rules, LVS is clean, and every sign-off check passes apart from the items
+below; the scan flush (16 of 16 chains), the four-state reset check, the floorplan check and the cell check pass.
+The hand-off views, which make builds, were read as chip integration would, and every step passed
+(`runs/32_view_reading.rst`, on run 15's views, which equal the release's).
+
+After the release, commit 704d844 kept clock leaf clusters off the memories and gave the ECO round a slew step on
+the routed wires, and run 17 tried it from the release's placement outside make (`runs/17_leaf_clusters.rst`).
+On run 17 the signal slew is met at every corner, so its pending row was removed, and setup and hold stay met. The
+clock stage then also moves a leaf buffer that stands across a memory from its registers; that change was taken to
+global routing only (run 18: setup -17.5 ps before the ECO round, no overflow).
 
 Open, each listed with its figure in `signoff/pending`:
 
-- Clock skew and insertion delay (145.2 ps and 382.4 ps): a gated register is reached one clock gate delay after a
-  free one, and the tree has five or six levels. This is the third structure (`runs/14_clock_structure.rst`). On run
-  15 the latest register (382.4 ps) hangs on a clock gate copy 20.5 um away from it. The earliest (237.3 ps, 33.6 ps
-  before run 14's earliest) is the core reset synchronizer's first stage, which hangs on a net one level above
-  the leaves; the next (247.2 ps) sit on leaf nets that the split of run 15 did not touch.
-- Clock slew at TT: 3 pins over 60 ps, the first below that same gate copy; the other two were not read.
-- Signal slew: 11 pins over 320 ps at SS, eight of them enable pins of copies of lane 0's lookup clock gate. Their
-  enable net reaches copies across the lane and was lengthened by the ECO round's reroute, after its repair had
-  judged the old wires. A faster driver did not bring them under the limit, and a buffer needs another ECO round.
-- Clock layers: 9 of 58 upper core_clk nets still carry short wires off M6 and M7 near their pins.
-- The legalization after the repair in the global routing stage moves cells up to 11 um, which cost run 15 48 ps
-  of setup there, won back only in the ECO round.
-- Release 1.0 has not been made, and the block is not signed off.
+- Clock skew and insertion delay (145.2 and 382.4 ps at the release, 142.4 and 384.3 ps on run 17): a gated
+  register is reached one clock gate delay after a free one, and the tree has five or six levels. Three clock
+  structures have missed (`runs/14_clock_structure.rst`), and the best figures are run 14's.
+- Clock slew at TT: on run 17, 19 host_clk registers east of the even list memory whose two leaf buffers stood
+  west of it (105.8 ps). The buffer move after run 17 is not yet measured on a routed block.
+- Clock layers: 9 of 58 (release) and 11 of 60 (run 17) upper core_clk nets carry short wires off M6 and M7 near
+  their pins.
+- The legalization after the repair at global routing was not changed. It cost run 15 (and the release) 48 ps of
+  setup there, won back in the ECO round, and run 17 about 1 ps.
+- Run 17 was not built by make. The flow of the current commit has not run end to end.
 - The placement picture colours most cells by their neighbours' unit, because flat synthesis leaves only
   registers and some nets with their unit's name.
 
