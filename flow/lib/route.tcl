@@ -16,10 +16,10 @@ set_routing_layers -signal $signal_layers
 # =============================================================================
 # Clock nets above the leaves
 # =============================================================================
-# These nets are routed first and alone, on guides held to M6 and M7, so
-# that no signal net has taken their tracks. Nets without guides are left
-# unrouted by that pass, and the second pass routes them around the clock
-# wires.
+# These nets are routed first and alone, on guides held to M6 and M7 and
+# with M2 to M5 closed away from their pins, so that no signal net has taken
+# their tracks. Nets without guides are left unrouted by that pass, and the
+# second pass routes them around the clock wires.
 set clock_nets [upper_clock_nets]
 hold_clock_guides $clock_nets
 write_guides $out/guides.txt
@@ -32,7 +32,11 @@ foreach net [[ord::get_db_block] getNets] {
         $net clearGuides
     }
 }
+set closed [close_lower_layers $clock_nets]
 detailed_route -output_drc $out/drc_clock.rpt -verbose 1
+foreach obstruction $closed {
+    odb::dbObstruction_destroy $obstruction
+}
 
 # =============================================================================
 # Every other net

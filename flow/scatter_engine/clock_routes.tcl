@@ -12,6 +12,14 @@
 # vertically. Where the box holds a pin, the part of it that spans the pin
 # stays on its layer and on every layer above up to M7, for the via stack. The
 # routing stage then routes these nets first, in a pass of their own.
+#
+# The detailed router treats guides as a preference only. On run 17 it still
+# joined stacked buffer inputs with M3 wires up to 1.6 um long and took M4
+# and M5 detours of up to 8 um on 11 of 60 such nets. For the clock pass, M2
+# to M5 are therefore closed by obstructions everywhere except a window of
+# pin_window_um round each pin of these nets, and the obstructions are
+# removed before the other nets are routed. Two pins whose windows touch can
+# still be joined below M6, by a wire shorter than twice the window.
 proc upper_clock_nets {} {
     set nets {}
     foreach net [[ord::get_db_block] getNets] {
@@ -80,4 +88,71 @@ proc hold_clock_guides {nets} {
         }
     }
     puts "rules: [llength $nets] clock nets above the leaves, $moved guide boxes moved to M6 and M7"
+}
+
+set pin_window_um 0.4
+
+proc close_lower_layers {nets} {
+    global pin_window_um
+    set block [ord::get_db_block]
+    set tech  [ord::get_db_tech]
+    set die   [$block getDieArea]
+    set grow  [expr {round($pin_window_um * [$block getDbUnitsPerMicron])}]
+
+    # Windows round every pin of the nets, ports included
+    set pins {}
+    foreach net $nets {
+        foreach iterm [$net getITerms] {
+            lappend pins [$iterm getBBox]
+        }
+        foreach bterm [$net getBTerms] {
+            foreach bpin [$bterm getBPins] {
+                lappend pins [$bpin getBBox]
+            }
+        }
+    }
+    set windows {}
+    foreach box $pins {
+        lappend windows [list [expr {[$box xMin] - $grow}] [expr {[$box yMin] - $grow}] \
+            [expr {[$box xMax] + $grow}] [expr {[$box yMax] + $grow}]]
+    }
+
+    # Horizontal bands between window edges, each closed outside its windows
+    set edges [list [$die yMin] [$die yMax]]
+    foreach window $windows {
+        lappend edges [lindex $window 1] [lindex $window 3]
+    }
+    set edges [lsort -integer -unique $edges]
+    set closed_boxes {}
+    foreach low [lrange $edges 0 end-1] high [lrange $edges 1 end] {
+        if {$low < [$die yMin] || $high > [$die yMax]} continue
+        set open {}
+        foreach window $windows {
+            lassign $window x0 y0 x1 y1
+            if {$y0 < $high && $y1 > $low} {
+                lappend open [list $x0 $x1]
+            }
+        }
+        set x [$die xMin]
+        foreach span [lsort -integer -index 0 $open] {
+            lassign $span from to
+            if {$from > $x} {
+                lappend closed_boxes [list $x $low $from $high]
+            }
+            set x [expr {max($x, $to)}]
+        }
+        if {$x < [$die xMax]} {
+            lappend closed_boxes [list $x $low [$die xMax] $high]
+        }
+    }
+
+    set obstructions {}
+    foreach name {M2 M3 M4 M5} {
+        set layer [$tech findLayer $name]
+        foreach box $closed_boxes {
+            lappend obstructions [odb::dbObstruction_create $block $layer {*}$box]
+        }
+    }
+    puts "rules: [llength $windows] pin windows, [llength $obstructions] obstructions on M2 to M5 for the clock pass"
+    return $obstructions
 }
