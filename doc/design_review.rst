@@ -206,3 +206,61 @@ functional constraints.
 The ready outputs and the counter loop meet their budgets on the routed block. The list RAM read path misses by
 5.4 ps and is among the setup misses of that run, which the ECO round repairs. The placement picture of run 11
 shows the list RAMs facing each other across the scheduler as planned.
+
+
+=====================================
+3  Findings on the Implemented Block
+=====================================
+
+The block at commit e9dafbe, the first routed and streamed block, was read against the requirements. The eight
+findings are listed in Table 3 with the fix that followed and the run or test that covers it. Runs are those of
+runs/, and the figures of open items are kept in signoff/pending.
+
+.. table:: Table 3. Findings on the implemented block
+
+   ======  ==============================================  =======  ============================================  ==================================
+   ID      Failing case                                    Sev.     Fix                                           Covered by
+   ======  ==============================================  =======  ============================================  ==================================
+   R-1     Header bits 127:62 were zero, so the upper      High     Every header bit carries a field: payload     DR-19 to DR-26, run 13, every
+           register file of each queue bank stored only             entry, destination index, part length and     testbench run, sign-off's rtl
+           zeros and was kept by an attribute, 132                  source offset from a payload table that the   check (macros) from run 14
+           transmit outputs were constant, and the                  host writes. RTL frozen again at 2eac5c9.
+           packet engine could not tell which part of
+           the source buffer a destination gets.
+
+   R-2     Every clock gate was a sink of the root tree    High     Each clock gate is cloned per cluster of at   Runs 14 and 17 to 20. Skew and
+           with a tree of its own below it. Run 11 read             most 20 registers and hangs on a leaf net,    insertion delay still miss after
+           189.7 ps of skew, 546.6 ps of insertion delay            balanced through a stand-in flop. Leaf        three structures (best 105.7 and
+           and 174.4 ps of clock slew at TT on 207 pins.            clusters keep off the memories, and a leaf    376.6 ps, run 14)
+                                                                    buffer moves to its registers across a
+                                                                    memory.
+
+   R-3     The clock stage of run 11 inserted 8,349 hold   Medium   Follows R-2. The hold repair margin at        Run 14 (665 hold buffers after the
+           buffers in the functional mode alone, most of            placement and the clock stage is 0 ps, the    clock stage, 194 on scan inputs)
+           them on scan links between flops of                      ECO round keeps 5 ps for its own
+           different gates.                                         parasitics, and the chains are stitched
+                                                                    again along the leaf nets after the tree.
+
+   R-4     104 of 263 upper core_clk nets of run 11        High     The upper clock nets are routed first on      scripts/check_rules.tcl on every
+           carried M3 to M5 wires up to 48 um long.                 guides held to M6 and M7, with M2 to M5       routed block (run 20)
+                                                                    closed outside a 0.4 um window round their
+                                                                    pins.
+
+   R-5     Sign-off's rtl check failed on 1,618            High     Synthesis no longer merges registers, so      Sign-off's rtl check, passing from
+           registers, among them the command FIFO's                 each register keeps its RTL name and          run 14
+           publish_gray[0], and 48 RTL registers had no             partner.
+           partner in the netlist.
+
+   R-6     Run 11's final stage and GDS were made by hand  Medium   Every stage, the ECO round and a swap stage   Runs 15 and 16 (release 1.0, a
+           and make signoff had not run end to end. The             included, runs from make. Input port buffers  clean checkout)
+           port buffers were added in the ECO round.                are placed at global placement.
+
+   R-7     The layout picture showed macro outlines on a   Low      make pictures draws the placed block with     runs/15_placement.png,
+           grey wash.                                               cells coloured by unit and the clock tree,    runs/15_routing.png
+                                                                    and the routed block. Cells that lost their
+                                                                    unit's name in flat synthesis take their
+                                                                    neighbours' colour.
+
+   R-8     Four scripts wrote out the platform's           Low      flow/lib/platform.sh reads it under           Every stage, CI
+           install path.                                            FLOW_HOME, in one place.
+   ======  ==============================================  =======  ============================================  ==================================
