@@ -231,8 +231,9 @@ M6-M7``, rebuilds the reserved tracks and pads clock gates and cells with six or
 each side. Note that it lays the reserved-track obstructions over the whole die of the database that it is sourced
 on, so on a top level they also close those tracks to the NIC's own datapath, and the top must lift them where its
 datapath runs. Before detailed routing the
-top sources ``flow/scatter_engine/clock_routes.tcl`` and runs ``hold_clock_guides [upper_clock_nets]``, then routes
-those nets first, in a pass of their own, as ``flow/lib/route.tcl`` does.
+top sources ``flow/scatter_engine/clock_routes.tcl``, runs ``hold_clock_guides`` and ``close_lower_layers`` on
+``[upper_clock_nets]``, routes those nets first in a pass of their own, and then removes the obstructions that
+``close_lower_layers`` returned, as ``flow/lib/route.tcl`` does.
 
 The check is run from the block's repository on any routed database::
 

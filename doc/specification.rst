@@ -549,7 +549,8 @@ The clock stage builds the network in the order below.
   even list memory with their registers east of it, at up to 105.8 ps of clock slew at TT.
 - Every core_clk net above the leaves, including the trunk, is marked as a clock net. Before detailed routing its
   guides are held to M6 and M7 apart from one tile at each pin, and these nets are routed first and alone, so
-  that no signal net has taken their tracks.
+  that no signal net has taken their tracks. During that pass M2 to M5 are closed by obstructions except within
+  0.4 um of the nets' pins, because the detailed router takes guides as a preference only.
 
 Hanging the gates one level higher, beside the leaf buffers, was tried on the earlier RTL's placement and loaded
 the nets above the leaves, which doubled the spread of the free registers' arrivals. The structure and its
@@ -567,8 +568,11 @@ kit. They only restrict layers, remove tracks and add padding, so the kit's deck
 - pads clock gates, and every cell with six or more signal pins, by one site (0.054 um) on each side.
 
 The global router did not keep every such net on M6 and M7, so the routing stage holds their guides to M6 and M7
-with a second script (clock_routes.tcl) and routes them first and alone, before any signal net. A separate check
-reads the routed block and confirms the three rules.
+with a second script (clock_routes.tcl) and routes them first and alone, before any signal net. For that pass
+M2 to M5 are closed outside a window of 0.4 um round each of their pins, and opened again before the signal nets
+are routed. Two pins less than 0.8 um apart can still be joined below M6, and the check counts such a wire as
+pin access, since it lies within 1.0 um of a pin. A separate check reads the routed block and confirms the three
+rules.
 
 
 =================
