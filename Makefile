@@ -45,7 +45,7 @@ PLACE_IN     := $(BUILD)/gpl/$(DESIGN).odb $(LIB)/place.tcl $(LIB)/timing.tcl \
 CTS_IN       := $(BUILD)/place/$(DESIGN).odb $(LIB)/cts.tcl $(LIB)/scan_restitch.tcl $(LIB)/timing.tcl \
                 $(BLOCK)/clock.tcl $(BLOCK)/rules.tcl $(SDC) $(COMMON)
 GROUTE_IN    := $(BUILD)/cts/$(DESIGN).odb $(LIB)/groute.tcl $(BLOCK)/rules.tcl $(SDC) $(COMMON)
-ROUTE_IN     := $(BUILD)/groute/$(DESIGN).odb $(LIB)/route.tcl $(BLOCK)/rules.tcl $(BLOCK)/clock_routes.tcl $(COMMON)
+ROUTE_IN     := $(BUILD)/groute/$(DESIGN).odb $(LIB)/route_clock.tcl $(LIB)/route.tcl $(BLOCK)/rules.tcl $(BLOCK)/clock_routes.tcl $(COMMON)
 ECO_IN       := $(BUILD)/route/$(DESIGN).odb $(LIB)/extract.tcl $(LIB)/eco.tcl $(BLOCK)/eco.tcl $(BLOCK)/rules.tcl \
                 $(SDC) $(COMMON)
 SWAP_IN      := $(BUILD)/eco/$(DESIGN).odb $(BUILD)/eco/eco.spef $(LIB)/swap.tcl $(SDC) $(COMMON)
@@ -187,6 +187,8 @@ $(BUILD)/groute/$(DESIGN).odb: $(BUILD)/groute/inputs.sha
 
 $(BUILD)/route/$(DESIGN).odb: $(BUILD)/route/inputs.sha
 	@FLOW_INPUT=$(BUILD)/groute/$(DESIGN).odb \
+	    $(RUN) route route_clock $(OPENROAD) $(LIB)/route_clock.tcl
+	@FLOW_INPUT=$(BUILD)/route/clock.odb \
 	    $(RUN) route route $(OPENROAD) $(LIB)/route.tcl
 
 # The block's changes on the routed database, a scripted round of repair

@@ -233,7 +233,8 @@ on, so on a top level they also close those tracks to the NIC's own datapath, an
 datapath runs. Before detailed routing the
 top sources ``flow/scatter_engine/clock_routes.tcl``, runs ``hold_clock_guides`` and ``close_lower_layers`` on
 ``[upper_clock_nets]``, routes those nets first in a pass of their own, and then removes the obstructions that
-``close_lower_layers`` returned, as ``flow/lib/route.tcl`` does.
+``close_lower_layers`` returned, as ``flow/lib/route_clock.tcl`` does. The other nets are then routed in a new
+session, because the router keeps the obstructions that it has read.
 
 The check is run from the block's repository on any routed database::
 

@@ -2,45 +2,22 @@
 # route.tcl
 # Detailed routing
 # =============================================================================
-# Environment: FLOW_BLOCK, FLOW_OUT, FLOW_INPUT (global route database)
+# Environment: FLOW_BLOCK, FLOW_OUT, FLOW_INPUT (database with the clock nets
+# routed, from route_clock.tcl)
 
 source [file dirname [info script]]/common.tcl
 source [file dirname [info script]]/checks.tcl
 
 read_stage_db $::env(FLOW_INPUT) {SS}
 source $::env(FLOW_BLOCK)/rules.tcl
-source $::env(FLOW_BLOCK)/clock_routes.tcl
 
 set_routing_layers -signal $signal_layers
 
 # =============================================================================
-# Clock nets above the leaves
-# =============================================================================
-# These nets are routed first and alone, on guides held to M6 and M7 and
-# with M2 to M5 closed away from their pins, so that no signal net has taken
-# their tracks. Nets without guides are left unrouted by that pass, and the
-# second pass routes them around the clock wires.
-set clock_nets [upper_clock_nets]
-hold_clock_guides $clock_nets
-write_guides $out/guides.txt
-set held [dict create]
-foreach net $clock_nets {
-    dict set held [$net getName] 1
-}
-foreach net [[ord::get_db_block] getNets] {
-    if {![$net isSpecial] && ![dict exists $held [$net getName]]} {
-        $net clearGuides
-    }
-}
-set closed [close_lower_layers $clock_nets]
-detailed_route -output_drc $out/drc_clock.rpt -verbose 1
-foreach obstruction $closed {
-    odb::dbObstruction_destroy $obstruction
-}
-
-# =============================================================================
 # Every other net
 # =============================================================================
+# The clock nets keep their wires, and every other net is routed from the
+# guides of global routing.
 read_guides $out/guides.txt
 detailed_route -output_drc $out/drc.rpt -save_guide_updates -verbose 1
 
