@@ -49,6 +49,13 @@ Run    Stage       WNS place       TNS place    WNS route       Hold      Overfl
 17     sign-off    --              --           +5.3 (ext.)     +0.6      --        0      9,022.4     17_leaf_clusters
 18     cts         +1.3            0            --              0.0       --        --     9,033.5     17_leaf_clusters
 18     groute      --              --           -17.5           -6.5      0         --     9,101.1     17_leaf_clusters
+19     groute      --              --           -17.5           -6.5      0         --     9,101.1     19_clean_checkout
+19     route       --              --           -38.8 (ext.)    -9.5      --        0      --          19_clean_checkout
+19     eco         --              --           -36.9 (ext.)    +1.6      --        0      --          19_clean_checkout
+19     swap        --              --           +1.2 (ext.)     +1.6      --        --     --          19_clean_checkout
+19     sign-off    --              --           +1.2 (ext.)     +1.6      --        0      8,979.3     19_clean_checkout
+20     route       --              --           --              --        --        --     --          19_clean_checkout
+21     route       --              --           --              --        --        0      --          19_clean_checkout
 =====  ==========  ==============  ===========  ==============  ========  ========  =====  ==========  ====================
 
 Run 06 took run 04's placement through the thin clock-tree stage with
@@ -71,3 +78,9 @@ commit 704d844 from run 15's placement with the stage scripts outside make
 parasitics, and its route DRC is the router's count before the ECO round.
 Run 18 adds the move of leaf buffers across a memory, from the same
 placement at 8 threads outside make, to global routing only.
+Run 19 is a clean checkout of commit 4cce7ec built by ``make signoff``; its
+stages through global routing equal run 18's. Run 20, a clean checkout of
+commit 6388b24, was stopped in its routing stage, which ran 30 times slower
+than run 19's. Run 21 is ``make route`` of commit 17c0714 from the global
+routing database of commit 4cce7ec, which equals run 19's; its DRC is
+the router's count.

@@ -9,78 +9,74 @@ payload table that the host writes. Network acks bump completion counters, which
 resend a header after a programmed delay. The block is built on the ASAP7 kit at 860 MHz, with fourteen SRAM
 macros, by the project's own Yosys and OpenROAD flow.
 
-![Placed block of runs 15 and 16: cells coloured by unit, clock tree in black](runs/15_placement.png)
+![Placed block of run 19: cells coloured by unit, clock tree in black](runs/19_placement.png)
 
-Release 1.0 is commit 0cc4389 (tag release-1.0). It is not signed off. The figures below come from run 16, the release run
-(`runs/16_release_1_0.rst`): a clean checkout of that commit built by one `make signoff SIGNOFF_ARGS=--release`
-from an empty build folder, through every stage, the ECO round, the swap stage, fill, GDS, the hand-off views, one
-whole `signoff run --release` and the project's own checks, in 3 h 56 min. Its databases, reports and views are
-equal to run 15's apart from date fields, so run 15's records and pictures describe the release. Timing is at SS
+The figures below come from run 19 (`runs/19_clean_checkout.rst`): a clean checkout of commit 4cce7ec built by one
+`make signoff SIGNOFF_ARGS=--record` from an empty build folder, through every stage, the ECO round, the swap
+stage, fill, GDS, the hand-off views, one whole `signoff run` and the project's own checks. Timing is at SS
 (0.63 V, 100 C), TT and FF with 5% derates, the 10% memory derate and the clock uncertainties, on sign-off's
-extracted parasitics. Figures that include the memories rest on their typical-only view and are estimates. The
-column "After the release" gives run 17, a trial of the flow changes made after the release (section Status).
+extracted parasitics. Figures that include the memories rest on their typical-only view and are estimates. Release
+1.0 (commit 0cc4389, tag release-1.0, run 16) is given for comparison. Run 19's block passes the sign-off command
+with the current pending list, but it is not signed off, because the project's own checks still miss the core
+skew, the insertion delay and the clock layers.
 
-| Target | Specification | Release 1.0 (run 16) | After the release (run 17) | Where |
+| Target | Specification | Run 19 (commit 4cce7ec) | Release 1.0 (run 16) | Where |
 |---|---|---|---|---|
-| Core clock, func setup | 1162.8 ps at SS | met, +1.3 ps | met, +5.3 ps | sign-off |
+| Core clock, func setup | 1162.8 ps at SS | met, +1.2 ps | met, +1.3 ps | sign-off |
 | Host clock and scan shift setup | 2000 ps, 10 ns | met | met | sign-off |
-| Hold at SS and FF | 0 ps | met in both modes, +2.1 ps at FF | met, +0.6 ps at FF | sign-off |
-| Port budgets | host 800 ps, events and acks 580 ps, transmit 465 ps | in `constraints/`; met, port skew 50.4 ps against 58.1 ps | met, port skew 55.2 ps | sign-off |
-| Core skew | 80 ps | 145.2 ps (best 105.7 ps, run 14) | 142.4 ps | `scripts/check_clock.tcl` on sign-off's SPEF |
-| Core insertion delay | 350 ps | 382.4 ps (best 376.6 ps, run 14) | 384.3 ps | `scripts/check_clock.tcl` on sign-off's SPEF |
-| Clock slew | 60 ps at TT (sign-off) | 106.8 ps on 3 of 11,624 clock pins | 105.8 ps on 19 pins, all host_clk | sign-off |
-| Signal slew | 320 ps (Liberty) | 11 pins over at SS, worst 425.2 ps | met, worst 318.1 ps | sign-off |
-| Clock layers above the leaves | M6 and M7 | 9 of 58 nets also off M6 and M7 beyond 1 um of a pin | 11 of 60 nets | `scripts/check_rules.tcl` |
+| Hold at SS and FF | 0 ps | met in both modes, +1.6 ps at FF | met, +2.1 ps at FF | sign-off |
+| Port budgets | host 800 ps, events and acks 580 ps, transmit 465 ps | in `constraints/`; met, port skew 50.3 ps against 58.1 ps | met, port skew 50.4 ps | sign-off |
+| Core skew | 80 ps | 129.6 ps (best 105.7 ps, run 14) | 145.2 ps | `scripts/check_clock.tcl` on sign-off's SPEF |
+| Core insertion delay | 350 ps | 357.0 ps (the best so far) | 382.4 ps | `scripts/check_clock.tcl` on sign-off's SPEF |
+| Clock slew | 60 ps at TT (sign-off) | met, 49.5 ps | 106.8 ps on 3 of 11,624 clock pins | sign-off |
+| Signal slew | 320 ps (Liberty) | met, worst 314.9 ps | 11 pins over at SS, worst 425.2 ps | sign-off |
+| Clock layers above the leaves | M6 and M7 | 11 of 60 nets also off M6 and M7 beyond 1 um of a pin | 9 of 58 nets | `scripts/check_rules.tcl` |
 | Reserved M6 and M7 tracks, padding | no block wire, one site | met | met | `scripts/check_rules.tcl` |
-| SLVT share | at most 25% of cells | 2.38% | 2.46% | `scripts/check_cells.tcl` |
-| Starting utilization | 52% | 52.0% of the frozen 181.332 x 151.200 um core (58.2% routed) | 52.0% (58.4% routed) | `scripts/check_floorplan.tcl` |
-| Static IR drop per rail | 3% | 1.81% (11.4 mV), workload activity, memories at their stated power | not run | sign-off |
-| Cells | about 50,000 | 55,203 synthesized (sign-off's count), 58,026 placed, LANES = 4 | 58,620 placed | sign-off |
-| DRC, LVS | no class of error beyond a stock block's | no marker outside the stock rules in 61 of 304 windows; LVS clean | the same | sign-off |
+| SLVT share | at most 25% of cells | 2.46% | 2.38% | `scripts/check_cells.tcl` |
+| Starting utilization | 52% | 52.0% of the frozen 181.332 x 151.200 um core (58.2% routed) | 52.0% (58.2% routed) | `scripts/check_floorplan.tcl` |
+| Static IR drop per rail | 3% | 1.81% (11.4 mV), workload activity, memories at their stated power | 1.81% | sign-off |
+| Cells | about 50,000 | 55,203 synthesized (sign-off's count), 58,120 placed, LANES = 4 | 55,203, 58,026 | sign-off |
+| DRC, LVS | no class of error beyond a stock block's | no marker outside the stock rules; LVS clean | the same | sign-off |
 | Scan flush, reset check | 16 chains, no unknown control output | 16 of 16 chains; pass | 16 of 16 chains; pass | own scripts |
-| Header rate | 1.98 headers per cycle | 2.000 | (same RTL) | `+test=workload` |
-| First-header latency | 20 cycles | 15 | (same RTL) | `+test=workload` |
-| Mutants | 26 of 30, 14 of 20 | 90% and 85% (six survivors, `runs/10_mutants.rst`) | not run | sign-off |
-| Coverage | 90% of lines and branches | 99.8% lines, 99.8% branches | not run | sign-off |
-| Sign-off | SIGNOFF PASS | SIGNOFF FAIL with `--release`: 26 checks pass, and clocks and electrical fail on exactly their pending items | not a whole run of the project (section Status) | sign-off |
+| Header rate | 1.98 headers per cycle | 2.000 | 2.000 | `+test=workload` |
+| First-header latency | 20 cycles | 15 | 15 | `+test=workload` |
+| Mutants | 26 of 30, 14 of 20 | 90% and 85% (six survivors, `runs/10_mutants.rst`) | the same | sign-off |
+| Coverage | 90% of lines and branches | 99.8% lines, 99.8% branches | the same | sign-off |
+| Sign-off | SIGNOFF PASS | SIGNOFF PASS with the current pending list, 29 checks passing (the make signoff itself gave SIGNOFF FAIL on the clock slew row alone, which had nothing left under it and is now removed) | SIGNOFF FAIL with `--release`: clocks and electrical fail on their pending items | sign-off |
 
 ## Status
 
 The RTL is frozen at commit 2eac5c9, after the review of the 128-bit header (DR-19 to DR-26 in
 `doc/design_review.rst`). A later change of the RTL needs a reason from a report, a review or a failing test, and
-CI holds the coverage bars and the frozen outline from the freeze on.
+CI holds the coverage bars and the frozen outline from the freeze on. The findings read on the first routed block
+and their fixes are listed in Table 3 of `doc/design_review.rst`.
 
 Closed: the 128-bit header, in which every bit carries a field, with its review, reference model, cases and
 testbench checks of every header bit; the specification, the interface specification and the integration notes
 (`doc/`); the two Murphi protocol models; the testbench (sixteen runs, all passing) with coverage and the mutant
 check; the synthesis script, which keeps every register of the RTL, so that sign-off's rtl check proves the netlist
 against the RTL; the outline of 181.332 x 151.200 um for 52% starting utilization, held by the floorplan check in
-CI; the clock structure with every clock gate a leaf driver; scan chains reordered along the clock leaves; the
-upper clock nets routed first on M6 and M7; and the whole flow through `make signoff` from a clean checkout, ECO
-round included. In the release run setup and hold are met in both modes at every corner on sign-off's parasitics,
-DRC shows no marker outside the stock rules, LVS is clean, and every sign-off check passes apart from the items
-below; the scan flush (16 of 16 chains), the four-state reset check, the floorplan check and the cell check pass.
-The hand-off views, which make builds, were read as chip integration would, and every step passed
-(`runs/32_view_reading.rst`, on run 15's views, which equal the release's).
-
-After the release, commit 704d844 kept clock leaf clusters off the memories and gave the ECO round a slew step on
-the routed wires, and run 17 tried it from the release's placement outside make (`runs/17_leaf_clusters.rst`).
-On run 17 the signal slew is met at every corner, so its pending row was removed, and setup and hold stay met. The
-clock stage then also moves a leaf buffer that stands across a memory from its registers; that change was taken to
-global routing only (run 18: setup -17.5 ps before the ECO round, no overflow).
+CI; the clock structure with every clock gate a leaf driver, leaf clusters off the memories and leaf buffers beside
+their registers; scan chains reordered along the clock leaves; and the whole flow through `make signoff` from a
+clean checkout, ECO round included. In run 19 every sign-off check passes: setup and hold in both modes at every
+corner on sign-off's parasitics, clock and signal slew, IR drop, DRC with no marker outside the stock rules and a
+clean LVS. The scan flush (16 of 16 chains), the four-state reset check, the floorplan check and the cell check
+pass. The hand-off views, which make builds, were read as chip integration would, and every step passed
+(`runs/32_view_reading.rst`, on run 15's views).
 
 Open, each listed with its figure in `signoff/pending`:
 
-- Clock skew and insertion delay (145.2 and 382.4 ps at the release, 142.4 and 384.3 ps on run 17): a gated
-  register is reached one clock gate delay after a free one, and the tree has five or six levels. Three clock
-  structures have missed (`runs/14_clock_structure.rst`), and the best figures are run 14's.
-- Clock slew at TT: on run 17, 19 host_clk registers east of the even list memory whose two leaf buffers stood
-  west of it (105.8 ps). The buffer move after run 17 is not yet measured on a routed block.
-- Clock layers: 9 of 58 (release) and 11 of 60 (run 17) upper core_clk nets carry short wires off M6 and M7 near
-  their pins.
+- Clock skew and insertion delay (129.6 and 357.0 ps on run 19): a gated register is reached one clock gate delay
+  after a free one, and the tree has five or six levels. Three clock structures have missed
+  (`runs/14_clock_structure.rst`). The best skew is run 14's 105.7 ps, the best insertion delay run 19's.
+- Clock layers: 11 of 60 upper core_clk nets of run 19 carry short wires off M6 and M7, because the detailed router
+  takes the guides as a preference. Commit 17c0714 closes M2 to M5 away from their pins for the clock pass, in a
+  session of its own. Its routing stage (run 21) leaves none of the 60 nets off M6 and M7, but the stages after it
+  have not yet run on that database, so the finished block's figure is not known.
+- The flow after commit 4cce7ec changes only the routing stage, and has not run end to end. Its timing, clock
+  figures and sign-off verdict will differ from run 19's.
 - The legalization after the repair at global routing was not changed. It cost run 15 (and the release) 48 ps of
-  setup there, won back in the ECO round, and run 17 about 1 ps.
-- Run 17 was not built by make. The flow of the current commit has not run end to end.
+  setup there, won back in the ECO round.
 - The placement picture colours most cells by their neighbours' unit, because flat synthesis leaves only
   registers and some nets with their unit's name.
 
