@@ -46,7 +46,7 @@ CTS_IN       := $(BUILD)/place/$(DESIGN).odb $(LIB)/cts.tcl $(LIB)/scan_restitch
                 $(BLOCK)/clock.tcl $(BLOCK)/rules.tcl $(SDC) $(COMMON)
 GROUTE_IN    := $(BUILD)/cts/$(DESIGN).odb $(LIB)/groute.tcl $(BLOCK)/rules.tcl $(SDC) $(COMMON)
 ROUTE_IN     := $(BUILD)/groute/$(DESIGN).odb $(LIB)/route_clock.tcl $(LIB)/route.tcl $(BLOCK)/rules.tcl $(BLOCK)/clock_routes.tcl $(COMMON)
-ECO_IN       := $(BUILD)/route/$(DESIGN).odb $(LIB)/extract.tcl $(LIB)/eco.tcl $(BLOCK)/eco.tcl $(BLOCK)/rules.tcl \
+ECO_IN       := $(BUILD)/route/$(DESIGN).odb $(LIB)/extract.tcl $(LIB)/eco.tcl $(BLOCK)/eco.tcl $(BLOCK)/rules.tcl $(BLOCK)/clock_routes.tcl \
                 $(SDC) $(COMMON)
 SWAP_IN      := $(BUILD)/eco/$(DESIGN).odb $(BUILD)/eco/eco.spef $(LIB)/swap.tcl $(SDC) $(COMMON)
 FINAL_IN     := $(BUILD)/swap/$(DESIGN).odb $(LIB)/final.tcl $(LIB)/gds.sh $(COMMON)

@@ -8,6 +8,24 @@
 # new and resized cells are legalized.
 
 set eco_block [ord::get_db_block]
+
+# Clock cells above the leaves
+# Their nets were routed on M6 and M7 in a pass of their own, with M2 to M5
+# closed, and a net routed again here would not be held there. Every cell on
+# these nets therefore keeps its place and its size through the round.
+source $::env(FLOW_BLOCK)/clock_routes.tcl
+set eco_clock_cells [dict create]
+foreach net [upper_clock_nets] {
+    foreach iterm [$net getITerms] {
+        set inst [$iterm getInst]
+        if {[dict exists $eco_clock_cells [$inst getName]]} continue
+        dict set eco_clock_cells [$inst getName] [list $inst [$inst getPlacementStatus] [$inst isDoNotTouch]]
+        $inst setPlacementStatus FIRM
+        $inst setDoNotTouch 1
+    }
+}
+puts "eco: [dict size $eco_clock_cells] clock cells above the leaves held in place"
+
 set eco_cells [dict create]
 foreach inst [$eco_block getInsts] {
     dict set eco_cells [$inst getName] [list [[$inst getMaster] getName] {*}[$inst getLocation]]
@@ -128,6 +146,11 @@ foreach inst [$eco_block getInsts] {
     if {[$inst getPlacementStatus] eq "LOCKED"} {
         $inst setPlacementStatus PLACED
     }
+}
+dict for {name held} $eco_clock_cells {
+    lassign $held inst status touch
+    $inst setPlacementStatus $status
+    $inst setDoNotTouch $touch
 }
 check_placement -verbose
 
