@@ -48,14 +48,16 @@ GROUTE_IN    := $(BUILD)/cts/$(DESIGN).odb $(LIB)/groute.tcl $(BLOCK)/rules.tcl 
 ROUTE_IN     := $(BUILD)/groute/$(DESIGN).odb $(LIB)/route_clock.tcl $(LIB)/route.tcl $(BLOCK)/rules.tcl $(BLOCK)/clock_routes.tcl $(COMMON)
 ECO_IN       := $(BUILD)/route/$(DESIGN).odb $(LIB)/extract.tcl $(LIB)/eco.tcl $(BLOCK)/eco.tcl $(BLOCK)/rules.tcl $(BLOCK)/clock_routes.tcl \
                 $(SDC) $(COMMON)
-SWAP_IN      := $(BUILD)/eco/$(DESIGN).odb $(BUILD)/eco/eco.spef $(LIB)/swap.tcl $(SDC) $(COMMON)
+REROUTE_IN   := $(BUILD)/eco/$(DESIGN).odb $(BUILD)/eco/drc_eco.rpt $(LIB)/reroute.tcl $(LIB)/extract.tcl \
+                $(BLOCK)/rules.tcl $(BLOCK)/clock_routes.tcl $(SDC) $(COMMON)
+SWAP_IN      := $(BUILD)/reroute/$(DESIGN).odb $(BUILD)/reroute/reroute.spef $(LIB)/swap.tcl $(SDC) $(COMMON)
 FINAL_IN     := $(BUILD)/swap/$(DESIGN).odb $(LIB)/final.tcl $(LIB)/gds.sh $(COMMON)
 VIEWS_IN     := $(BUILD)/final/$(DESIGN).odb $(LIB)/views.tcl $(LIB)/liberty.tcl $(SDC) $(COMMON)
 
 # =============================================================================
 # Targets
 # =============================================================================
-.PHONY: all synth floorplan gpl place cts groute route eco swap final views signoff model ci clean FORCE
+.PHONY: all synth floorplan gpl place cts groute route eco reroute swap final views signoff model ci clean FORCE
 .DELETE_ON_ERROR:
 
 all: views
@@ -68,6 +70,7 @@ cts:       $(BUILD)/cts/$(DESIGN).odb
 groute:    $(BUILD)/groute/$(DESIGN).odb
 route:     $(BUILD)/route/$(DESIGN).odb
 eco:       $(BUILD)/eco/$(DESIGN).odb
+reroute:   $(BUILD)/reroute/$(DESIGN).odb
 swap:      $(BUILD)/swap/$(DESIGN).odb
 final:     $(BUILD)/final/$(DESIGN).gds
 views:     $(BUILD)/views/$(DESIGN).lef
@@ -141,7 +144,10 @@ $(BUILD)/route/inputs.sha: $(BUILD)/groute/$(DESIGN).odb FORCE
 $(BUILD)/eco/inputs.sha: $(BUILD)/route/$(DESIGN).odb FORCE
 	@$(STAMP) $@ $(TOOLS) $(ECO_IN)
 
-$(BUILD)/swap/inputs.sha: $(BUILD)/eco/$(DESIGN).odb FORCE
+$(BUILD)/reroute/inputs.sha: $(BUILD)/eco/$(DESIGN).odb FORCE
+	@$(STAMP) $@ $(TOOLS) $(REROUTE_IN)
+
+$(BUILD)/swap/inputs.sha: $(BUILD)/reroute/$(DESIGN).odb FORCE
 	@$(STAMP) $@ $(TOOLS) $(SWAP_IN)
 
 $(BUILD)/final/inputs.sha: $(BUILD)/swap/$(DESIGN).odb FORCE
@@ -200,9 +206,16 @@ $(BUILD)/eco/$(DESIGN).odb: $(BUILD)/eco/inputs.sha
 	@FLOW_INPUT=$(BUILD)/eco/$(DESIGN).odb FLOW_NAME=eco \
 	    $(RUN) eco extract_eco $(OPENROAD) $(LIB)/extract.tcl
 
+# The router's leftover violations of the ECO round
+$(BUILD)/reroute/$(DESIGN).odb: $(BUILD)/reroute/inputs.sha
+	@FLOW_INPUT=$(BUILD)/eco/$(DESIGN).odb FLOW_DRC=$(BUILD)/eco/drc_eco.rpt \
+	    $(RUN) reroute reroute $(OPENROAD) $(LIB)/reroute.tcl
+	@FLOW_INPUT=$(BUILD)/reroute/$(DESIGN).odb FLOW_NAME=reroute \
+	    $(RUN) reroute extract_reroute $(OPENROAD) $(LIB)/extract.tcl
+
 # Threshold-voltage swaps for what the ECO round's new wires left
 $(BUILD)/swap/$(DESIGN).odb: $(BUILD)/swap/inputs.sha
-	@FLOW_INPUT=$(BUILD)/eco/$(DESIGN).odb FLOW_SPEF=$(BUILD)/eco/eco.spef \
+	@FLOW_INPUT=$(BUILD)/reroute/$(DESIGN).odb FLOW_SPEF=$(BUILD)/reroute/reroute.spef \
 	    $(RUN) swap swap $(OPENROAD) $(LIB)/swap.tcl
 
 $(BUILD)/final/$(DESIGN).gds: $(BUILD)/final/inputs.sha

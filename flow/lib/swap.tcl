@@ -2,7 +2,7 @@
 # swap.tcl
 # Threshold-voltage swaps on the repaired, routed block
 # =============================================================================
-# Environment: FLOW_BLOCK, FLOW_OUT, FLOW_INPUT (ECO database), FLOW_SPEF (its
+# Environment: FLOW_BLOCK, FLOW_OUT, FLOW_INPUT (ECO database after its reroute), FLOW_SPEF (its
 # extracted parasitics)
 #
 # The ECO round routes every signal net again after its repair, and the new
