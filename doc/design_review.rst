@@ -228,11 +228,11 @@ runs/, and the figures of open items are kept in signoff/pending.
            packet engine could not tell which part of
            the source buffer a destination gets.
 
-   R-2     Every clock gate was a sink of the root tree    High     Each clock gate is cloned per cluster of at   Runs 14, 17 and 19 (clock slew met
-           with a tree of its own below it. Run 11 read             most 20 registers and hangs on a leaf net,    on run 19). Skew and insertion
-           189.7 ps of skew, 546.6 ps of insertion delay            balanced through a stand-in flop. Leaf        delay still miss after three
-           and 174.4 ps of clock slew at TT on 207 pins.            clusters keep off the memories, and a leaf    structures (best 105.7 ps, run 14,
-                                                                    buffer moves to its registers across a        and 357.0 ps, run 19)
+   R-2     Every clock gate was a sink of the root tree    High     Each clock gate is cloned per cluster of at   Runs 14, 17, 19 and 22 (clock slew
+           with a tree of its own below it. Run 11 read             most 20 registers and hangs on a leaf net,    met from run 19). Skew and
+           189.7 ps of skew, 546.6 ps of insertion delay            balanced through a stand-in flop. Leaf        insertion delay still miss after
+           and 174.4 ps of clock slew at TT on 207 pins.            clusters keep off the memories, and a leaf    three structures (best 105.7 ps,
+                                                                    buffer moves to its registers across a        run 14, and 356.1 ps, run 22)
                                                                     memory.
 
    R-3     The clock stage of run 11 inserted 8,349 hold   Medium   Follows R-2. The hold repair margin at        Run 14 (665 hold buffers after the
@@ -242,9 +242,10 @@ runs/, and the figures of open items are kept in signoff/pending.
                                                                     again along the leaf nets after the tree.
 
    R-4     104 of 263 upper core_clk nets of run 11        High     The upper clock nets are routed first on      scripts/check_rules.tcl on every
-           carried M3 to M5 wires up to 48 um long.                 guides held to M6 and M7, with M2 to M5       routed block (run 21, routing
-                                                                    closed outside a 0.4 um window round their    stage only)
-                                                                    pins.
+           carried M3 to M5 wires up to 48 um long.                 guides held to M6 and M7, with M2 to M5       routed block (run 22, finished
+                                                                    closed outside a 0.4 um window round their    block: 0 of 60 off M6 and M7)
+                                                                    pins. The ECO round holds their cells in
+                                                                    place and routes their nets no more.
 
    R-5     Sign-off's rtl check failed on 1,618            High     Synthesis no longer merges registers, so      Sign-off's rtl check, passing from
            registers, among them the command FIFO's                 each register keeps its RTL name and          run 14

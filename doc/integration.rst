@@ -182,7 +182,8 @@ Core clock nets above the last buffer level route on M6 and M7, apart from pin a
 ``flow/scatter_engine/clock_routes.tcl`` holds their guides to M6 and M7 before detailed routing, and the routing
 stage routes them first. On run 15 (the release's databases), 9 of 58 such nets still carry short wires off those
 layers near a pin, and 11 of 60 on run 19. The routing stage now closes M2 to M5 away from their pins while it routes
-them, which left none of 60 off M6 and M7 on the routed database of run 21 (README).
+them, which left none of 60 off M6 and M7 on the routed database of run 21 and on the finished block of run 22, whose
+ECO round holds these nets' cells in place (README).
 
 
 =================

@@ -56,6 +56,14 @@ Run    Stage       WNS place       TNS place    WNS route       Hold      Overfl
 19     sign-off    --              --           +1.2 (ext.)     +1.6      --        0      8,979.3     19_clean_checkout
 20     route       --              --           --              --        --        --     --          19_clean_checkout
 21     route       --              --           --              --        --        0      --          19_clean_checkout
+22     groute      --              --           -17.5           -6.5      0         --     9,101.1     22_clean_checkout
+22     route       --              --           -36.8 (ext.)    -9.6      --        0      --          22_clean_checkout
+22     eco         --              --           -78.2 (ext.)    +2.5      --        1      --          22_clean_checkout
+22     swap        --              --           +0.3 (ext.)     +2.5      --        --     --          22_clean_checkout
+22     sign-off    --              --           +0.3 (ext.)     +2.5      --        1      8,980.0     22_clean_checkout
+22     reroute     --              --           -80.7 (ext.)    +2.5      --        0      --          22_clean_checkout
+22     swap        --              --           +0.1 (ext.)     +2.5      --        --     --          22_clean_checkout
+22     sign-off    --              --           +0.07 (ext.)    +2.5      --        0      8,980.0     22_clean_checkout
 =====  ==========  ==============  ===========  ==============  ========  ========  =====  ==========  ====================
 
 Run 06 took run 04's placement through the thin clock-tree stage with
@@ -84,3 +92,7 @@ commit 6388b24, was stopped in its routing stage, which ran 30 times slower
 than run 19's. Run 21 is ``make route`` of commit 17c0714 from the global
 routing database of commit 4cce7ec, which equals run 19's; its DRC is
 the router's count.
+Run 22 is a clean checkout of commit c902fe3 built by ``make signoff``,
+whose first sign-off row has one router violation, followed in the same
+build folder by ``make signoff`` of commit b87b6c8, which added the
+reroute stage and rebuilt the stages from it on (rows from "reroute").

@@ -9,40 +9,43 @@ payload table that the host writes. Network acks bump completion counters, which
 resend a header after a programmed delay. The block is built on the ASAP7 kit at 860 MHz, with fourteen SRAM
 macros, by the project's own Yosys and OpenROAD flow.
 
-![Placed block of run 19: cells coloured by unit, clock tree in black](runs/19_placement.png)
+![Placed block of runs 19 and 22: cells coloured by unit, clock tree in black](runs/19_placement.png)
 
-The figures below come from run 19 (`runs/19_clean_checkout.rst`): a clean checkout of commit 4cce7ec built by one
-`make signoff SIGNOFF_ARGS=--record` from an empty build folder, through every stage, the ECO round, the swap
-stage, fill, GDS, the hand-off views, one whole `signoff run` and the project's own checks. Timing is at SS
-(0.63 V, 100 C), TT and FF with 5% derates, the 10% memory derate and the clock uncertainties, on sign-off's
-extracted parasitics. Figures that include the memories rest on their typical-only view and are estimates. Release
-1.0 (commit 0cc4389, tag release-1.0, run 16) is given for comparison. Run 19's block passes the sign-off command
-with the current pending list, but it is not signed off, because the project's own checks still miss the core
-skew, the insertion delay and the clock layers.
+The figures below come from run 22 (`runs/22_clean_checkout.rst`): a clean checkout of commit c902fe3 built by
+`make signoff SIGNOFF_ARGS=--record` from an empty build folder, whose ECO round left one router violation, and
+then, in the same build folder, `make signoff SIGNOFF_ARGS=--record` of commit b87b6c8, which adds the reroute
+stage. make rebuilt only the stages from the reroute on, because the inputs of the earlier stages are the same in
+both commits, so a clean checkout of b87b6c8 builds the same databases. The figures cover every stage, the ECO
+round, the reroute and swap stages, fill, GDS, the hand-off views, one whole `signoff run` and the project's own
+checks. Timing is at SS (0.63 V, 100 C), TT and FF with 5% derates, the 10% memory derate and the clock
+uncertainties, on sign-off's extracted parasitics. Figures that include the memories rest on their typical-only
+view and are estimates. Release 1.0 (commit 0cc4389, tag release-1.0, run 16) is given for comparison. Run 22's
+`make signoff` gives SIGNOFF PASS, but the block is not signed off, because the project's own clock check still
+misses the core skew and the insertion delay.
 
-| Target | Specification | Run 19 (commit 4cce7ec) | Release 1.0 (run 16) | Where |
+| Target | Specification | Run 22 (commits c902fe3 and b87b6c8) | Release 1.0 (run 16) | Where |
 |---|---|---|---|---|
-| Core clock, func setup | 1162.8 ps at SS | met, +1.2 ps | met, +1.3 ps | sign-off |
+| Core clock, func setup | 1162.8 ps at SS | met, +0.07 ps | met, +1.3 ps | sign-off |
 | Host clock and scan shift setup | 2000 ps, 10 ns | met | met | sign-off |
-| Hold at SS and FF | 0 ps | met in both modes, +1.6 ps at FF | met, +2.1 ps at FF | sign-off |
-| Port budgets | host 800 ps, events and acks 580 ps, transmit 465 ps | in `constraints/`; met, port skew 50.3 ps against 58.1 ps | met, port skew 50.4 ps | sign-off |
-| Core skew | 80 ps | 129.6 ps (best 105.7 ps, run 14) | 145.2 ps | `scripts/check_clock.tcl` on sign-off's SPEF |
-| Core insertion delay | 350 ps | 357.0 ps (the best so far) | 382.4 ps | `scripts/check_clock.tcl` on sign-off's SPEF |
-| Clock slew | 60 ps at TT (sign-off) | met, 49.5 ps | 106.8 ps on 3 of 11,624 clock pins | sign-off |
-| Signal slew | 320 ps (Liberty) | met, worst 314.9 ps | 11 pins over at SS, worst 425.2 ps | sign-off |
-| Clock layers above the leaves | M6 and M7 | 11 of 60 nets also off M6 and M7 beyond 1 um of a pin | 9 of 58 nets | `scripts/check_rules.tcl` |
+| Hold at SS and FF | 0 ps | met in both modes, +2.5 ps at FF | met, +2.1 ps at FF | sign-off |
+| Port budgets | host 800 ps, events and acks 580 ps, transmit 465 ps | in `constraints/`; met, port skew 49.6 ps against 58.1 ps | met, port skew 50.4 ps | sign-off |
+| Core skew | 80 ps | 128.0 ps (best 105.7 ps, run 14) | 145.2 ps | `scripts/check_clock.tcl` on sign-off's SPEF |
+| Core insertion delay | 350 ps | 356.1 ps (the best so far) | 382.4 ps | `scripts/check_clock.tcl` on sign-off's SPEF |
+| Clock slew | 60 ps at TT (sign-off) | met, 49.4 ps | 106.8 ps on 3 of 11,624 clock pins | sign-off |
+| Signal slew | 320 ps (Liberty) | met, worst 318.6 ps | 11 pins over at SS, worst 425.2 ps | sign-off |
+| Clock layers above the leaves | M6 and M7 | met, 0 of 60 nets off M6 and M7 beyond 1 um of a pin | 9 of 58 nets | `scripts/check_rules.tcl` |
 | Reserved M6 and M7 tracks, padding | no block wire, one site | met | met | `scripts/check_rules.tcl` |
 | SLVT share | at most 25% of cells | 2.46% | 2.38% | `scripts/check_cells.tcl` |
 | Starting utilization | 52% | 52.0% of the frozen 181.332 x 151.200 um core (58.2% routed) | 52.0% (58.2% routed) | `scripts/check_floorplan.tcl` |
 | Static IR drop per rail | 3% | 1.81% (11.4 mV), workload activity, memories at their stated power | 1.81% | sign-off |
-| Cells | about 50,000 | 55,203 synthesized (sign-off's count), 58,120 placed, LANES = 4 | 55,203, 58,026 | sign-off |
+| Cells | about 50,000 | 55,203 synthesized (sign-off's count), 58,125 placed, LANES = 4 | 55,203, 58,026 | sign-off |
 | DRC, LVS | no class of error beyond a stock block's | no marker outside the stock rules; LVS clean | the same | sign-off |
 | Scan flush, reset check | 16 chains, no unknown control output | 16 of 16 chains; pass | 16 of 16 chains; pass | own scripts |
 | Header rate | 1.98 headers per cycle | 2.000 | 2.000 | `+test=workload` |
 | First-header latency | 20 cycles | 15 | 15 | `+test=workload` |
 | Mutants | 26 of 30, 14 of 20 | 90% and 85% (six survivors, `runs/10_mutants.rst`) | the same | sign-off |
 | Coverage | 90% of lines and branches | 99.8% lines, 99.8% branches | the same | sign-off |
-| Sign-off | SIGNOFF PASS | SIGNOFF PASS with the current pending list, 29 checks passing (the make signoff itself gave SIGNOFF FAIL on the clock slew row alone, which had nothing left under it and is now removed) | SIGNOFF FAIL with `--release`: clocks and electrical fail on their pending items | sign-off |
+| Sign-off | SIGNOFF PASS | SIGNOFF PASS from `make signoff`, 28 checks passing (record not compared, since the run wrote the figures) | SIGNOFF FAIL with `--release`: clocks and electrical fail on their pending items | sign-off |
 
 ## Status
 
@@ -58,23 +61,21 @@ check; the synthesis script, which keeps every register of the RTL, so that sign
 against the RTL; the outline of 181.332 x 151.200 um for 52% starting utilization, held by the floorplan check in
 CI; the clock structure with every clock gate a leaf driver, leaf clusters off the memories and leaf buffers beside
 their registers; scan chains reordered along the clock leaves; and the whole flow through `make signoff` from a
-clean checkout, ECO round included. In run 19 every sign-off check passes: setup and hold in both modes at every
-corner on sign-off's parasitics, clock and signal slew, IR drop, DRC with no marker outside the stock rules and a
-clean LVS. The scan flush (16 of 16 chains), the four-state reset check, the floorplan check and the cell check
-pass. The hand-off views, which make builds, were read as chip integration would, and every step passed
+clean checkout, ECO round included; the upper clock nets routed on M6 and M7 only, in a pass of their own, and
+kept there through the ECO round. Run 22's `make signoff` gives SIGNOFF PASS: setup and hold in both modes at every
+corner on sign-off's parasitics, clock and signal slew, IR drop, routing, DRC with no marker outside the stock rules
+and a clean LVS. The scan flush (16 of 16 chains), the four-state reset check, the rule check (clock layers,
+reserved tracks, padding), the floorplan check and the cell check pass. The hand-off views, which make builds, were read as chip integration would, and every step passed
 (`runs/32_view_reading.rst`, on run 15's views).
 
 Open, each listed with its figure in `signoff/pending`:
 
-- Clock skew and insertion delay (129.6 and 357.0 ps on run 19): a gated register is reached one clock gate delay
-  after a free one, and the tree has five or six levels. Three clock structures have missed
-  (`runs/14_clock_structure.rst`). The best skew is run 14's 105.7 ps, the best insertion delay run 19's.
-- Clock layers: 11 of 60 upper core_clk nets of run 19 carry short wires off M6 and M7, because the detailed router
-  takes the guides as a preference. Commit 17c0714 closes M2 to M5 away from their pins for the clock pass, in a
-  session of its own. Its routing stage (run 21) leaves none of the 60 nets off M6 and M7, but the stages after it
-  have not yet run on that database, so the finished block's figure is not known.
-- The flow after commit 4cce7ec changes only the routing stage, and has not run end to end. Its timing, clock
-  figures and sign-off verdict will differ from run 19's.
+- Clock skew and insertion delay (128.0 and 356.1 ps on run 22): a gated register is reached one clock gate
+  delay after a free one, and the tree has five or six levels. Three clock structures have missed
+  (`runs/14_clock_structure.rst`). The best skew is run 14's 105.7 ps, the best insertion delay run 22's.
+- Setup at SS is met by 0.07 ps on run 22. The ECO round's slew repair, which judges a net by its own estimate,
+  put a buffer beside the driver of an 87-load decode net of the header queue and cost that path about 40 ps; the
+  swap stage won it back (`runs/22_clean_checkout.rst`, section 3). The repair was not changed.
 - The legalization after the repair at global routing was not changed. It cost run 15 (and the release) 48 ps of
   setup there, won back in the ECO round.
 - The placement picture colours most cells by their neighbours' unit, because flat synthesis leaves only
@@ -92,7 +93,7 @@ under `$FLOW_HOME/platforms/asap7` (`flow/lib/platform.sh`), and the flow stops 
 |---|---|
 | `make ci` | The test command: sign-off of lock, design, bench, coverage and mutants, the model's tests, the flow through global placement, `signoff --early` on that database and the floorplan check |
 | `make synth`, `floorplan`, `gpl`, `place` | Flow stages; each saves its database under `build/scatter_engine/STAGE/` and reruns only when the content of its inputs changes |
-| `make cts`, `groute`, `route`, `eco`, `swap`, `final`, `views` | Clock tree, global route, detailed route (upper clock nets first), the ECO round on the routed block, threshold-voltage swaps for what its new wires left, fill and GDS, and the hand-off views (abstract LEF, Liberty per corner, netlist, SPEF, SDC) |
+| `make cts`, `groute`, `route`, `eco`, `reroute`, `swap`, `final`, `views` | Clock tree, global route, detailed route (upper clock nets first), the ECO round on the routed block, a second route of the nets at any router violation that the round left, threshold-voltage swaps for what the new wires left, fill and GDS, and the hand-off views (abstract LEF, Liberty per corner, netlist, SPEF, SDC) |
 | `make signoff` | Every stage to the views, then `signoff run` (`SIGNOFF_ARGS=--record` or `--release` as needed) and `scripts/own_checks.sh`; hours |
 | `make pictures` | The placed block coloured by unit with its clock tree, and the routed block |
 | `make model` | The Murphi protocol models (outside CI, about five minutes) |
