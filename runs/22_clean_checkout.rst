@@ -159,13 +159,31 @@ of run 22 equals run 19's (``19_placement.png``), because its clock stage
 equals run 19's; ``22_routing.png`` is drawn by ``make pictures`` from the
 final database of run 22.
 
-6. Not checked
+6. Hand-off views
+-----------------
+
+``scripts/read_views.sh`` read run 22's views as chip integration would, and
+every step passed::
+
+    PASS  LEF read with the technology LEF
+    PASS  GDS read in KLayout
+    PASS  Liberty SS under a one-instance top
+    PASS  Liberty TT under a one-instance top
+    PASS  Liberty FF under a one-instance top
+    PASS  Netlist and SPEF SS with the functional constraints
+    PASS  Netlist and SPEF TT with the functional constraints
+    PASS  Netlist and SPEF FF with the functional constraints
+    PASS  Comparison of the model with the block
+
+The abstract keeps 607 of 2,430 M6 tracks and 725 of 2,901 M7 tracks
+reserved, none of them obstructed.
+
+7. Not checked
 --------------
 
 No clean checkout of commit b87b6c8 itself was built. Its stages up to the
 ECO round have the same inputs as those of commit c902fe3 and were taken
 from run 22's build, and the flow repeats exactly at 8 threads (run 16
 repeated run 15), so such a build would give the same databases. The
-hand-off views of run 22 were not read as chip integration would
-(``scripts/read_views.sh``). The margin of 0.07 ps on setup leaves no room
+margin of 0.07 ps on setup leaves no room
 for a change of the flow's tools or settings.

@@ -61,12 +61,13 @@ check; the synthesis script, which keeps every register of the RTL, so that sign
 against the RTL; the outline of 181.332 x 151.200 um for 52% starting utilization, held by the floorplan check in
 CI; the clock structure with every clock gate a leaf driver, leaf clusters off the memories and leaf buffers beside
 their registers; scan chains reordered along the clock leaves; and the whole flow through `make signoff` from a
-clean checkout, ECO round included; the upper clock nets routed on M6 and M7 only, in a pass of their own, and
-kept there through the ECO round. Run 22's `make signoff` gives SIGNOFF PASS: setup and hold in both modes at every
+clean checkout, ECO round included. The upper clock nets are routed on M6 and M7 only, in a pass of their own, and
+the ECO round keeps them there. Run 22's `make signoff` gives SIGNOFF PASS: setup and hold in both modes at every
 corner on sign-off's parasitics, clock and signal slew, IR drop, routing, DRC with no marker outside the stock rules
 and a clean LVS. The scan flush (16 of 16 chains), the four-state reset check, the rule check (clock layers,
-reserved tracks, padding), the floorplan check and the cell check pass. The hand-off views, which make builds, were read as chip integration would, and every step passed
-(`runs/32_view_reading.rst`, on run 15's views).
+reserved tracks, padding), the floorplan check and the cell check pass. The hand-off views, which make builds, were
+read as chip integration would, and every step passed (`runs/22_clean_checkout.rst`, section 6, on run 22's
+views).
 
 Open, each listed with its figure in `signoff/pending`:
 
@@ -76,6 +77,8 @@ Open, each listed with its figure in `signoff/pending`:
 - Setup at SS is met by 0.07 ps on run 22. The ECO round's slew repair, which judges a net by its own estimate,
   put a buffer beside the driver of an 87-load decode net of the header queue and cost that path about 40 ps; the
   swap stage won it back (`runs/22_clean_checkout.rst`, section 3). The repair was not changed.
+- No clean checkout of commit b87b6c8 itself has been built. Run 22 took its stages up to the ECO round from a
+  clean checkout of commit c902fe3, whose inputs to those stages are the same.
 - The legalization after the repair at global routing was not changed. It cost run 15 (and the release) 48 ps of
   setup there, won back in the ECO round.
 - The placement picture colours most cells by their neighbours' unit, because flat synthesis leaves only
