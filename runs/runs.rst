@@ -64,6 +64,10 @@ Run    Stage       WNS place       TNS place    WNS route       Hold      Overfl
 22     reroute     --              --           -80.7 (ext.)    +2.5      --        0      --          22_clean_checkout
 22     swap        --              --           +0.1 (ext.)     +2.5      --        --     --          22_clean_checkout
 22     sign-off    --              --           +0.07 (ext.)    +2.5      --        0      8,980.0     22_clean_checkout
+23     groute      --              --           -17.5           -6.5      0         --     9,101.1     23_clean_checkout
+23     eco         --              --           -78.2 (ext.)    +2.5      --        1      --          23_clean_checkout
+23     reroute     --              --           -80.7 (ext.)    +2.5      --        0      --          23_clean_checkout
+23     sign-off    --              --           +0.07 (ext.)    +2.5      --        0      8,980.0     23_clean_checkout
 =====  ==========  ==============  ===========  ==============  ========  ========  =====  ==========  ====================
 
 Run 06 took run 04's placement through the thin clock-tree stage with
@@ -96,3 +100,6 @@ Run 22 is a clean checkout of commit c902fe3 built by ``make signoff``,
 whose first sign-off row has one router violation, followed in the same
 build folder by ``make signoff`` of commit b87b6c8, which added the
 reroute stage and rebuilt the stages from it on (rows from "reroute").
+Run 23 is a clean checkout of commit 894fba0 built by ``make signoff``,
+the first that holds the reroute stage from an empty build folder; every
+report and view equals run 22's.

@@ -9,21 +9,20 @@ payload table that the host writes. Network acks bump completion counters, which
 resend a header after a programmed delay. The block is built on the ASAP7 kit at 860 MHz, with fourteen SRAM
 macros, by the project's own Yosys and OpenROAD flow.
 
-![Placed block of runs 19 and 22: cells coloured by unit, clock tree in black](runs/19_placement.png)
+![Placed block of runs 19, 22 and 23: cells coloured by unit, clock tree in black](runs/19_placement.png)
 
-The figures below come from run 22 (`runs/22_clean_checkout.rst`): a clean checkout of commit c902fe3 built by
-`make signoff SIGNOFF_ARGS=--record` from an empty build folder, whose ECO round left one router violation, and
-then, in the same build folder, `make signoff SIGNOFF_ARGS=--record` of commit b87b6c8, which adds the reroute
-stage. make rebuilt only the stages from the reroute on, because the inputs of the earlier stages are the same in
-both commits, so a clean checkout of b87b6c8 builds the same databases. The figures cover every stage, the ECO
-round, the reroute and swap stages, fill, GDS, the hand-off views, one whole `signoff run` and the project's own
-checks. Timing is at SS (0.63 V, 100 C), TT and FF with 5% derates, the 10% memory derate and the clock
-uncertainties, on sign-off's extracted parasitics. Figures that include the memories rest on their typical-only
-view and are estimates. Release 1.0 (commit 0cc4389, tag release-1.0, run 16) is given for comparison. Run 22's
-`make signoff` gives SIGNOFF PASS, but the block is not signed off, because the project's own clock check still
-misses the core skew and the insertion delay.
+The figures below come from run 23 (`runs/23_clean_checkout.rst`): a clean checkout of commit 894fba0 built by
+`make signoff SIGNOFF_ARGS=--record` from an empty build folder at 8 threads. Every report and view of run 23 that
+was compared equals run 22's byte by byte (`runs/22_clean_checkout.rst`, the run that first took the reroute stage
+to sign-off), and its SPEF files and GDS differ from run 22's only in their dates. The figures cover every stage,
+the ECO round, the reroute and swap stages, fill, GDS, the hand-off views, one whole `signoff run` and the
+project's own checks. Timing is at SS (0.63 V, 100 C), TT and FF with 5% derates, the 10% memory derate and the
+clock uncertainties, on sign-off's extracted parasitics. Figures that include the memories rest on their
+typical-only view and are estimates. Release 1.0 (commit 0cc4389, tag release-1.0, run 16) is given for comparison.
+Run 23's `make signoff` gives SIGNOFF PASS, but the block is not signed off, because the project's own clock check
+still misses the core skew and the insertion delay.
 
-| Target | Specification | Run 22 (commits c902fe3 and b87b6c8) | Release 1.0 (run 16) | Where |
+| Target | Specification | Run 23 (commit 894fba0) | Release 1.0 (run 16) | Where |
 |---|---|---|---|---|
 | Core clock, func setup | 1162.8 ps at SS | met, +0.07 ps | met, +1.3 ps | sign-off |
 | Host clock and scan shift setup | 2000 ps, 10 ns | met | met | sign-off |
@@ -62,23 +61,23 @@ against the RTL; the outline of 181.332 x 151.200 um for 52% starting utilizatio
 CI; the clock structure with every clock gate a leaf driver, leaf clusters off the memories and leaf buffers beside
 their registers; scan chains reordered along the clock leaves; and the whole flow through `make signoff` from a
 clean checkout, ECO round included. The upper clock nets are routed on M6 and M7 only, in a pass of their own, and
-the ECO round keeps them there. Run 22's `make signoff` gives SIGNOFF PASS: setup and hold in both modes at every
-corner on sign-off's parasitics, clock and signal slew, IR drop, routing, DRC with no marker outside the stock rules
-and a clean LVS. The scan flush (16 of 16 chains), the four-state reset check, the rule check (clock layers,
-reserved tracks, padding), the floorplan check and the cell check pass. The hand-off views, which make builds, were
-read as chip integration would, and every step passed (`runs/22_clean_checkout.rst`, section 6, on run 22's
-views).
+the ECO round keeps them there. Run 23's `make signoff` from a clean checkout gives SIGNOFF PASS: setup and hold in
+both modes at every corner on sign-off's parasitics, clock and signal slew, IR drop, routing, DRC with no marker
+outside the stock rules and a clean LVS. The scan flush (16 of 16 chains), the four-state reset check, the rule
+check (clock layers, reserved tracks, padding), the floorplan check and the cell check pass. The hand-off views,
+which make builds, were read as chip integration would, and every step passed (`runs/23_clean_checkout.rst`,
+section 2, on run 23's views).
 
 Open, each listed with its figure in `signoff/pending`:
 
-- Clock skew and insertion delay (128.0 and 356.1 ps on run 22): a gated register is reached one clock gate
-  delay after a free one, and the tree has five or six levels. Three clock structures have missed
-  (`runs/14_clock_structure.rst`). The best skew is run 14's 105.7 ps, the best insertion delay run 22's.
-- Setup at SS is met by 0.07 ps on run 22. The ECO round's slew repair, which judges a net by its own estimate,
-  put a buffer beside the driver of an 87-load decode net of the header queue and cost that path about 40 ps; the
-  swap stage won it back (`runs/22_clean_checkout.rst`, section 3). The repair was not changed.
-- No clean checkout of commit b87b6c8 itself has been built. Run 22 took its stages up to the ECO round from a
-  clean checkout of commit c902fe3, whose inputs to those stages are the same.
+- Clock skew and insertion delay (128.0 and 356.1 ps on runs 22 and 23): a gated register is reached one clock
+  gate delay after a free one, and the tree has five or six levels. Three clock structures have missed
+  (`runs/14_clock_structure.rst`). The best skew is run 14's 105.7 ps, the best insertion delay run 22's. Probes
+  of the trunk on run 22's database showed that it cannot win the 6.1 ps of insertion delay, and that the
+  stages below the tree's root must (`runs/23_clean_checkout.rst`, section 3).
+- Setup at SS is met by 0.07 ps on runs 22 and 23. The ECO round's slew repair, which judges a net by its own
+  estimate, put a buffer beside the driver of an 87-load decode net of the header queue and cost that path about
+  40 ps; the swap stage won it back (`runs/22_clean_checkout.rst`, section 3). The repair was not changed.
 - The legalization after the repair at global routing was not changed. It cost run 15 (and the release) 48 ps of
   setup there, won back in the ECO round.
 - The placement picture colours most cells by their neighbours' unit, because flat synthesis leaves only
