@@ -492,28 +492,33 @@ RAMs.
 
 The core clock enters on the south edge at the west corner, where the NIC's clock spine ends, while most of its
 loads sit east. A trunk of large buffers runs on M6 and M7 from the port to a tree root at the centroid of the
-core-clock sinks, measured on the placed block, and the tree is built below it. The centroid of run 14 lies at
-(93.5, 72.8) um, 159.9 um from the port in Manhattan distance. The insertion delay is budgeted in Table 13 by the
-four parts that a gated register's clock passes, against the figures of run 14's routed block at SS with its
-extracted parasitics (runs/14_clock_structure.rst).
+core-clock sinks, measured on the placed block, and the tree is built below it. The centroid lies at (93.5, 72.8)
+um, 159.9 um from the port in Manhattan distance.
+
+Every register and memory clock pin is reached through exactly one leaf driver, which is its clock gate, or for a
+free register or a memory a buffer chosen to match a gate's delay. The tree builder balances the leaf drivers'
+inputs, so every sink passes the same number of cells: the two trunk buffers and the one that the tree builder
+adds half way along the trunk for its length, the root, three tree levels, a cluster buffer and a leaf driver. The insertion delay is budgeted in Table 13 by these parts at SS with extracted
+parasitics. Run 23 reached the root buffer's input at about 90 ps, and a tree level with its wire takes about
+30 ps.
 
 .. table:: Table 13. Core clock budget
 
-   ===========================================  ========  ==========================
-   Part                                         Budget    Run 14, median (latest)
-   ===========================================  ========  ==========================
-   Trunk, port to the root buffer's output      100 ps    97.4 ps
-   Tree, four levels of 37 ps, to leaf buffers  150 ps    163.9 ps (215.8 ps)
-   Leaf buffer and leaf net, to a gate          40 ps     40.0 ps
-   Clock gate and its cluster                   35 ps     33.5 ps
-   Insertion delay                              325 ps    334.8 ps (376.6 ps)
-   Insertion limit                              350 ps
-   Skew limit                                   80 ps     105.7 ps
-   ===========================================  ========  ==========================
+   ===============================================  ========
+   Part                                             Budget
+   ===============================================  ========
+   Trunk, port to the root buffer's input           95 ps
+   Root and three tree levels, to cluster buffers   120 ps
+   Cluster buffer and its net, to leaf drivers      40 ps
+   Leaf driver and its cluster, to the sink         45 ps
+   Insertion delay                                  300 ps
+   Insertion limit                                  350 ps
+   Skew                                             55 ps
+   Skew limit                                       80 ps
+   ===============================================  ========
 
-A free register skips the gate, so the skew is at least the gate's delay plus the spread of the tree's leaf
-buffers (64.2 ps on run 14), which is why run 14 misses the skew limit. The tree's five or six levels over the
-181 um core, one more than the budget's four, are why it misses the insertion limit.
+The skew budget is the spread of the leaf drivers' delays over clusters of 1 to 16 registers (about 20 ps), the
+spread of the cluster buffers' loads (about 20 ps) and the tree's own imbalance (about 15 ps).
 
 The trunk and the upper levels of the tree need SLVT buffers, and SLVT is held within 25% of all cells. The host
 clock enters on the west edge and feeds only the host band.
@@ -522,39 +527,45 @@ The clock stage builds the network in the order below.
 
 - The trunk is two SLVT BUFx16f buffers, one in the core beside the port and one at the sink centroid, which is
   the tree root. The wire between them runs on M6 and M7.
-- Every clock gate becomes a leaf driver. A gate's registers are cut into clusters of at most 20 registers in a
-  box of at most 24 um (width plus height) that overlaps no memory, by halving the box across its longer side,
+- Each memory gets a leaf buffer beside its clock pins, an SLVT BUFx6f for one pin and a BUFx10 for the register
+  file's two. A memory clock pin loads about 25 fF.
+- Every clock gate becomes a leaf driver. A gate's registers are cut into clusters of at most 16 registers in a
+  box of at most 20 um (width plus height) that overlaps no memory, by halving the box across its longer side,
   and the gate is cloned once for each further cluster, on the same enable, and placed at its cluster. Each copy
-  is an SLVT ICGx2, ICGx3 or ICGx4 by the size of its cluster. A cluster of 20 registers loads its gate with about
-  22 fF of pins and wire.
-- While the tree builder runs, each gate's clock pin is replaced by a stand-in flop at the gate, so that the tree
-  builder places the gates in its register clusters and balances them with the free registers. Afterwards each
-  gate takes its stand-in's place on a leaf net. A gated register is then reached one gate delay after a free
-  one, and no gate drives a tree of its own.
-- The tree builder builds one tree from the root and one from the host_clk port, with sink clusters of the same
-  size and span as the gates', from SLVT BUFx12f and BUFx16f buffers.
-- Each memory gets an SLVT BUFx12f beside its pins, driven from the net above the nearest leaf buffer of the
-  free-running tree. A memory clock pin loads 25 fF, about as much as a leaf cluster.
-- A leaf net of either clock that is still wider than a leaf cluster, or reaches across a memory, is cut into
-  clusters in the same way, and each cluster but the one nearest the leaf buffer gets a copy of that buffer,
-  driven from the same net, so the level count does not change. The host tree has too few registers for the tree
-  builder's sink clustering, and on run 14 one of its leaf buffers reached event FIFO registers 31 um away, with
-  139 ps of clock slew at TT.
+  is an SLVT ICGx2, ICGx3 or ICGx4 for up to 5, 10 or 16 registers. A cluster of 16 registers loads its gate
+  with about 18 fF of pins and wire.
+- The free registers are cut into clusters in the same way, and each cluster gets a leaf buffer, an SLVT BUFx2,
+  BUFx3 or BUFx4f by the same counts. Each of these buffers is within 5 ps of the gate of the same strength at
+  SS and TT from 5 to 40 fF, so a free register arrives with the gated ones.
+- While the tree builder runs, each leaf driver's clock input is replaced by a stand-in flop at the driver. The
+  builder clusters the stand-ins in groups of at most 15 within 20 um, each under an SLVT BUFx16f, and builds an
+  H-tree from BUFx12f and BUFx16f above them, one tree from the root and one from the host_clk port. Afterwards
+  each driver takes its stand-in's place.
+- A leaf driver that the builder hung on a branch net, above the cluster buffers, is moved to the nearest net of
+  the last level. On run 23 the core reset synchronizer's first stage hung on a fifth-level net and was clocked
+  128 ps before the latest register.
+- A host_clk leaf net that is still wider than a leaf cluster, or reaches across a memory, is cut into clusters
+  in the same way, and each cluster but the one nearest the leaf buffer gets a copy of that buffer, driven from
+  the same net, so the level count does not change. A leaf buffer with a memory between it and its nearest
+  cluster is moved to that cluster.
 - A memory is a wall for the leaf wires, since M1 to M4 are blocked over it and M6 is kept for the upper clock
   nets and the reserved tracks. On run 15 one gate copy drove registers on both sides of the rank memory column,
-  and another on both sides of a list memory. The router took 104 and 86 um of wire round the memories for spans
-  of about 20 um, which gave 106.8 and 77.3 ps of clock slew at TT. This is why no cluster overlaps a memory.
-  For the same reason a leaf buffer with a memory between it and its nearest cluster is moved to that cluster,
-  since the net above it may cross the memory on M6 and M7. On run 17 two host_clk leaf buffers stood west of the
-  even list memory with their registers east of it, at up to 105.8 ps of clock slew at TT.
-- Every core_clk net above the leaves, including the trunk, is marked as a clock net. Before detailed routing its
-  guides are held to M6 and M7 apart from one tile at each pin, and these nets are routed first and alone, so
-  that no signal net has taken their tracks. During that pass M2 to M5 are closed by obstructions except within
-  0.4 um of the nets' pins, because the detailed router takes guides as a preference only.
+  and the router took 104 um of wire round the memory for a span of about 20 um, which gave 106.8 ps of clock slew
+  at TT. This is why no cluster overlaps a memory.
+- Every core_clk net above the leaves, including the trunk and the nets that feed only leaf buffers, is marked
+  as a clock net. Before detailed routing its guides are held to M6 and M7 apart from one tile at each pin, and
+  these nets are routed first and alone, so that no signal net has taken their tracks. During that pass M2 to M5
+  are closed by obstructions except within 0.4 um of the nets' pins, because the detailed router takes guides as
+  a preference only.
 
-Hanging the gates one level higher, beside the leaf buffers, was tried on the earlier RTL's placement and loaded
-the nets above the leaves, which doubled the spread of the free registers' arrivals. The structure and its
-measured figures are recorded in runs/14_clock_structure.rst.
+The tree builder's other options stay at their defaults, and the reasons are given in the clock stage script.
+A wider wire on the two trunk nets alone was not applied. Each has about 1.1 kohm and 9 fF extracted (run 23),
+which gives about 8 ps of wire delay with its load, so halving the resistance would gain at most about 8 ps in
+all, against a margin of the order of 50 ps in Table 13.
+
+Until run 23 the gates were leaf drivers but the free registers hung directly on the tree's leaf buffers, so a
+gated register arrived one gate delay after a free one, and the tree had five or six levels below the root. Those
+structures and their figures are recorded in runs/14_clock_structure.rst and runs/23_clean_checkout.rst.
 
 6.6  Manufacturability rules
 ----------------------------

@@ -22,6 +22,10 @@ set limits {
 }
 set shown 3
 
+# The earliest sinks of each clock with a limit are listed with their net and
+# the number of cells (buffers and clock gates) between the port and the sink
+set listed 50
+
 # =============================================================================
 # Reporting
 # =============================================================================
@@ -238,7 +242,7 @@ if {[catch {
                 lappend unclocked [get_full_name $pin]
                 continue
             }
-            lappend arrivals [list $arrival [get_full_name $pin] $kind]
+            lappend arrivals [list $arrival [get_full_name $pin] $kind $pin]
             lappend early [get_property $pin arrival_min_rise]
             dict incr kinds $kind
         }
@@ -278,6 +282,32 @@ if {[catch {
         }
         foreach entry [lreverse [lrange $arrivals end-[expr {$shown - 1}] end]] {
             detail [format "latest   %7.1f ps  %s" {*}[lrange $entry 0 1]]
+        }
+        if {[dict exists $limit skew]} {
+            detail [format "earliest %d sinks: arrival (ps), cells from the port, net" $listed]
+            foreach entry [lrange $arrivals 0 [expr {$listed - 1}]] {
+                lassign $entry arrival name kind pin
+                set iterm [sta::sta_to_db_pin $pin]
+                if {$iterm eq "NULL" || [$iterm getNet] eq "NULL"} {
+                    give_up "$clock_name: cannot find the net of sink $name"
+                }
+                set net [$iterm getNet]
+                set depth 0
+                set cell_net $net
+                while {[llength [$cell_net getBTerms]] == 0} {
+                    set driver [$cell_net getFirstOutput]
+                    if {$driver eq "NULL" || [incr depth] > 64} {
+                        give_up "$clock_name: cannot trace sink $name to its port"
+                    }
+                    set cell [$driver getInst]
+                    set input [$cell findITerm [expr {[string match ICG* [[$cell getMaster] getName]] ? "CLK" : "A"}]]
+                    if {$input eq "NULL" || [$input getNet] eq "NULL"} {
+                        give_up "$clock_name: [$cell getName] on the path to $name has no clock input"
+                    }
+                    set cell_net [$input getNet]
+                }
+                detail [format "  %7.1f %3d  %s" $arrival $depth [$net getName]]
+            }
         }
     }
 

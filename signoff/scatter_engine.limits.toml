@@ -85,3 +85,9 @@ min    = 1.98
 [[goal]]
 figure = "bench_first_header_cycles"
 max    = 20
+
+# Frozen outline: 181.332 x 151.200 um core for 52% starting utilization of the
+# frozen synthesis, inside a die of 185.652 x 155.520 um
+[[goal]]
+figure = "die_area_um2"
+max    = 28873.0

@@ -30,14 +30,22 @@ foreach inst $trunk_insts {
 # No non-default rule: the upper nets already keep to M6 and M7, which have
 # lost a quarter of their tracks, and double spacing there stalled the global
 # router.
-# Trees only from the clock roots, since each clock gate drives its own
-# cluster. Leaf clusters take the clock gates' size and span.
+# Trees only from the clock roots, whose sinks are the leaf drivers'
+# stand-ins. The other options stay at their defaults, each for a reason:
+# -balance_levels evens out clock gates and inverters inside the tree, and
+# the builder sees none; -sink_clustering_levels adds clustering levels above
+# the first, and the H-tree above one level of cluster buffers already gives
+# every leaf driver the same depth; -distance_between_buffers fixes the
+# buffer spacing, where the characterised segments give fewer levels; and
+# -num_static_layers fixes the top levels' split, where the sinks lie mostly
+# east of the root and the adaptive split follows them.
 set_wire_rc -clock -layers $trunk_layers
 clock_tree_synthesis -buf_list $tree_buffers -root_buf [lindex $tree_buffers end] \
-    -clk_nets $clock_roots -sink_clustering_enable -sink_clustering_size $leaf_size \
-    -sink_clustering_max_diameter [expr {round($leaf_span)}] -repair_clock_nets -apply_ndr none
-hang_gate_clocks
-hang_memory_clocks
+    -clk_nets $clock_roots -sink_clustering_enable -sink_clustering_size $tree_size \
+    -sink_clustering_max_diameter [expr {round($tree_span)}] -repair_clock_nets -apply_ndr none
+hang_leaf_drivers
+level_leaf_drivers
+report_leaf_levels
 split_leaf_nets
 mark_upper_clock_nets
 source [file dirname [info script]]/scan_restitch.tcl

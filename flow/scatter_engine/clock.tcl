@@ -1,6 +1,6 @@
 # =============================================================================
 # clock.tcl
-# core_clk trunk, memory clock pins, upper clock nets
+# core_clk trunk, leaf drivers, upper clock nets
 # =============================================================================
 # Sourced by the clock tree stage with the placed database and the functional
 # constraints loaded. The first part builds the trunk before the tree builder
@@ -107,7 +107,10 @@ set root_net $driven_net
 # =============================================================================
 # The tree builder would put the memories on a tree of their own, clocked
 # well before the registers. Their clock pins are taken off the root here and
-# hung on the nearest leaf net of the register tree once it is built.
+# each memory gets a leaf driver of its own beside its pins, like a clock gate
+# at its registers. A memory clock pin loads about 25 fF, and the buffer is
+# chosen so that its delay at one or two pins comes within a few ps of an
+# ICGx4 at a full register cluster (about 42 ps at SS).
 set memory_clock_pins {}
 foreach inst [macro_insts] {
     foreach iterm [$inst getITerms] {
@@ -117,6 +120,46 @@ foreach inst [macro_insts] {
     }
 }
 puts "clock: [llength $memory_clock_pins] memory clock pins taken off the root"
+
+set memory_buffers {1 BUFx6f_ASAP7_75t_SL 2 BUFx10_ASAP7_75t_SL}
+set leaf_drivers {}
+
+set by_memory [dict create]
+foreach iterm $memory_clock_pins {
+    dict lappend by_memory [[$iterm getInst] getName] $iterm
+}
+set count 0
+dict for {name iterms} $by_memory {
+    set master [[ord::get_db] findMaster [dict get $memory_buffers [expr {min([llength $iterms], 2)}]]]
+    set px 0
+    set py 0
+    foreach iterm $iterms {
+        lassign [$iterm getAvgXY] ok x y
+        incr px $x
+        incr py $y
+    }
+    set px [expr {$px / [llength $iterms]}]
+    set py [expr {$py / [llength $iterms]}]
+
+    # Beside the pins, outside the memory on its pin edge
+    set box [[[lindex $iterms 0] getInst] getBBox]
+    set side [expr {abs($px - [$box xMin]) < abs($px - [$box xMax]) ? -1 : 1}]
+    set bx [expr {$side < 0 ? [$box xMin] - 3 * [$master getWidth] : [$box xMax] + [$master getWidth]}]
+    set buffer [odb::dbInst_create $trunk_block $master clock_memory_$count]
+    $buffer setOrient R0
+    $buffer setLocation $bx $py
+    $buffer setPlacementStatus PLACED
+    [$buffer findITerm A] connect $root_net
+    set net [odb::dbNet_create $trunk_block clock_memory_net_$count]
+    $net setSigType CLOCK
+    [$buffer findITerm Y] connect $net
+    foreach iterm $iterms {
+        $iterm connect $net
+    }
+    lappend leaf_drivers [list $buffer A]
+    incr count
+}
+puts "clock: $count memory leaf buffers beside their clock pins"
 
 # =============================================================================
 # Clock gates at their registers
@@ -128,21 +171,22 @@ puts "clock: [llength $memory_clock_pins] memory clock pins taken off the root"
 # cluster. The clusters come from halving the registers' box across its
 # longer side until each part fits.
 #
-# The tree builder would put the gates on a tree of their own, as it does
-# memories, so while it runs each gate's clock pin is replaced by a stand-in
-# flop at the gate. The tree then balances the gates with the free
-# registers, and each gate takes its stand-in's place on a leaf net. A gated
-# register is reached one gate delay (about 35 ps at SS) after a free one.
-# Hanging the gates one level higher, beside the leaf buffers, loaded the
-# nets above the leaves and doubled the spread of the free registers.
+# A cluster holds at most 16 registers in a box of 20 um (width plus height),
+# which loads an ICGx4 with about 10 fF of clock pins and 8 fF of wire, or
+# about 45 ps at SS and 40 ps of slew at TT. With 20 registers in 24 um, as
+# on runs 14 to 23, the full clusters' gates came about 10 ps later in the
+# tree stage's estimate and the spread of arrivals was 74 ps against 55 ps.
 #
-# A cluster of 20 registers in a box of 24 um (width plus height) loads a
-# gate with about 12 fF of clock pins and 10 fF of wire. ICGx4 drives that
-# with about 25 ps of slew at TT, under half of the 60 ps limit, and the
-# smaller gates take proportionally smaller clusters.
-set leaf_size     20
-set leaf_span     24.0
-set gate_masters  {6 ICGx2_ASAP7_75t_SL 12 ICGx3_ASAP7_75t_SL 20 ICGx4_ASAP7_75t_SL}
+# The tree builder then clusters the leaf drivers' stand-ins in groups of at
+# most 15 within 20 um, which gives it about 120 clusters and three levels
+# below the root on this core. Groups of 20 within 24 um gave the same number
+# of levels with up to 40 fF on a cluster buffer, and groups of 30 within
+# 40 um one level fewer but 100 ps of spread.
+set leaf_size     16
+set leaf_span     20.0
+set tree_size     15
+set tree_span     20.0
+set gate_masters  {5 ICGx2_ASAP7_75t_SL 10 ICGx3_ASAP7_75t_SL 16 ICGx4_ASAP7_75t_SL}
 
 # A cluster must not reach across a memory either. On run 15 three gate
 # copies drove registers on both sides of the rank memory column or of a list
@@ -248,31 +292,98 @@ foreach inst [$trunk_block getInsts] {
 }
 puts "clock: [llength $gate_insts] clock gates at their registers, $gate_clones of them clones"
 
-set gate_roots [dict create]
+foreach gate $gate_insts {
+    lappend leaf_drivers [list $gate CLK]
+}
+
+# =============================================================================
+# Free registers
+# =============================================================================
+# Registers without a clock gate get a leaf buffer of their own in the same
+# way, from clusters of the same size and span, so that every register is
+# reached through exactly one leaf driver. Each buffer is the one whose delay
+# matches the gate that a cluster of its size would get (BUFx2 against ICGx2
+# and so on, within 5 ps at SS and TT from 5 to 40 fF).
+set free_buffers {5 BUFx2_ASAP7_75t_SL 10 BUFx3_ASAP7_75t_SL 16 BUFx4f_ASAP7_75t_SL}
+
+set sinks {}
+foreach iterm [$root_net getITerms] {
+    if {[$iterm isOutputSignal]} continue
+    set master [[$iterm getInst] getMaster]
+    if {[$master isBlock] || [regexp {^(BUF|ICG)} [$master getName]]} continue
+    lassign [$iterm getAvgXY] ok x y
+    lappend sinks [list $iterm $x $y]
+}
+set number 0
+foreach cluster [leaf_clusters $sinks] {
+    set cx 0
+    set cy 0
+    foreach sink $cluster {
+        incr cx [lindex $sink 1]
+        incr cy [lindex $sink 2]
+    }
+    set cx [expr {$cx / [llength $cluster]}]
+    set cy [expr {$cy / [llength $cluster]}]
+    set name [lindex $free_buffers end]
+    foreach {limit candidate} $free_buffers {
+        if {[llength $cluster] <= $limit} {
+            set name $candidate
+            break
+        }
+    }
+    set master [[ord::get_db] findMaster $name]
+    set buffer [odb::dbInst_create $trunk_block $master clock_leaf_$number]
+    $buffer setOrient R0
+    $buffer setLocation [expr {$cx - [$master getWidth] / 2}] $cy
+    $buffer setPlacementStatus PLACED
+    [$buffer findITerm A] connect $root_net
+    set net [odb::dbNet_create $trunk_block clock_leaf_net_$number]
+    $net setSigType CLOCK
+    [$buffer findITerm Y] connect $net
+    foreach sink $cluster {
+        set iterm [lindex $sink 0]
+        $iterm disconnect
+        $iterm connect $net
+    }
+    lappend leaf_drivers [list $buffer A]
+    incr number
+}
+puts "clock: [llength $sinks] free registers on $number leaf buffers"
+
+# =============================================================================
+# Stand-ins
+# =============================================================================
+# The tree builder would put the gates and buffers below the root on trees
+# of their own, so while it runs each leaf driver's clock input is replaced
+# by a stand-in flop at the driver. The tree then balances the leaf drivers'
+# inputs, and each driver takes its stand-in's place after the tree.
 set stand_ins [dict create]
 set stand_in_master [[ord::get_db] findMaster DFFHQNx1_ASAP7_75t_SL]
-foreach gate $gate_insts {
-    set clock [$gate findITerm CLK]
-    set net [$clock getNet]
-    dict lappend gate_roots [$net getName] $gate
-    $clock disconnect
-    set stand_in [odb::dbInst_create $trunk_block $stand_in_master [$gate getName]_stand_in]
-    $stand_in setLocation {*}[$gate getLocation]
+set clock_roots {}
+foreach driver $leaf_drivers {
+    lassign $driver inst pin
+    set input [$inst findITerm $pin]
+    set net [$input getNet]
+    if {[$net getName] ni $clock_roots} {
+        lappend clock_roots [$net getName]
+    }
+    $input disconnect
+    set stand_in [odb::dbInst_create $trunk_block $stand_in_master [$inst getName]_stand_in]
+    $stand_in setLocation {*}[$inst getLocation]
     $stand_in setPlacementStatus PLACED
     [$stand_in findITerm CLK] connect $net
-    dict set stand_ins $gate $stand_in
+    dict set stand_ins $inst [list $stand_in $pin]
 }
-set clock_roots [dict keys $gate_roots]
 if {[$root_net getName] ni $clock_roots} {
     lappend clock_roots [$root_net getName]
 }
+puts "clock: [dict size $stand_ins] leaf drivers behind stand-ins, tree roots [join $clock_roots {, }]"
 
 # =============================================================================
 # After the tree
 # =============================================================================
 # A leaf net is one that reaches a register clock pin. Nets below the root
-# are traced through the tree's buffers only, never through a clock gate,
-# because a memory on the free-running clock must stay off gated branches.
+# are traced through buffers only, never through a clock gate.
 proc clock_leaf_nets {net} {
     set leaves {}
     set queue [list $net]
@@ -299,96 +410,15 @@ proc clock_leaf_nets {net} {
     return $leaves
 }
 
-# Each memory gets a buffer of its own beside its clock pins, driven from the
-# net above the nearest leaf buffer. A memory clock pin loads 25 fF, as much
-# as a whole leaf cluster, and hung on a leaf net it would slow that leaf.
-set memory_buffer BUFx12f_ASAP7_75t_SL
-
-proc hang_memory_clocks {} {
-    global memory_clock_pins root_net memory_buffer
-    set block [ord::get_db_block]
-    set drivers [leaf_drivers $root_net]
-
-    set by_memory [dict create]
-    foreach iterm $memory_clock_pins {
-        dict lappend by_memory [[$iterm getInst] getName] $iterm
-    }
-    set master [[ord::get_db] findMaster $memory_buffer]
-    set count 0
-    dict for {name iterms} $by_memory {
-        set px 0
-        set py 0
-        foreach iterm $iterms {
-            lassign [$iterm getAvgXY] ok x y
-            incr px $x
-            incr py $y
-        }
-        set px [expr {$px / [llength $iterms]}]
-        set py [expr {$py / [llength $iterms]}]
-
-        lassign [nearest_driver $drivers $px $py] best best_distance
-
-        # Beside the pins, outside the memory on its pin edge
-        set box [[[lindex $iterms 0] getInst] getBBox]
-        set side [expr {abs($px - [$box xMin]) < abs($px - [$box xMax]) ? -1 : 1}]
-        set bx [expr {$side < 0 ? [$box xMin] - 3 * [$master getWidth] : [$box xMax] + [$master getWidth]}]
-        set buffer [odb::dbInst_create $block $master clock_memory_$count]
-        $buffer setOrient R0
-        $buffer setLocation $bx $py
-        $buffer setPlacementStatus PLACED
-        set net [odb::dbNet_create $block clock_memory_net_$count]
-        $net setSigType CLOCK
-        [$buffer findITerm A] connect $best
-        [$buffer findITerm Y] connect $net
-        foreach iterm $iterms {
-            $iterm connect $net
-        }
-        puts [format "clock: %s on %s through %s, %.1f um from the leaf buffer" $name [$best getName] \
-            [$buffer getName] [microns $best_distance]]
-        incr count
-    }
-}
-
-# Leaf buffers, as their input nets and places
-proc leaf_drivers {net} {
-    set drivers {}
-    foreach leaf [clock_leaf_nets $net] {
-        foreach iterm [$leaf getITerms] {
-            if {![$iterm isOutputSignal]} continue
-            set input [[$iterm getInst] findITerm A]
-            if {$input eq "NULL" || [$input getNet] eq "NULL"} continue
-            lassign [$iterm getAvgXY] ok x y
-            lappend drivers [list [$input getNet] $x $y]
-        }
-    }
-    if {[llength $drivers] == 0} {
-        error "clock: no leaf buffer below [$net getName]"
-    }
-    return $drivers
-}
-
-proc nearest_driver {drivers x y} {
-    set best ""
-    set best_distance ""
-    foreach driver $drivers {
-        lassign $driver net dx dy
-        set distance [expr {abs($dx - $x) + abs($dy - $y)}]
-        if {$best eq "" || $distance < $best_distance} {
-            set best $net
-            set best_distance $distance
-        }
-    }
-    return [list $best $best_distance]
-}
-
-proc hang_gate_clocks {} {
+proc hang_leaf_drivers {} {
     global stand_ins
-    dict for {gate stand_in} $stand_ins {
+    dict for {inst entry} $stand_ins {
+        lassign $entry stand_in pin
         set net [[$stand_in findITerm CLK] getNet]
         odb::dbInst_destroy $stand_in
-        [$gate findITerm CLK] connect $net
+        [$inst findITerm $pin] connect $net
     }
-    puts "clock: [dict size $stand_ins] clock gates in place of their stand-ins"
+    puts "clock: [dict size $stand_ins] leaf drivers in place of their stand-ins"
 }
 
 # The global router holds nets marked as clocks that reach no register clock
@@ -531,4 +561,83 @@ proc split_leaf_nets {} {
         }
     }
     puts "clock: $split leaf nets split, $copies leaf buffers added, $moved moved to their registers"
+}
+
+# Tree levels above each leaf driver, counted in buffers from the root
+proc leaf_driver_levels {} {
+    global stand_ins root_net
+    set levels {}
+    dict for {inst entry} $stand_ins {
+        set input [$inst findITerm [lindex $entry 1]]
+        set net [$input getNet]
+        set depth 0
+        while {$net ne "NULL" && $net ne $root_net} {
+            set driver [$net getFirstOutput]
+            if {$driver eq "NULL"} break
+            incr depth
+            set net [[[$driver getInst] findITerm A] getNet]
+        }
+        if {$net ne $root_net} continue
+        lappend levels [list $input $depth]
+    }
+    return $levels
+}
+
+proc report_leaf_levels {} {
+    set counts [dict create]
+    foreach entry [leaf_driver_levels] {
+        dict incr counts [lindex $entry 1]
+    }
+    foreach depth [lsort -integer [dict keys $counts]] {
+        puts [format "clock: %4d leaf drivers %d buffers below the root" [dict get $counts $depth] $depth]
+    }
+}
+
+# The tree builder hangs a sink that it cannot cluster on the nearest branch
+# of the tree, so its leaf driver is reached one or more levels early (on run
+# 23, the core reset synchronizer's first stage, 128 ps before the latest
+# register). A core_clk leaf driver whose input net also feeds tree buffers
+# moves to the nearest net that feeds leaf drivers alone. The tree builder's
+# dummy loads, which drive nothing, do not count as tree buffers.
+proc level_leaf_drivers {} {
+    global stand_ins
+    set last_nets [dict create]
+    set early {}
+    foreach level [leaf_driver_levels] {
+        set input [lindex $level 0]
+        set net [$input getNet]
+        set branch 0
+        foreach iterm [$net getITerms] {
+            set inst [$iterm getInst]
+            if {![$iterm isInputSignal] || [dict exists $stand_ins $inst]} continue
+            set output [$inst findITerm Y]
+            if {$output ne "NULL" && [$output getNet] ne "NULL" && [llength [[$output getNet] getITerms]] > 1} {
+                set branch 1
+            }
+        }
+        if {$branch} {
+            lappend early $input
+        } elseif {![dict exists $last_nets $net]} {
+            lassign [[$net getFirstOutput] getAvgXY] ok x y
+            dict set last_nets $net [list $x $y]
+        }
+    }
+    foreach input $early {
+        lassign [$input getAvgXY] ok px py
+        set best ""
+        set best_distance 0
+        dict for {net place} $last_nets {
+            lassign $place x y
+            set distance [expr {abs($x - $px) + abs($y - $py)}]
+            if {$best eq "" || $distance < $best_distance} {
+                set best $net
+                set best_distance $distance
+            }
+        }
+        puts [format "clock: %s moved from %s to %s, %.1f um away" [[$input getInst] getName] \
+            [[$input getNet] getName] [$best getName] [microns $best_distance]]
+        $input disconnect
+        $input connect $best
+    }
+    puts "clock: [llength $early] leaf drivers moved from tree branches to the last level"
 }

@@ -70,11 +70,13 @@ section 2, on run 23's views).
 
 Open, each listed with its figure in `signoff/pending`:
 
-- Clock skew and insertion delay (128.0 and 356.1 ps on runs 22 and 23): a gated register is reached one clock
-  gate delay after a free one, and the tree has five or six levels. Three clock structures have missed
-  (`runs/14_clock_structure.rst`). The best skew is run 14's 105.7 ps, the best insertion delay run 22's. Probes
-  of the trunk on run 22's database showed that it cannot win the 6.1 ps of insertion delay, and that the
-  stages below the tree's root must (`runs/23_clean_checkout.rst`, section 3).
+- Clock skew and insertion delay (128.0 and 356.1 ps on runs 22 and 23): a gated register was reached one clock
+  gate delay after a free one, and the tree had five or six levels. After run 23 the clock structure was changed
+  so that every register and memory is reached through exactly one leaf driver placed by the clock script, below
+  three tree levels (`runs/24_leaf_drivers.rst`). On the clock stage's placement estimate the spread fell from
+  132.1 to 55.4 ps and the insertion delay from 422.1 to 353.8 ps, and global routing ended without overflow at
+  -1.7 ps of setup and -2.4 ps of hold before detailed routing. Its routed figures come from the release run of
+  this commit.
 - Setup at SS is met by 0.07 ps on runs 22 and 23. The ECO round's slew repair, which judges a net by its own
   estimate, put a buffer beside the driver of an 87-load decode net of the header queue and cost that path about
   40 ps; the swap stage won it back (`runs/22_clean_checkout.rst`, section 3). The repair was not changed.
