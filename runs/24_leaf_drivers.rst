@@ -11,6 +11,11 @@ reached through a leaf buffer and its gate, and a free register through the leaf
 arrived about one gate delay apart. Below the trunk the latest path passed five tree levels, a leaf buffer of
 57.1 ps with 14 loads and a gate of 42.7 ps.
 
+The clock check's new list of the earliest 50 sinks, run on run 23's final database with its sign-off SPEF,
+shows the cause of the spread. The first sink, at 228.1 ps, lies eight cells from the port on the fifth-level
+net clknet_5_6. The other 49, from 239.2 ps, are free registers nine cells from the port on six leaf nets of
+the tree (20 of them on clknet_leaf_9). A gated register lies ten cells from the port.
+
 2. Structure
 ------------
 

@@ -68,6 +68,8 @@ Run    Stage       WNS place       TNS place    WNS route       Hold      Overfl
 23     eco         --              --           -78.2 (ext.)    +2.5      --        1      --          23_clean_checkout
 23     reroute     --              --           -80.7 (ext.)    +2.5      --        0      --          23_clean_checkout
 23     sign-off    --              --           +0.07 (ext.)    +2.5      --        0      8,980.0     23_clean_checkout
+24     cts         +3.6            0            --              0.0       --        --     9,080.8     24_leaf_drivers
+24     groute      --              --           -1.7            -2.4      0         --     9,192.6     24_leaf_drivers
 =====  ==========  ==============  ===========  ==============  ========  ========  =====  ==========  ====================
 
 Run 06 took run 04's placement through the thin clock-tree stage with
@@ -103,3 +105,6 @@ reroute stage and rebuilt the stages from it on (rows from "reroute").
 Run 23 is a clean checkout of commit 894fba0 built by ``make signoff``,
 the first that holds the reroute stage from an empty build folder; every
 report and view equals run 22's.
+Run 24 is ``make groute`` of the clock structure with one leaf driver per
+sink (commit a84461d) from run 23's placed database, judged before detailed
+routing; its clock-stage slack is after the stage's repairs.
