@@ -84,8 +84,16 @@ dict for {net_name pins} $eco_slew_loads {
     puts [format "eco: %s buffers %d loads over the slew limit at (%.1f, %.1f)" $net_name [llength $pins] $x $y]
 }
 
-# Setup repair would take them out again, since it judges the nets by its
-# own estimate
+# =============================================================================
+# Slew, hold and setup
+# =============================================================================
+repair_design -slew_margin $repair_slew_margin -cap_margin $repair_cap_margin -match_cell_footprint
+
+# Setup repair would take the slew buffers out again, since it judges the
+# nets by its own estimate. They are held only from here on, because
+# repair_design stops with an error (RSZ-3006) on a net whose load it cannot
+# buffer past: on run 24 the buffer at a rank memory's data pin, the net's
+# only load.
 set eco_slew_buffers {}
 foreach inst [$eco_block getInsts] {
     if {[string match eco_slew* [$inst getName]]} {
@@ -94,11 +102,6 @@ foreach inst [$eco_block getInsts] {
     }
 }
 puts "eco: [llength $eco_slew_buffers] buffers on nets over the slew limit on the extracted wires"
-
-# =============================================================================
-# Slew, hold and setup
-# =============================================================================
-repair_design -slew_margin $repair_slew_margin -cap_margin $repair_cap_margin -match_cell_footprint
 repair_timing -hold -hold_margin $eco_hold_margin -max_buffer_percent 10 \
     -max_utilization $repair_max_utilization
 read_checked_sdc shift
