@@ -129,7 +129,21 @@ stage are the enables of the gate copies, which number 914 against 706 and lengt
 at global routing leaves 15 against 26. On these figures the structure was taken to detailed routing in the
 release run (run 25).
 
-5. Not checked
+5. ECO round
+------------
+
+The build folder of run 24 was then taken on by ``nice make views``. Its ECO round stopped in repair_design::
+
+    eco: gen_rank\[0\].u_rank_ram.write_data\[32\] buffers 1 loads over the slew limit at (91.5, 62.5)
+    [WARNING ODB-1211] InsertBufferBeforeLoads: Load pin 'eco_slew20871/A' is dont_touch. Cannot insert a buffer.
+    [ERROR RSZ-3006] Failed to insert buffer before loads for net gen_rank\[0\].u_rank_ram.write_data\[32\]
+
+The round's own slew step had put a buffer at the rank memory's data pin, the net's only load, and held it
+against change before repair_design ran, so repair_design could not buffer the wire in front of it. The
+buffers are now held only after repair_design, before the hold and setup repairs that would take them out
+(commit 36ea3e4). With that change the round passed repair_design and its repairs on the same database.
+
+6. Not checked
 --------------
 
 The trials were judged on the placement estimate only. The wider trunk rule was not tried, for the reason given

@@ -47,9 +47,11 @@ foreach line [split [read $report] "\n"] {
 close $report
 puts "reroute: [llength $boxes] router violations in $::env(FLOW_DRC)"
 
+# The stage runs as openroad's main script, where return is an error (run 25,
+# the first ECO round to end without a violation)
 if {[llength $boxes] == 0} {
     write_db $out/$design.odb
-    return
+    exit 0
 }
 
 # =============================================================================
