@@ -517,6 +517,10 @@ parasitics. Run 23 reached the root buffer's input at about 90 ps, and a tree le
    Skew limit                                       80 ps
    ===============================================  ========
 
+On run 25 at SS with sign-off's parasitics the median sink was reached at 284.0 ps and the latest at 338.0 ps,
+with 79.9 ps of skew. The median path keeps within 16 ps of each part of the budget, and the latest sinks lie
+behind one late branch of the tree (runs/25_clean_checkout.rst, section 3).
+
 The skew budget is the spread of the leaf drivers' delays over clusters of 1 to 16 registers (about 20 ps), the
 spread of the cluster buffers' loads (about 20 ps) and the tree's own imbalance (about 15 ps).
 

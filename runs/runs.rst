@@ -70,6 +70,10 @@ Run    Stage       WNS place       TNS place    WNS route       Hold      Overfl
 23     sign-off    --              --           +0.07 (ext.)    +2.5      --        0      8,980.0     23_clean_checkout
 24     cts         +3.6            0            --              0.0       --        --     9,080.8     24_leaf_drivers
 24     groute      --              --           -1.7            -2.4      0         --     9,192.6     24_leaf_drivers
+25     groute      --              --           -1.7            -2.4      0         --     9,192.6     25_clean_checkout
+25     route       --              --           -9.2 (ext.)     -2.8      --        0      --          25_clean_checkout
+25     swap        --              --           +0.4 (ext.)     +4.1      --        --     --          25_clean_checkout
+25     sign-off    --              --           +0.44 (ext.)    +4.1      --        0      9,069.5     25_clean_checkout
 =====  ==========  ==============  ===========  ==============  ========  ========  =====  ==========  ====================
 
 Run 06 took run 04's placement through the thin clock-tree stage with
@@ -108,3 +112,6 @@ report and view equals run 22's.
 Run 24 is ``make groute`` of the clock structure with one leaf driver per
 sink (commit a84461d) from run 23's placed database, judged before detailed
 routing; its clock-stage slack is after the stage's repairs.
+Run 25 is a clean checkout of commit a84461d built by ``make signoff``, with
+the ECO and reroute fixes of commits 36ea3e4 and a45924c brought in before
+the stages that had stopped; its sign-off row recorded ``runs/signoff.csv``.

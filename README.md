@@ -9,42 +9,43 @@ payload table that the host writes. Network acks bump completion counters, which
 resend a header after a programmed delay. The block is built on the ASAP7 kit at 860 MHz, with fourteen SRAM
 macros, by the project's own Yosys and OpenROAD flow.
 
-![Placed block of runs 19, 22 and 23: cells coloured by unit, clock tree in black](runs/19_placement.png)
+![Placed block of run 25: cells coloured by unit, clock tree in black](runs/25_placement.png)
 
-The figures below come from run 23 (`runs/23_clean_checkout.rst`): a clean checkout of commit 894fba0 built by
-`make signoff SIGNOFF_ARGS=--record` from an empty build folder at 8 threads. Every report and view of run 23 that
-was compared equals run 22's byte by byte (`runs/22_clean_checkout.rst`, the run that first took the reroute stage
-to sign-off), and its SPEF files and GDS differ from run 22's only in their dates. The figures cover every stage,
-the ECO round, the reroute and swap stages, fill, GDS, the hand-off views, one whole `signoff run` and the
-project's own checks. Timing is at SS (0.63 V, 100 C), TT and FF with 5% derates, the 10% memory derate and the
-clock uncertainties, on sign-off's extracted parasitics. Figures that include the memories rest on their
-typical-only view and are estimates. Release 1.0 (commit 0cc4389, tag release-1.0, run 16) is given for comparison.
-Run 23's `make signoff` gives SIGNOFF PASS, but the block is not signed off, because the project's own clock check
-still misses the core skew and the insertion delay.
+The figures below come from run 25 (`runs/25_clean_checkout.rst`): a clean checkout of commit a84461d built by
+`make signoff` from an empty build folder at 8 threads, with two flow fixes (commits 36ea3e4 and a45924c, the
+ECO round and the reroute stage) brought in before the stages that had stopped, so the build stands for commit
+a45924c. The figures cover every stage, the ECO round, the reroute and swap stages, fill, GDS, the hand-off
+views, one whole `signoff run` with `--record` and the project's own checks. Timing is at SS (0.63 V, 100 C), TT
+and FF with 5% derates, the 10% memory derate and the clock uncertainties, on sign-off's extracted parasitics.
+Figures that include the memories rest on their typical-only view and are estimates. Run 23 (commit 894fba0), the
+last build of the earlier clock structure, is given for comparison. The block is not signed off: sign-off fails on
+19 slew pins of one net at FF, and the rule check on 0.15 um of M5 on one upper clock net. The clock check passes.
+Release 1.0 (commit 0cc4389, tag release-1.0) is the latest release.
 
-| Target | Specification | Run 23 (commit 894fba0) | Release 1.0 (run 16) | Where |
+| Target | Specification | Run 25 (commit a45924c) | Run 23 (commit 894fba0) | Where |
 |---|---|---|---|---|
-| Core clock, func setup | 1162.8 ps at SS | met, +0.07 ps | met, +1.3 ps | sign-off |
+| Core clock, func setup | 1162.8 ps at SS | met, +0.44 ps | met, +0.07 ps | sign-off |
 | Host clock and scan shift setup | 2000 ps, 10 ns | met | met | sign-off |
-| Hold at SS and FF | 0 ps | met in both modes, +2.5 ps at FF | met, +2.1 ps at FF | sign-off |
-| Port budgets | host 800 ps, events and acks 580 ps, transmit 465 ps | in `constraints/`; met, port skew 49.6 ps against 58.1 ps | met, port skew 50.4 ps | sign-off |
-| Core skew | 80 ps | 128.0 ps (best 105.7 ps, run 14) | 145.2 ps | `scripts/check_clock.tcl` on sign-off's SPEF |
-| Core insertion delay | 350 ps | 356.1 ps (the best so far) | 382.4 ps | `scripts/check_clock.tcl` on sign-off's SPEF |
-| Clock slew | 60 ps at TT (sign-off) | met, 49.4 ps | 106.8 ps on 3 of 11,624 clock pins | sign-off |
-| Signal slew | 320 ps (Liberty) | met, worst 318.6 ps | 11 pins over at SS, worst 425.2 ps | sign-off |
-| Clock layers above the leaves | M6 and M7 | met, 0 of 60 nets off M6 and M7 beyond 1 um of a pin | 9 of 58 nets | `scripts/check_rules.tcl` |
+| Hold at SS and FF | 0 ps | met in both modes, +4.1 ps at FF | met, +2.5 ps at FF | sign-off |
+| Port budgets | host 800 ps, events and acks 580 ps, transmit 465 ps | in `constraints/`; met, port skew 38.7 ps | met, port skew 49.6 ps | sign-off |
+| Core skew | 80 ps | met, 79.9 ps | 128.0 ps | `scripts/check_clock.tcl` on sign-off's SPEF |
+| Core insertion delay | 350 ps | met, 338.0 ps | 356.1 ps | `scripts/check_clock.tcl` on sign-off's SPEF |
+| Clock slew | 60 ps at TT (sign-off) | met, 36.2 ps | 49.4 ps | sign-off |
+| Signal slew | 320 ps (Liberty) | 19 pins of one net over at FF, worst 335.6 ps | met, worst 318.6 ps | sign-off |
+| Clock layers above the leaves | M6 and M7 | 1 of 59 nets with 0.15 um on M5 beyond 1 um of a pin | met, 0 of 60 nets | `scripts/check_rules.tcl` |
 | Reserved M6 and M7 tracks, padding | no block wire, one site | met | met | `scripts/check_rules.tcl` |
-| SLVT share | at most 25% of cells | 2.46% | 2.38% | `scripts/check_cells.tcl` |
-| Starting utilization | 52% | 52.0% of the frozen 181.332 x 151.200 um core (58.2% routed) | 52.0% (58.2% routed) | `scripts/check_floorplan.tcl` |
+| SLVT share | at most 25% of cells | 3.12% | 2.46% | `scripts/check_cells.tcl` |
+| Starting utilization | 52% | 52.0% of the frozen 181.332 x 151.200 um core (58.5% routed) | 52.0% (58.2% routed) | `scripts/check_floorplan.tcl` |
+| Die area | at most 28,873.0 um2 | 28,872.6 um2 | 28,872.6 um2 | sign-off (goal) |
 | Static IR drop per rail | 3% | 1.81% (11.4 mV), workload activity, memories at their stated power | 1.81% | sign-off |
-| Cells | about 50,000 | 55,203 synthesized (sign-off's count), 58,125 placed, LANES = 4 | 55,203, 58,026 | sign-off |
+| Cells | about 50,000 | 55,203 synthesized (sign-off's count), 59,105 placed, LANES = 4 | 55,203, 58,125 | sign-off |
 | DRC, LVS | no class of error beyond a stock block's | no marker outside the stock rules; LVS clean | the same | sign-off |
 | Scan flush, reset check | 16 chains, no unknown control output | 16 of 16 chains; pass | 16 of 16 chains; pass | own scripts |
 | Header rate | 1.98 headers per cycle | 2.000 | 2.000 | `+test=workload` |
 | First-header latency | 20 cycles | 15 | 15 | `+test=workload` |
 | Mutants | 26 of 30, 14 of 20 | 90% and 85% (six survivors, `runs/10_mutants.rst`) | the same | sign-off |
 | Coverage | 90% of lines and branches | 99.8% lines, 99.8% branches | the same | sign-off |
-| Sign-off | SIGNOFF PASS | SIGNOFF PASS from `make signoff`, 28 checks passing (record not compared, since the run wrote the figures) | SIGNOFF FAIL with `--release`: clocks and electrical fail on their pending items | sign-off |
+| Sign-off | SIGNOFF PASS | SIGNOFF FAIL: electrical (slew at FF); 27 checks passing, lock and goals among them | SIGNOFF PASS, 28 checks passing | sign-off |
 
 ## Status
 
@@ -58,30 +59,27 @@ testbench checks of every header bit; the specification, the interface specifica
 (`doc/`); the two Murphi protocol models; the testbench (sixteen runs, all passing) with coverage and the mutant
 check; the synthesis script, which keeps every register of the RTL, so that sign-off's rtl check proves the netlist
 against the RTL; the outline of 181.332 x 151.200 um for 52% starting utilization, held by the floorplan check in
-CI; the clock structure with every clock gate a leaf driver, leaf clusters off the memories and leaf buffers beside
-their registers; scan chains reordered along the clock leaves; and the whole flow through `make signoff` from a
-clean checkout, ECO round included. The upper clock nets are routed on M6 and M7 only, in a pass of their own, and
-the ECO round keeps them there. Run 23's `make signoff` from a clean checkout gives SIGNOFF PASS: setup and hold in
-both modes at every corner on sign-off's parasitics, clock and signal slew, IR drop, routing, DRC with no marker
-outside the stock rules and a clean LVS. The scan flush (16 of 16 chains), the four-state reset check, the rule
-check (clock layers, reserved tracks, padding), the floorplan check and the cell check pass. The hand-off views,
-which make builds, were read as chip integration would, and every step passed (`runs/23_clean_checkout.rst`,
-section 2, on run 23's views).
+CI; the clock structure, in which every register and memory is reached through exactly one leaf driver placed by
+the clock script below three tree levels, with leaf clusters off the memories; scan chains reordered along the
+clock leaves; and the whole flow through `make signoff` from a clean checkout, ECO round included. Run 25 meets
+the core skew (79.9 ps, by 0.1 ps) and insertion delay (338.0 ps) at SS on sign-off's parasitics, setup and hold
+in both modes at every corner, clock slew, IR drop, routing, DRC with no marker outside the stock rules and a clean
+LVS. The scan flush (16 of 16 chains), the four-state reset check, the floorplan check and the cell check pass.
 
-Open, each listed with its figure in `signoff/pending`:
+Open (the first two are listed with their figures in `signoff/pending`):
 
-- Clock skew and insertion delay (128.0 and 356.1 ps on runs 22 and 23): a gated register was reached one clock
-  gate delay after a free one, and the tree had five or six levels. After run 23 the clock structure was changed
-  so that every register and memory is reached through exactly one leaf driver placed by the clock script, below
-  three tree levels (`runs/24_leaf_drivers.rst`). On the clock stage's placement estimate the spread fell from
-  132.1 to 55.4 ps and the insertion delay from 422.1 to 353.8 ps, and global routing ended without overflow at
-  -1.7 ps of setup and -2.4 ps of hold before detailed routing. Its routed figures come from the release run of
-  this commit.
-- Setup at SS is met by 0.07 ps on runs 22 and 23. The ECO round's slew repair, which judges a net by its own
-  estimate, put a buffer beside the driver of an 87-load decode net of the header queue and cost that path about
-  40 ps; the swap stage won it back (`runs/22_clean_checkout.rst`, section 3). The repair was not changed.
-- The legalization after the repair at global routing was not changed. It cost run 15 (and the release) 48 ps of
-  setup there, won back in the ECO round.
+- Signal slew: 19 loads of net16128 (108 loads, driven by an SLVT BUFx24 from the placement stage) reach 335.6 ps
+  at FF against 320 ps. They were under the limit on the wires that the ECO round extracted before its repair and
+  came over after its reroute, and the swap stage has no faster driver. A split of the net needs another ECO
+  round.
+- Clock layers: one upper clock net of the tree's third level carries 0.15 um of M5 up to 4.43 um from a pin, so
+  the rule check fails. The cause has not been read.
+- Release 1.1 has not been made. Sign-off compares a release with recorded figures, and run 25 recorded the new
+  structure's figures (`runs/signoff.csv`), so the release run follows on a commit that holds them.
+- The skew is met by 0.1 ps. Its spread comes from the tree above the cluster buffers, where one third-level
+  buffer is reached 31 ps after the median (`runs/25_clean_checkout.rst`, section 3).
+- The legalization after the repair at global routing was not changed, and the ECO round's slew step beside the
+  87-load decode driver of the header queue (run 22) was not read again on run 25.
 - The placement picture colours most cells by their neighbours' unit, because flat synthesis leaves only
   registers and some nets with their unit's name.
 
