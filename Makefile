@@ -45,10 +45,10 @@ PLACE_IN     := $(BUILD)/gpl/$(DESIGN).odb $(LIB)/place.tcl $(LIB)/timing.tcl \
 CTS_IN       := $(BUILD)/place/$(DESIGN).odb $(LIB)/cts.tcl $(LIB)/scan_restitch.tcl $(LIB)/timing.tcl \
                 $(BLOCK)/clock.tcl $(BLOCK)/rules.tcl $(SDC) $(COMMON)
 GROUTE_IN    := $(BUILD)/cts/$(DESIGN).odb $(LIB)/groute.tcl $(BLOCK)/rules.tcl $(SDC) $(COMMON)
-ROUTE_IN     := $(BUILD)/groute/$(DESIGN).odb $(LIB)/route_clock.tcl $(LIB)/route.tcl $(BLOCK)/rules.tcl $(BLOCK)/clock_routes.tcl $(COMMON)
+ROUTE_IN     := $(BUILD)/groute/$(DESIGN).odb $(LIB)/route_clock.tcl $(LIB)/route_clock_pins.tcl $(LIB)/route.tcl $(BLOCK)/rules.tcl $(BLOCK)/clock_routes.tcl $(COMMON)
 ECO_IN       := $(BUILD)/route/$(DESIGN).odb $(LIB)/extract.tcl $(LIB)/eco.tcl $(BLOCK)/eco.tcl $(BLOCK)/rules.tcl $(BLOCK)/clock_routes.tcl \
                 $(SDC) $(COMMON)
-REROUTE_IN   := $(BUILD)/eco/$(DESIGN).odb $(BUILD)/eco/drc_eco.rpt $(LIB)/reroute.tcl $(LIB)/extract.tcl \
+REROUTE_IN   := $(BUILD)/eco/$(DESIGN).odb $(BUILD)/eco/drc_eco.rpt $(BUILD)/eco/eco.spef $(LIB)/reroute.tcl $(LIB)/extract.tcl \
                 $(BLOCK)/rules.tcl $(BLOCK)/clock_routes.tcl $(SDC) $(COMMON)
 SWAP_IN      := $(BUILD)/reroute/$(DESIGN).odb $(BUILD)/reroute/reroute.spef $(LIB)/swap.tcl $(SDC) $(COMMON)
 FINAL_IN     := $(BUILD)/swap/$(DESIGN).odb $(LIB)/final.tcl $(LIB)/gds.sh $(COMMON)
@@ -195,6 +195,8 @@ $(BUILD)/route/$(DESIGN).odb: $(BUILD)/route/inputs.sha
 	@FLOW_INPUT=$(BUILD)/groute/$(DESIGN).odb \
 	    $(RUN) route route_clock $(OPENROAD) $(LIB)/route_clock.tcl
 	@FLOW_INPUT=$(BUILD)/route/clock.odb \
+	    $(RUN) route route_clock_pins $(OPENROAD) $(LIB)/route_clock_pins.tcl
+	@FLOW_INPUT=$(BUILD)/route/clock_pins.odb \
 	    $(RUN) route route $(OPENROAD) $(LIB)/route.tcl
 
 # The block's changes on the routed database, a scripted round of repair
@@ -206,9 +208,9 @@ $(BUILD)/eco/$(DESIGN).odb: $(BUILD)/eco/inputs.sha
 	@FLOW_INPUT=$(BUILD)/eco/$(DESIGN).odb FLOW_NAME=eco \
 	    $(RUN) eco extract_eco $(OPENROAD) $(LIB)/extract.tcl
 
-# The router's leftover violations of the ECO round
+# The router's leftover violations and slew misses of the ECO round
 $(BUILD)/reroute/$(DESIGN).odb: $(BUILD)/reroute/inputs.sha
-	@FLOW_INPUT=$(BUILD)/eco/$(DESIGN).odb FLOW_DRC=$(BUILD)/eco/drc_eco.rpt \
+	@FLOW_INPUT=$(BUILD)/eco/$(DESIGN).odb FLOW_DRC=$(BUILD)/eco/drc_eco.rpt FLOW_SPEF=$(BUILD)/eco/eco.spef \
 	    $(RUN) reroute reroute $(OPENROAD) $(LIB)/reroute.tcl
 	@FLOW_INPUT=$(BUILD)/reroute/$(DESIGN).odb FLOW_NAME=reroute \
 	    $(RUN) reroute extract_reroute $(OPENROAD) $(LIB)/extract.tcl

@@ -3,7 +3,7 @@
 # Detailed routing
 # =============================================================================
 # Environment: FLOW_BLOCK, FLOW_OUT, FLOW_INPUT (database with the clock nets
-# routed, from route_clock.tcl)
+# routed, from route_clock_pins.tcl)
 
 source [file dirname [info script]]/common.tcl
 source [file dirname [info script]]/checks.tcl

@@ -92,14 +92,14 @@ proc hold_clock_guides {nets} {
 
 set pin_window_um 0.4
 
-proc close_lower_layers {nets} {
+proc close_lower_layers {nets {windows {}}} {
     global pin_window_um
     set block [ord::get_db_block]
     set tech  [ord::get_db_tech]
     set die   [$block getDieArea]
     set grow  [expr {round($pin_window_um * [$block getDbUnitsPerMicron])}]
 
-    # Windows round every pin of the nets, ports included
+    # Windows round every pin of the nets, ports included, besides any given
     set pins {}
     foreach net $nets {
         foreach iterm [$net getITerms] {
@@ -111,7 +111,6 @@ proc close_lower_layers {nets} {
             }
         }
     }
-    set windows {}
     foreach box $pins {
         lappend windows [list [expr {[$box xMin] - $grow}] [expr {[$box yMin] - $grow}] \
             [expr {[$box xMax] + $grow}] [expr {[$box yMax] + $grow}]]
@@ -155,4 +154,89 @@ proc close_lower_layers {nets} {
     }
     puts "rules: [llength $windows] pin windows, [llength $obstructions] obstructions on M2 to M5 for the clock pass"
     return $obstructions
+}
+
+# Wires below M6, in two forms. The windows of the clock pass are shared by
+# all these nets, so one net can still jog below M6 inside the window of
+# another net's pin: on run 25, clknet_4_15_0_clock_trunk_net_1 took 0.15 um
+# of M5 between two M6 tracks, 4.43 um from its own pins and 0.25 um from the
+# long output pin of the leaf buffer that it drives. lower_wire_boxes gives
+# boxes round a net's wire points and vias below M6, grown by margin_um, and
+# stray_lower_points counts those points farther than reach_um from every pin
+# of the net itself.
+proc lower_wire_boxes {net margin_um} {
+    set block  [ord::get_db_block]
+    set level  [[[ord::get_db_tech] findLayer M6] getRoutingLevel]
+    set margin [expr {round($margin_um * [$block getDbUnitsPerMicron])}]
+    set wire   [$net getWire]
+    set boxes  {}
+    if {$wire eq "NULL"} {
+        return $boxes
+    }
+
+    set decoder [odb::dbWireDecoder]
+    $decoder begin $wire
+    set previous {}
+    while {1} {
+        set op [$decoder next]
+        if {$op == $::odb::dbWireDecoder_END_DECODE} break
+        if {$op == $::odb::dbWireDecoder_PATH || $op == $::odb::dbWireDecoder_JUNCTION || $op == $::odb::dbWireDecoder_SHORT} {
+            set previous {}
+        } elseif {$op == $::odb::dbWireDecoder_POINT || $op == $::odb::dbWireDecoder_POINT_EXT} {
+            lassign [$decoder getPoint] x y
+            set layer [[$decoder getLayer] getRoutingLevel]
+            if {$layer < $level} {
+                set x0 $x
+                set y0 $y
+                if {[llength $previous] && [lindex $previous 2] == $layer} {
+                    lassign $previous x0 y0
+                }
+                lappend boxes [list [expr {min($x, $x0) - $margin}] [expr {min($y, $y0) - $margin}] \
+                    [expr {max($x, $x0) + $margin}] [expr {max($y, $y0) + $margin}]]
+            }
+            set previous [list $x $y $layer]
+        } elseif {$op == $::odb::dbWireDecoder_VIA || $op == $::odb::dbWireDecoder_TECH_VIA} {
+            set via [expr {$op == $::odb::dbWireDecoder_VIA ? [$decoder getVia] : [$decoder getTechVia]}]
+            if {[llength $previous] && [[$via getBottomLayer] getRoutingLevel] < $level} {
+                lassign $previous x y
+                lappend boxes [list [expr {$x - $margin}] [expr {$y - $margin}] [expr {$x + $margin}] [expr {$y + $margin}]]
+            }
+            if {[llength $previous]} {
+                lset previous 2 [[$decoder getLayer] getRoutingLevel]
+            }
+        }
+    }
+    return $boxes
+}
+
+proc stray_lower_points {net reach_um} {
+    set block [ord::get_db_block]
+    set reach [expr {round($reach_um * [$block getDbUnitsPerMicron])}]
+    set pins {}
+    foreach iterm [$net getITerms] {
+        lappend pins [$iterm getBBox]
+    }
+    foreach bterm [$net getBTerms] {
+        foreach bpin [$bterm getBPins] {
+            lappend pins [$bpin getBBox]
+        }
+    }
+
+    set stray 0
+    foreach box [lower_wire_boxes $net 0] {
+        foreach {x y} $box {
+            set near 0
+            foreach pin $pins {
+                set distance [expr {max(0, [$pin xMin] - $x, $x - [$pin xMax], [$pin yMin] - $y, $y - [$pin yMax])}]
+                if {$distance <= $reach} {
+                    set near 1
+                    break
+                }
+            }
+            if {!$near} {
+                incr stray
+            }
+        }
+    }
+    return $stray
 }
