@@ -74,6 +74,10 @@ Run    Stage       WNS place       TNS place    WNS route       Hold      Overfl
 25     route       --              --           -9.2 (ext.)     -2.8      --        0      --          25_clean_checkout
 25     swap        --              --           +0.4 (ext.)     +4.1      --        --     --          25_clean_checkout
 25     sign-off    --              --           +0.44 (ext.)    +4.1      --        0      9,069.5     25_clean_checkout
+26     reroute     --              --           -20.5 (ext.)    +4.1      --        0      --          26_slew_and_clock_pins
+26     swap        --              --           +0.7 (ext.)     +4.1      --        --     --          26_slew_and_clock_pins
+26     sign-off    --              --           +0.7 (ext.)     +4.1      --        0      9,069.7     26_slew_and_clock_pins
+27     route       --              --           --              --        --        0      --          26_slew_and_clock_pins
 =====  ==========  ==============  ===========  ==============  ========  ========  =====  ==========  ====================
 
 Run 06 took run 04's placement through the thin clock-tree stage with
@@ -115,3 +119,7 @@ routing; its clock-stage slack is after the stage's repairs.
 Run 25 is a clean checkout of commit a84461d built by ``make signoff``, with
 the ECO and reroute fixes of commits 36ea3e4 and a45924c brought in before
 the stages that had stopped; its sign-off row recorded ``runs/signoff.csv``.
+Run 26 is run 25's build folder taken again by make from the reroute stage
+with the slew step of commit d1bdcdc, through sign-off. Run 27 is the second
+clock pass and the routing stage of that commit from run 25's clock
+database, run outside make at 6 threads and read by the rule check only.

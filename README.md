@@ -18,9 +18,12 @@ a45924c. The figures cover every stage, the ECO round, the reroute and swap stag
 views, one whole `signoff run` with `--record` and the project's own checks. Timing is at SS (0.63 V, 100 C), TT
 and FF with 5% derates, the 10% memory derate and the clock uncertainties, on sign-off's extracted parasitics.
 Figures that include the memories rest on their typical-only view and are estimates. Run 23 (commit 894fba0), the
-last build of the earlier clock structure, is given for comparison. The block is not signed off: sign-off fails on
+last build of the earlier clock structure, is given for comparison. The block is not signed off: on run 25 sign-off fails on
 19 slew pins of one net at FF, and the rule check on 0.15 um of M5 on one upper clock net. The clock check passes.
-Release 1.0 (commit 0cc4389, tag release-1.0) is the latest release.
+Commit d1bdcdc fixes both in the flow. Run 26 (`runs/26_slew_and_clock_pins.rst`) took run 25's build again from
+the reroute stage with the slew fix and gave SIGNOFF PASS (29 passed, setup +0.7 ps, no slew pin over), and run 27
+showed the second clock pass keeping every upper clock net on M6 and M7 on the routed database. No build holds
+both fixes through sign-off yet. Release 1.0 (commit 0cc4389, tag release-1.0) is the latest release.
 
 | Target | Specification | Run 25 (commit a45924c) | Run 23 (commit 894fba0) | Where |
 |---|---|---|---|---|
@@ -68,14 +71,13 @@ LVS. The scan flush (16 of 16 chains), the four-state reset check, the floorplan
 
 Open (the first two are listed with their figures in `signoff/pending`):
 
-- Signal slew: 19 loads of net16128 (108 loads, driven by an SLVT BUFx24 from the placement stage) reach 335.6 ps
-  at FF against 320 ps. They were under the limit on the wires that the ECO round extracted before its repair and
-  came over after its reroute, and the swap stage has no faster driver. A split of the net needs another ECO
-  round.
-- Clock layers: one upper clock net of the tree's third level carries 0.15 um of M5 up to 4.43 um from a pin, so
-  the rule check fails. The cause has not been read.
-- Release 1.1 has not been made. Sign-off compares a release with recorded figures, and run 25 recorded the new
-  structure's figures (`runs/signoff.csv`), so the release run follows on a commit that holds them.
+- Signal slew: fixed in the reroute stage, which buffers loads over the limit on the ECO round's own extraction
+  (run 26: SIGNOFF PASS on run 25's build, 0 pins over). Listed as met only once a clean build holds it.
+- Clock layers: the jog of run 25 lay in another clock net's pin window. A second clock pass routes such a net
+  again within its own windows (run 27: 0 of 59 nets off M6 and M7 on the routed database, before the ECO round).
+  It stays in `signoff/pending` until a build reaches the finished block. The pass takes 16 to 26 minutes.
+- Release 1.1 has not been made. A clean-clone `make signoff SIGNOFF_ARGS=--release` of commit d1bdcdc was
+  started and had reached the ECO round when this was written.
 - The skew is met by 0.1 ps. Its spread comes from the tree above the cluster buffers, where one third-level
   buffer is reached 31 ps after the median (`runs/25_clean_checkout.rst`, section 3).
 - The legalization after the repair at global routing was not changed, and the ECO round's slew step beside the
@@ -95,7 +97,7 @@ under `$FLOW_HOME/platforms/asap7` (`flow/lib/platform.sh`), and the flow stops 
 |---|---|
 | `make ci` | The test command: sign-off of lock, design, bench, coverage and mutants, the model's tests, the flow through global placement, `signoff --early` on that database and the floorplan check |
 | `make synth`, `floorplan`, `gpl`, `place` | Flow stages; each saves its database under `build/scatter_engine/STAGE/` and reruns only when the content of its inputs changes |
-| `make cts`, `groute`, `route`, `eco`, `reroute`, `swap`, `final`, `views` | Clock tree, global route, detailed route (upper clock nets first), the ECO round on the routed block, a second route of the nets at any router violation that the round left, threshold-voltage swaps for what the new wires left, fill and GDS, and the hand-off views (abstract LEF, Liberty per corner, netlist, SPEF, SDC) |
+| `make cts`, `groute`, `route`, `eco`, `reroute`, `swap`, `final`, `views` | Clock tree, global route, detailed route (upper clock nets first, then again within their own pin windows where one strays below M6), the ECO round on the routed block, a second route of the nets at any router violation or slew miss that the round left, threshold-voltage swaps for what the new wires left, fill and GDS, and the hand-off views (abstract LEF, Liberty per corner, netlist, SPEF, SDC) |
 | `make signoff` | Every stage to the views, then `signoff run` (`SIGNOFF_ARGS=--record` or `--release` as needed) and `scripts/own_checks.sh`; hours |
 | `make pictures` | The placed block coloured by unit with its clock tree, and the routed block |
 | `make model` | The Murphi protocol models (outside CI, about five minutes) |
