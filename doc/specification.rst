@@ -586,8 +586,10 @@ The global router did not keep every such net on M6 and M7, so the routing stage
 with a second script (clock_routes.tcl) and routes them first and alone, before any signal net. For that pass
 M2 to M5 are closed outside a window of 0.4 um round each of their pins, and opened again before the signal nets
 are routed. Two pins less than 0.8 um apart can still be joined below M6, and the check counts such a wire as
-pin access, since it lies within 1.0 um of a pin. A separate check reads the routed block and confirms the three
-rules.
+pin access, since it lies within 1.0 um of a pin. Because the windows are shared, a net can also jog below M6 in
+the window of another net's pin. A second pass therefore routes each net with wire below M6 more than 1.0 um from
+its own pins again, with M2 to M5 closed except round its own pins and round the other clock nets' wires. A
+separate check reads the routed block and confirms the three rules.
 
 
 =================
