@@ -180,5 +180,130 @@ puts "reroute: $rerouted nets routed again"
 global_route -end_incremental
 
 set_routing_layers -signal $signal_layers
+
+# =============================================================================
+# Long pins joined above M1
+# =============================================================================
+# The router can join a pin anywhere on its shapes. On the ECO round of the
+# release build, net18275 met the SE pin of a flop on the pin's M2 bar, 1 um
+# from the pin's access point on M1, and the incremental route of this stage
+# stopped with DRT-1231 in a routing window that held the wire but not the
+# access point. Every signal net whose wire lies on a long pin shape above
+# M1 of one of its own pins loses its wires too. Of the cells in use only
+# the scan flop's SE pin has one (an M2 bar of 1.02 um), and clock nets keep
+# their wires.
+set long_pin_um 0.5
+set long_pin [expr {round($long_pin_um * $units)}]
+set decoder [odb::dbWireDecoder]
+foreach op {PATH JUNCTION SHORT VWIRE POINT POINT_EXT VIA TECH_VIA RECT END_DECODE} {
+    set opcode($op) [set ::odb::dbWireDecoder_$op]
+}
+
+proc wire_boxes {wire} {
+    global decoder opcode
+    set boxes {}
+    $decoder begin $wire
+    set have_point 0
+    while {1} {
+        set op [$decoder next]
+        if {$op == $opcode(END_DECODE)} break
+        if {$op == $opcode(PATH) || $op == $opcode(JUNCTION) || $op == $opcode(SHORT) || $op == $opcode(VWIRE)} {
+            set have_point 0
+        } elseif {$op == $opcode(POINT) || $op == $opcode(POINT_EXT)} {
+            lassign [$decoder getPoint_ext] x y
+            set level [[$decoder getLayer] getRoutingLevel]
+            set half [expr {[[$decoder getLayer] getWidth] / 2}]
+            if {$have_point} {
+                lappend boxes [list $level [expr {min($x, $px) - $half}] [expr {min($y, $py) - $half}] \
+                    [expr {max($x, $px) + $half}] [expr {max($y, $py) + $half}]]
+            }
+            set px $x
+            set py $y
+            set have_point 1
+        } elseif {$op == $opcode(VIA) || $op == $opcode(TECH_VIA)} {
+            set via [expr {$op == $opcode(VIA) ? [$decoder getVia] : [$decoder getTechVia]}]
+            foreach box [$via getBoxes] {
+                set layer [$box getTechLayer]
+                if {$layer eq "NULL" || [$layer getType] ne "ROUTING"} continue
+                lappend boxes [list [$layer getRoutingLevel] [expr {$px + [$box xMin]}] [expr {$py + [$box yMin]}] \
+                    [expr {$px + [$box xMax]}] [expr {$py + [$box yMax]}]]
+            }
+        } elseif {$op == $opcode(RECT)} {
+            set index [$decoder getJunctionId]
+            lassign [$decoder getPoint] x y
+            lappend boxes [list [[$decoder getLayer] getRoutingLevel] \
+                [expr {$x + [$wire getData $index]}] [expr {$y + [$wire getData [expr {$index + 1}]]}] \
+                [expr {$x + [$wire getData [expr {$index + 2}]]}] [expr {$y + [$wire getData [expr {$index + 3}]]}]]
+        }
+    }
+    return $boxes
+}
+
+proc long_pin_boxes {iterm} {
+    set inst [$iterm getInst]
+    set master [$inst getMaster]
+    set key [$master getName]/[[$iterm getMTerm] getName]
+    if {![info exists ::long_pin_cache($key)]} {
+        set boxes {}
+        foreach mpin [[$iterm getMTerm] getMPins] {
+            foreach shape [$mpin getGeometry] {
+                set layer [$shape getTechLayer]
+                if {$layer eq "NULL" || [$layer getType] ne "ROUTING" || [$layer getRoutingLevel] < 2} continue
+                if {max([$shape getDX], [$shape getDY]) < $::long_pin} continue
+                lappend boxes [list [$layer getRoutingLevel] [$shape xMin] [$shape yMin] [$shape xMax] [$shape yMax]]
+            }
+        }
+        set ::long_pin_cache($key) $boxes
+    }
+
+    # Pin shapes are held in the master's frame
+    set cell [$inst getBBox]
+    set width [$master getWidth]
+    set height [$master getHeight]
+    set orient [$inst getOrient]
+    set placed {}
+    foreach box $::long_pin_cache($key) {
+        lassign $box level x0 y0 x1 y1
+        if {$orient in {MY R180}} {
+            lassign [list [expr {$width - $x1}] [expr {$width - $x0}]] x0 x1
+        }
+        if {$orient in {MX R180}} {
+            lassign [list [expr {$height - $y1}] [expr {$height - $y0}]] y0 y1
+        }
+        lappend placed [list $level [expr {[$cell xMin] + $x0}] [expr {[$cell yMin] + $y0}] \
+            [expr {[$cell xMin] + $x1}] [expr {[$cell yMin] + $y1}]]
+    }
+    return $placed
+}
+
+set upper_joins 0
+foreach net [$block getNets] {
+    if {[$net isSpecial] || [$net getSigType] eq "CLOCK" || [$net getWire] eq "NULL"} continue
+    if {[dict exists $nets [$net getName]]} continue
+    set pins {}
+    foreach iterm [$net getITerms] {
+        if {[[[$iterm getInst] getMaster] isBlock]} continue
+        lappend pins {*}[long_pin_boxes $iterm]
+    }
+    if {[llength $pins] == 0} continue
+    set joined 0
+    foreach box [wire_boxes [$net getWire]] {
+        lassign $box level x0 y0 x1 y1
+        foreach pin $pins {
+            lassign $pin pin_level px0 py0 px1 py1
+            if {$level == $pin_level && $x1 > $px0 && $x0 < $px1 && $y1 > $py0 && $y0 < $py1} {
+                set joined 1
+                break
+            }
+        }
+        if {$joined} break
+    }
+    if {$joined} {
+        odb::dbWire_destroy [$net getWire]
+        incr upper_joins
+    }
+}
+puts "reroute: $upper_joins signal nets joined a long pin shape above M1, routed again"
+
 detailed_route -output_drc $out/drc_reroute.rpt -verbose 1
 write_db $out/$design.odb
