@@ -78,6 +78,11 @@ Run    Stage       WNS place       TNS place    WNS route       Hold      Overfl
 26     swap        --              --           +0.7 (ext.)     +4.1      --        --     --          26_slew_and_clock_pins
 26     sign-off    --              --           +0.7 (ext.)     +4.1      --        0      9,069.7     26_slew_and_clock_pins
 27     route       --              --           --              --        --        0      --          26_slew_and_clock_pins
+28     groute      --              --           -1.7            -2.4      0         --     9,192.6     28_release_1_1
+28     route       --              --           -9.2 (ext.)     -2.8      --        0      --          28_release_1_1
+28     reroute     --              --           -18.0 (ext.)    +4.1      --        0      --          28_release_1_1
+28     swap        --              --           +1.2 (ext.)     +4.1      --        --     --          28_release_1_1
+28     sign-off    --              --           +1.18 (ext.)    +4.1      --        0      9,070.0     28_release_1_1
 =====  ==========  ==============  ===========  ==============  ========  ========  =====  ==========  ====================
 
 Run 06 took run 04's placement through the thin clock-tree stage with
@@ -123,3 +128,7 @@ Run 26 is run 25's build folder taken again by make from the reroute stage
 with the slew step of commit d1bdcdc, through sign-off. Run 27 is the second
 clock pass and the routing stage of that commit from run 25's clock
 database, run outside make at 6 threads and read by the rule check only.
+Run 28 is a clean clone of commit f1e4d58 built by ``make signoff
+SIGNOFF_ARGS=--release``; its reroute stage stopped with DRT-1231, and make
+went on from that stage after a move to commit c3a4a4a, which fixed it.
+Its reroute row is before the swap stage.
