@@ -269,20 +269,20 @@ runs/, and the figures of open items are kept in signoff/pending.
    C-1     The earliest core_clk sink of run 23, the core  High     The gates, the free registers' new leaf       Run 24 (every leaf driver five
            reset synchronizer's first stage at 228.1 ps,            buffers and the memory buffers are the        buffers below the root, two
            hung on a fifth-level net, a leaf buffer and a           builder's only sinks, and a leaf driver hung  moved); run 25 (earliest 50
-           gate above the latest sink at 356.1 ps.                  on a branch net moves to the nearest net of   sinks nine cells from the port)
-                                                                    the last level. The clock check lists the
+           gate above the latest sink at 356.1 ps.                  on a branch net moves to the nearest net of   sinks nine cells from the port);
+                                                                    the last level. The clock check lists the     run 29 (release 1.1, the same)
                                                                     earliest 50 sinks with net and depth.
 
    C-2     A gated register was reached through a leaf     High     Every register is reached through exactly     Run 24; run 25 (skew 79.9 ps at
            buffer and its gate, a free one through the              one leaf driver: its gate, or a BUFx2, BUFx3  SS on sign-off's parasitics,
-           leaf buffer alone, a median 46.1 ps earlier              or BUFx4f matched to the gate of the same     against 128.0 ps on run 23)
-           (run 14), over half of the 80 ps skew limit.             strength, placed at its cluster by the clock
+           leaf buffer alone, a median 46.1 ps earlier              or BUFx4f matched to the gate of the same     against 128.0 ps on run 23);
+           (run 14), over half of the 80 ps skew limit.             strength, placed at its cluster by the clock  run 29 (80.0 ps, release 1.1)
                                                                     script.
 
    C-3     Below a trunk of 108.6 ps the latest path had   Medium   Clusters of 16 registers in 20 um and         Run 25 (insertion delay 338.0
            five tree levels (144 ps), a leaf buffer of              builder clusters of 15 in 20 um give three    ps, arrivals by level against
-           57.1 ps and a gate of 42.7 ps (run 23), 356.1            levels below the root. The budget is          the budget in its record)
-           ps in all against 350 ps.                                derived again (specification, Table 13). A
+           57.1 ps and a gate of 42.7 ps (run 23), 356.1            levels below the root. The budget is          the budget in its record); run 29
+           ps in all against 350 ps.                                derived again (specification, Table 13). A    (338.0 ps, release 1.1)
                                                                     trunk rule was judged worth about 8 ps and
                                                                     not applied.
    ======  ==============================================  =======  ============================================  ==================================

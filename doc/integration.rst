@@ -81,13 +81,14 @@ asynchronous FIFO inside the block.
    ========  ==============  =============  =================  ================
 
 The core clock's insertion delay, which the NIC balances with the MAC, is limited to 350 ps at SS (the README's
-targets table). On run 25's routed block it is 338.0 ps at SS on sign-off's parasitics, with a mean over all sinks
-of 290.9 ps and the earliest sink at 258.1 ps; it was 356.1 ps on run 23 and 382.4 ps on run 15.
-The port budgets of section 5 count from the mean clock arrival that the constraints take for each clock, which
-is 269.9 ps for core_clk and 120.8 ps for host_clk at SS on run 25's views. The registers that face the block's
-ports must therefore be clocked that much later than the block's clock pins. The timing models give the spread of
-arrivals as clock-tree paths, 224.9 to 311.4 ps for core_clk and 63.2 to 117.9 ps for host_clk at SS. Both sets
-come from ``scripts/read_views.sh`` on run 25's views, every step of which passed (runs/25_clean_checkout.rst).
+targets table). On the routed block of release 1.1 (run 29) it is 338.0 ps at SS on sign-off's parasitics, with a
+mean over all sinks of 290.8 ps and the earliest sink at 258.0 ps; it was 356.1 ps on run 23 and 382.4 ps on run
+15. The port budgets of section 5 count from the mean clock arrival that the constraints take for each clock, which
+is 269.8 ps for core_clk and 120.7 ps for host_clk at SS on the release's views. The registers that face the
+block's ports must therefore be clocked that much later than the block's clock pins. The timing models give the
+spread of arrivals as clock-tree paths, 224.8 to 311.4 ps for core_clk and 63.2 to 117.9 ps for host_clk at SS.
+Both sets come from ``scripts/read_views.sh`` on the release's views, every step of which passed
+(runs/28_release_1_1.rst).
 
 
 ============

@@ -41,7 +41,17 @@ that commit.
 
 Run 29 is the release run: a clean clone of commit c3a4a4a built by ``make signoff SIGNOFF_ARGS=--release`` at
 8 threads in an empty build folder with the locked limits beside it. It ran beside the last stages of run 28,
-which were started at a lower priority.
+which were started at a lower priority. It gave the same verdict as run 28::
+
+    PASS  record       17 of 17 items passed, 0 s
+    SIGNOFF PASS scatter_engine: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+    0 of 6 own checks failed
+
+Every figure of its sign-off report equals run 28's apart from the RTL simulation's run time (1.66 s against
+1.647 s), and so do its ECO round's reports, its clock check lines and its view reading (nine steps passed, the
+same arrivals). The figures of this record therefore stand for both runs. Run 29 took 2 hours 26 minutes to the
+end of its own checks, with its routing stage at 1,700 s, the ECO round at 2,140 s and the reroute stage at
+985 s.
 
 2. Stage times
 --------------
@@ -182,4 +192,5 @@ cells and no setup.
   point could stop the router in the same way, and none did in this run.
 - Clock power was not measured in this run.
 - Run 28 went on from the reroute stage after a change of commit, so it is not a clean build of commit
-  c3a4a4a. Run 29 is.
+  c3a4a4a. Run 29 is, and it gave the same figures.
+- The pictures were drawn from run 28's build only.

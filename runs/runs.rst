@@ -83,6 +83,7 @@ Run    Stage       WNS place       TNS place    WNS route       Hold      Overfl
 28     reroute     --              --           -18.0 (ext.)    +4.1      --        0      --          28_release_1_1
 28     swap        --              --           +1.2 (ext.)     +4.1      --        --     --          28_release_1_1
 28     sign-off    --              --           +1.18 (ext.)    +4.1      --        0      9,070.0     28_release_1_1
+29     sign-off    --              --           +1.18 (ext.)    +4.1      --        0      9,070.0     28_release_1_1
 =====  ==========  ==============  ===========  ==============  ========  ========  =====  ==========  ====================
 
 Run 06 took run 04's placement through the thin clock-tree stage with
@@ -132,3 +133,5 @@ Run 28 is a clean clone of commit f1e4d58 built by ``make signoff
 SIGNOFF_ARGS=--release``; its reroute stage stopped with DRT-1231, and make
 went on from that stage after a move to commit c3a4a4a, which fixed it.
 Its reroute row is before the swap stage.
+Run 29 is a clean clone of commit c3a4a4a built by ``make signoff
+SIGNOFF_ARGS=--release``, release 1.1; its reports equal run 28's.

@@ -9,46 +9,42 @@ payload table that the host writes. Network acks bump completion counters, which
 resend a header after a programmed delay. The block is built on the ASAP7 kit at 860 MHz, with fourteen SRAM
 macros, by the project's own Yosys and OpenROAD flow.
 
-![Placed block of run 25: cells coloured by unit, clock tree in black](runs/25_placement.png)
+![Placed block of the release run: cells coloured by unit, clock tree in black](runs/28_placement.png)
 
-The figures below come from run 25 (`runs/25_clean_checkout.rst`): a clean checkout of commit a84461d built by
-`make signoff` from an empty build folder at 8 threads, with two flow fixes (commits 36ea3e4 and a45924c, the
-ECO round and the reroute stage) brought in before the stages that had stopped, so the build stands for commit
-a45924c. The figures cover every stage, the ECO round, the reroute and swap stages, fill, GDS, the hand-off
-views, one whole `signoff run` with `--record` and the project's own checks. Timing is at SS (0.63 V, 100 C), TT
+The block is signed off. Release 1.1 is commit c3a4a4a (tag release-1.1). Run 29 (`runs/28_release_1_1.rst`), a
+clean clone of that commit built by `make signoff SIGNOFF_ARGS=--release` from an empty build folder at 8
+threads with the locked limits beside it, gave SIGNOFF PASS with 29 checks passing, and every one of the
+project's own checks passed. The figures below come from that run. They cover every stage, the ECO round, the
+reroute and swap stages, fill, GDS, the hand-off views and the sign-off run. Timing is at SS (0.63 V, 100 C), TT
 and FF with 5% derates, the 10% memory derate and the clock uncertainties, on sign-off's extracted parasitics.
-Figures that include the memories rest on their typical-only view and are estimates. Run 23 (commit 894fba0), the
-last build of the earlier clock structure, is given for comparison. The block is not signed off: on run 25 sign-off fails on
-19 slew pins of one net at FF, and the rule check on 0.15 um of M5 on one upper clock net. The clock check passes.
-Commit d1bdcdc fixes both in the flow. Run 26 (`runs/26_slew_and_clock_pins.rst`) took run 25's build again from
-the reroute stage with the slew fix and gave SIGNOFF PASS (29 passed, setup +0.7 ps, no slew pin over), and run 27
-showed the second clock pass keeping every upper clock net on M6 and M7 on the routed database. No build holds
-both fixes through sign-off yet. Release 1.0 (commit 0cc4389, tag release-1.0) is the latest release.
+Figures that include the memories rest on their typical-only view and are estimates. Run 23 (commit 894fba0),
+the last build of the earlier clock structure, is given for comparison. Release 1.0 (commit 0cc4389, tag
+release-1.0) was made before the clock targets were met.
 
-| Target | Specification | Run 25 (commit a45924c) | Run 23 (commit 894fba0) | Where |
+| Target | Specification | Release 1.1, run 29 (commit c3a4a4a) | Run 23 (commit 894fba0) | Where |
 |---|---|---|---|---|
-| Core clock, func setup | 1162.8 ps at SS | met, +0.44 ps | met, +0.07 ps | sign-off |
+| Core clock, func setup | 1162.8 ps at SS | met, +1.18 ps | met, +0.07 ps | sign-off |
 | Host clock and scan shift setup | 2000 ps, 10 ns | met | met | sign-off |
 | Hold at SS and FF | 0 ps | met in both modes, +4.1 ps at FF | met, +2.5 ps at FF | sign-off |
-| Port budgets | host 800 ps, events and acks 580 ps, transmit 465 ps | in `constraints/`; met, port skew 38.7 ps | met, port skew 49.6 ps | sign-off |
-| Core skew | 80 ps | met, 79.9 ps | 128.0 ps | `scripts/check_clock.tcl` on sign-off's SPEF |
+| Port budgets | host 800 ps, events and acks 580 ps, transmit 465 ps | in `constraints/`; met, port skew 38.2 ps | met, port skew 49.6 ps | sign-off |
+| Core skew | 80 ps | met, 80.0 ps | 128.0 ps | `scripts/check_clock.tcl` on sign-off's SPEF |
 | Core insertion delay | 350 ps | met, 338.0 ps | 356.1 ps | `scripts/check_clock.tcl` on sign-off's SPEF |
-| Clock slew | 60 ps at TT (sign-off) | met, 36.2 ps | 49.4 ps | sign-off |
-| Signal slew | 320 ps (Liberty) | 19 pins of one net over at FF, worst 335.6 ps | met, worst 318.6 ps | sign-off |
-| Clock layers above the leaves | M6 and M7 | 1 of 59 nets with 0.15 um on M5 beyond 1 um of a pin | met, 0 of 60 nets | `scripts/check_rules.tcl` |
+| Clock slew | 60 ps at TT (sign-off) | met, 36.0 ps | 49.4 ps | sign-off |
+| Signal slew | 320 ps (Liberty) | met, worst 317.3 ps | met, worst 318.6 ps | sign-off |
+| Clock layers above the leaves | M6 and M7 | met, 0 of 59 nets | met, 0 of 60 nets | `scripts/check_rules.tcl` |
 | Reserved M6 and M7 tracks, padding | no block wire, one site | met | met | `scripts/check_rules.tcl` |
 | SLVT share | at most 25% of cells | 3.12% | 2.46% | `scripts/check_cells.tcl` |
 | Starting utilization | 52% | 52.0% of the frozen 181.332 x 151.200 um core (58.5% routed) | 52.0% (58.2% routed) | `scripts/check_floorplan.tcl` |
 | Die area | at most 28,873.0 um2 | 28,872.6 um2 | 28,872.6 um2 | sign-off (goal) |
 | Static IR drop per rail | 3% | 1.81% (11.4 mV), workload activity, memories at their stated power | 1.81% | sign-off |
-| Cells | about 50,000 | 55,203 synthesized (sign-off's count), 59,105 placed, LANES = 4 | 55,203, 58,125 | sign-off |
+| Cells | about 50,000 | 55,203 synthesized (sign-off's count), 59,109 placed, LANES = 4 | 55,203, 58,125 | sign-off |
 | DRC, LVS | no class of error beyond a stock block's | no marker outside the stock rules; LVS clean | the same | sign-off |
 | Scan flush, reset check | 16 chains, no unknown control output | 16 of 16 chains; pass | 16 of 16 chains; pass | own scripts |
 | Header rate | 1.98 headers per cycle | 2.000 | 2.000 | `+test=workload` |
 | First-header latency | 20 cycles | 15 | 15 | `+test=workload` |
 | Mutants | 26 of 30, 14 of 20 | 90% and 85% (six survivors, `runs/10_mutants.rst`) | the same | sign-off |
 | Coverage | 90% of lines and branches | 99.8% lines, 99.8% branches | the same | sign-off |
-| Sign-off | SIGNOFF PASS | SIGNOFF FAIL: electrical (slew at FF); 27 checks passing, lock and goals among them | SIGNOFF PASS, 28 checks passing | sign-off |
+| Sign-off | SIGNOFF PASS | SIGNOFF PASS with `--release`, 29 checks passing, lock and record among them | SIGNOFF PASS, 28 checks passing | sign-off |
 
 ## Status
 
@@ -64,24 +60,23 @@ check; the synthesis script, which keeps every register of the RTL, so that sign
 against the RTL; the outline of 181.332 x 151.200 um for 52% starting utilization, held by the floorplan check in
 CI; the clock structure, in which every register and memory is reached through exactly one leaf driver placed by
 the clock script below three tree levels, with leaf clusters off the memories; scan chains reordered along the
-clock leaves; and the whole flow through `make signoff` from a clean checkout, ECO round included. Run 25 meets
-the core skew (79.9 ps, by 0.1 ps) and insertion delay (338.0 ps) at SS on sign-off's parasitics, setup and hold
-in both modes at every corner, clock slew, IR drop, routing, DRC with no marker outside the stock rules and a clean
-LVS. The scan flush (16 of 16 chains), the four-state reset check, the floorplan check and the cell check pass.
+clock leaves; the whole flow through `make signoff` from a clean checkout, ECO round included; and release 1.1.
+Run 29 meets every target of the specification with the manufacturability rules in force: the core skew (80.0 ps)
+and insertion delay (338.0 ps) at SS on sign-off's parasitics, setup and hold in both modes at every corner,
+clock and signal slew, the clock layers, reserved tracks and padding, IR drop, routing, DRC with no marker outside
+the stock rules and a clean LVS. The scan flush (16 of 16 chains), the four-state reset check, the rule check,
+the floorplan check and the cell check pass, and `signoff/pending` is empty.
 
-Open (the first two are listed with their figures in `signoff/pending`):
+Open:
 
-- Signal slew: fixed in the reroute stage, which buffers loads over the limit on the ECO round's own extraction
-  (run 26: SIGNOFF PASS on run 25's build, 0 pins over). Listed as met only once a clean build holds it.
-- Clock layers: the jog of run 25 lay in another clock net's pin window. A second clock pass routes such a net
-  again within its own windows (run 27: 0 of 59 nets off M6 and M7 on the routed database, before the ECO round).
-  It stays in `signoff/pending` until a build reaches the finished block. The pass takes 16 to 26 minutes.
-- Release 1.1 has not been made. A clean-clone `make signoff SIGNOFF_ARGS=--release` of commit d1bdcdc was
-  started and had reached the ECO round when this was written.
-- The skew is met by 0.1 ps. Its spread comes from the tree above the cluster buffers, where one third-level
-  buffer is reached 31 ps after the median (`runs/25_clean_checkout.rst`, section 3).
+- The skew meets 80 ps with no margin at the clock check's resolution of 0.1 ps. Its spread comes from the tree
+  above the cluster buffers, where one third-level buffer is reached 31 ps after the median
+  (`runs/25_clean_checkout.rst`, section 3). A change of the tree, or of the cells beside it, can put it over.
+- The reroute stage routes every signal net that joins the scan flop's 1.02 um SE bar on M2 again (536 nets on
+  run 29, nearly the whole scan enable tree), because the incremental router stopped with DRT-1231 on such a pin
+  (`runs/28_release_1_1.rst`). It takes 15 minutes, and the second clock pass 7 to 26 minutes for one net.
 - The legalization after the repair at global routing was not changed, and the ECO round's slew step beside the
-  87-load decode driver of the header queue (run 22) was not read again on run 25.
+  87-load decode driver of the header queue (run 22) was not read again after run 25.
 - The placement picture colours most cells by their neighbours' unit, because flat synthesis leaves only
   registers and some nets with their unit's name.
 
@@ -97,7 +92,7 @@ under `$FLOW_HOME/platforms/asap7` (`flow/lib/platform.sh`), and the flow stops 
 |---|---|
 | `make ci` | The test command: sign-off of lock, design, bench, coverage and mutants, the model's tests, the flow through global placement, `signoff --early` on that database and the floorplan check |
 | `make synth`, `floorplan`, `gpl`, `place` | Flow stages; each saves its database under `build/scatter_engine/STAGE/` and reruns only when the content of its inputs changes |
-| `make cts`, `groute`, `route`, `eco`, `reroute`, `swap`, `final`, `views` | Clock tree, global route, detailed route (upper clock nets first, then again within their own pin windows where one strays below M6), the ECO round on the routed block, a second route of the nets at any router violation or slew miss that the round left, threshold-voltage swaps for what the new wires left, fill and GDS, and the hand-off views (abstract LEF, Liberty per corner, netlist, SPEF, SDC) |
+| `make cts`, `groute`, `route`, `eco`, `reroute`, `swap`, `final`, `views` | Clock tree, global route, detailed route (upper clock nets first, then again within their own pin windows where one strays below M6), the ECO round on the routed block, a second route of the nets at any router violation or slew miss that the round left and of the nets that join the scan flop's SE bar on M2, threshold-voltage swaps for what the new wires left, fill and GDS, and the hand-off views (abstract LEF, Liberty per corner, netlist, SPEF, SDC) |
 | `make signoff` | Every stage to the views, then `signoff run` (`SIGNOFF_ARGS=--record` or `--release` as needed) and `scripts/own_checks.sh`; hours |
 | `make pictures` | The placed block coloured by unit with its clock tree, and the routed block |
 | `make model` | The Murphi protocol models (outside CI, about five minutes) |
