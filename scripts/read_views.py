@@ -4,6 +4,7 @@
 # =============================================================================
 # python3 scripts/read_views.py gds GDS LAYER_PROPERTIES WIDTH HEIGHT
 # python3 scripts/read_views.py compare OUT CORNER...
+# python3 scripts/read_views.py unannotated OUT CORNER...
 # The gds step needs the klayout module. Exit 1 on a mismatch, 2 when
 # an input cannot be read.
 
@@ -92,9 +93,14 @@ def difference(model, own):
     return f"{float(model) - float(own):+.1f}"
 
 
+# The most that the model may be optimistic against the block's own timing, ps
+BOUND = 5.0
+
+
 def compare(out, corners):
     out = Path(out)
     mismatched = 0
+    optimistic = []
     for corner in corners:
         model = readings(out / f"liberty_{corner}.txt")
         own = readings(out / f"block_{corner}.txt")
@@ -109,6 +115,9 @@ def compare(out, corners):
             for check in ("setup", "hold"):
                 if (figures[check] == "none") != (theirs[check] == "none"):
                     mismatched += 1
+                elif figures[check] != "none" and float(figures[check]) - float(theirs[check]) > BOUND:
+                    optimistic.append(f"{corner} {group} {direction} {check}"
+                                      f" {difference(figures[check], theirs[check])} ps")
             print(f"  {group:<16} {direction:<4} {figures['setup']:>11} {theirs['setup']:>8}"
                   f" {difference(figures['setup'], theirs['setup']):>7}"
                   f"   {figures['hold']:>10} {theirs['hold']:>8}"
@@ -116,6 +125,76 @@ def compare(out, corners):
         print()
     if mismatched:
         fail(f"{mismatched} readings have a path in one session and none in the other", 1)
+    if optimistic:
+        fail(f"the model is optimistic by more than {BOUND:.1f} ps in {len(optimistic)} readings: "
+             + ", ".join(optimistic), 1)
+    print(f"PASS  the model is nowhere optimistic by more than {BOUND:.1f} ps")
+
+
+# =============================================================================
+# Drivers without parasitics and cells without timing
+# =============================================================================
+# Named kinds: a driver whose net has no load, and a fill, decap or tap cell
+# that has no connection
+PHYSICAL = {"FILLER": "fill", "DECAP": "decap", "TAPCELL": "tap"}
+
+
+def unannotated(out, corners):
+    out = Path(out)
+    unnamed = []
+    for corner in corners:
+        path = out / f"block_{corner}_unannotated.txt"
+        if not path.is_file():
+            fail(f"cannot read {path}")
+        declared = None
+        partial = None
+        drivers = {}
+        cells = {}
+        for line in path.read_text().splitlines():
+            fields = line.split()
+            if len(fields) == 2 and fields[0] == "unannotated":
+                declared = int(fields[1])
+            elif len(fields) == 2 and fields[0] == "partially_unannotated":
+                partial = int(fields[1])
+            elif len(fields) == 4 and fields[0] == "driver":
+                _, load, what, name = fields
+                if load != "no_load":
+                    unnamed.append(f"{corner} driver {name} has loads and no parasitics")
+                kind = "input port with no load" if what == "port" else f"{what} output with no load"
+                drivers.setdefault(kind, []).append(name)
+            elif len(fields) == 4 and fields[0] == "no_liberty":
+                _, connection, master, name = fields
+                kind = next((word for prefix, word in PHYSICAL.items() if master.startswith(prefix)), None)
+                if connection != "unconnected" or kind is None:
+                    unnamed.append(f"{corner} {master} {name} has no Liberty view and is no unconnected fill, decap or tap")
+                    kind = "other"
+                cells.setdefault((kind, master), 0)
+                cells[(kind, master)] += 1
+            else:
+                fail(f"{path}: unreadable line: {line}")
+        if declared is None or partial is None:
+            fail(f"{path} lacks the timer's counts")
+        listed = sum(len(names) for names in drivers.values())
+        if listed != declared:
+            fail(f"{path}: {declared} unannotated drivers counted, {listed} listed")
+        if partial:
+            unnamed.append(f"{corner} {partial} drivers are partly without parasitics")
+
+        print(f"Corner {corner}, drivers without parasitics in the SPEF, by kind")
+        for kind, names in sorted(drivers.items()):
+            shown = ", ".join(sorted(names)[:4]) + (", ..." if len(names) > 4 else "")
+            print(f"  {len(names):6d}  {kind:<40} {shown}")
+        print(f"  {listed:6d}  in all")
+        print(f"Corner {corner}, instances without a Liberty view, by kind and cell")
+        for (kind, master), count in sorted(cells.items()):
+            print(f"  {count:6d}  {kind:<6} {master}")
+        print(f"  {sum(cells.values()):6d}  in all")
+        print()
+    if unnamed:
+        for line in unnamed[:20]:
+            print(f"  {line}")
+        fail(f"{len(unnamed)} drivers or cells are of no named kind", 1)
+    print("PASS  every driver without parasitics has no load, and every cell without timing is unconnected fill, decap or tap")
 
 
 def main(arguments):
@@ -123,8 +202,10 @@ def main(arguments):
         read_gds(arguments[1], arguments[2], float(arguments[3]), float(arguments[4]))
     elif len(arguments) >= 3 and arguments[0] == "compare":
         compare(arguments[1], arguments[2:])
+    elif len(arguments) >= 3 and arguments[0] == "unannotated":
+        unannotated(arguments[1], arguments[2:])
     else:
-        fail("usage: read_views.py gds GDS LAYER_PROPERTIES WIDTH HEIGHT | compare OUT CORNER...")
+        fail("usage: read_views.py gds GDS LAYER_PROPERTIES WIDTH HEIGHT | compare OUT CORNER... | unannotated OUT CORNER...")
 
 
 if __name__ == "__main__":

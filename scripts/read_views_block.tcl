@@ -46,8 +46,72 @@ read_sdc [dict get $timing_modes func]
 foreach {clock period} $clock_periods {
     puts [format "mean arrival %-9s %7.1f" $clock [mean_clock_arrival $clock]]
 }
-report_parasitic_annotation
+
+# The port budgets count from the register whose clock arrival lies nearest
+# the mean, early or late as each check takes it
+foreach chosen [array names ::clock_arrival::chosen] {
+    lassign [split $chosen ,] clock label
+    set vertex [lindex [$::clock_arrival::chosen($chosen) vertices] 0]
+    set early [dict values [::clock_arrival::edges $vertex rise min]]
+    set late  [dict values [::clock_arrival::edges $vertex rise max]]
+    if {[llength $early] != 1 || [llength $late] != 1} {
+        error "no single rising arrival at the reference register $label"
+    }
+    puts [format "reference %-9s early %7.1f  late %7.1f  %s" $clock \
+              [sta::time_sta_ui $early] [sta::time_sta_ui $late] $label]
+}
 check_setup -verbose
 write_readings $out/block_$corner.txt
 report_checks -path_delay max -group_path_count 4 -format end
 report_checks -path_delay min -group_path_count 4 -format end
+
+# =============================================================================
+# Drivers without parasitics and cells without timing
+# =============================================================================
+# Each is written with its kind. A driver whose net has loads, or a cell
+# without a Liberty view that has connections, is of no named kind, and the
+# comparison step fails on it.
+with_output_to_variable annotation { report_parasitic_annotation -report_unannotated }
+set channel [open $out/block_${corner}_unannotated.txt w]
+set listing 0
+foreach line [split $annotation "\n"] {
+    if {[regexp {^Found (\d+) unannotated drivers} $line -> count]} {
+        puts $channel "unannotated $count"
+        set listing 1
+        continue
+    }
+    if {[regexp {^Found (\d+) partially unannotated drivers} $line -> count]} {
+        puts $channel "partially_unannotated $count"
+        set listing 0
+        continue
+    }
+    set name [string trim $line]
+    if {!$listing || $name eq ""} continue
+    set port [get_ports -quiet $name]
+    if {$port ne ""} {
+        set pin [sta::get_port_pin $port]
+        set what port
+    } else {
+        set pin [get_pins $name]
+        set what [get_property [get_cells -of_objects $pin] ref_name]
+    }
+    set loads 0
+    set net [get_nets -quiet -of_objects $pin]
+    if {$net ne ""} {
+        set loads [llength [get_pins -quiet -of_objects $net -filter "direction == input"]]
+        incr loads [llength [get_ports -quiet -of_objects $net -filter "direction == output"]]
+    }
+    puts $channel [format "driver %-10s %-8s %s" [expr {$loads ? "loaded" : "no_load"}] $what $name]
+}
+set timed {}
+foreach instance [get_cells *] {
+    set master [get_property $instance ref_name]
+    if {![dict exists $timed $master]} {
+        dict set timed $master [expr {[get_lib_cells -quiet */$master] ne ""}]
+    }
+    if {[dict get $timed $master]} continue
+    set connected [llength [get_nets -quiet -of_objects [get_pins -quiet -of_objects $instance]]]
+    puts $channel [format "no_liberty %-10s %s %s" [expr {$connected ? "connected" : "unconnected"}] \
+                       [get_property $instance ref_name] [get_full_name $instance]]
+}
+close $channel

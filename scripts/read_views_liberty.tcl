@@ -12,6 +12,7 @@ set views  $::env(VIEWS_DIR)
 set corner $::env(VIEWS_CORNER)
 set out    $::env(VIEWS_OUT)
 set model  $views/${design}_$corner.lib
+set early_model $views/${design}_${corner}_early.lib
 
 # =============================================================================
 # Top
@@ -94,16 +95,15 @@ close $channel
 # Libraries and netlist
 # =============================================================================
 read_liberty $lib_dir/asap7sc7p5t_INVBUF_RVT_${corner}_nldm_[dict get $library_dates INVBUF].lib.gz
-read_liberty $model
+# The late model for setup, the early one for hold
+read_liberty -max $model
+read_liberty -min $early_model
 read_verilog $wrapper
 link_design ${design}_top
 
 # =============================================================================
-# Balance point
+# Clock-tree paths
 # =============================================================================
-# The registers outside are taken to be clocked at the block's insertion
-# delay, the middle of the model's earliest and latest rising clock-tree
-# arrivals, because the top balances them with the block.
 proc tree_path {text clock kind} {
     set start [string first "pin(\"$clock\")" $text]
     if {$start < 0} {
@@ -118,12 +118,9 @@ proc tree_path {text clock kind} {
 }
 
 set model_text [join $lines "\n"]
-set balance {}
 foreach {clock period} $clock_periods {
-    set early [tree_path $model_text $clock min]
-    set late  [tree_path $model_text $clock max]
-    dict set balance $clock [expr {($early + $late) / 2.0}]
-    puts [format "tree %-9s earliest %7.1f  latest %7.1f  balance %7.1f" $clock $early $late [dict get $balance $clock]]
+    puts [format "tree %-9s earliest %7.1f  latest %7.1f" $clock \
+              [tree_path $model_text $clock min] [tree_path $model_text $clock max]]
 }
 
 # =============================================================================
@@ -131,15 +128,48 @@ foreach {clock period} $clock_periods {
 # =============================================================================
 # The clocks are propagated, so that the model's arcs keep the block's own
 # insertion delay. On ideal clocks the timer takes it out of every arc.
+# The registers outside are clocked as the block's reference register, the
+# one nearest the mean clock arrival, which the block's port budgets count
+# from: at its late arrival in setup checks and its early one in hold checks,
+# for inputs and outputs alike. VIEWS_ARRIVAL gives both for each clock, from
+# the block's session at the same corner. The timer takes a capture clock's
+# -min latency in a setup check, so the clock that captures the outputs has
+# the two the other way round.
+set arrival $::env(VIEWS_ARRIVAL)
 foreach {clock period} $clock_periods {
+    if {![dict exists $arrival $clock]} {
+        error "VIEWS_ARRIVAL gives no arrival for $clock"
+    }
+    lassign [dict get $arrival $clock] early late
+    puts [format "outside %-9s early %7.1f  late %7.1f" $clock $early $late]
     create_clock -name $clock -period $period [get_ports $clock]
     set_propagated_clock [get_clocks $clock]
-    create_clock -name ${clock}_outside -period $period
-    set_clock_latency [dict get $balance $clock] [get_clocks ${clock}_outside]
-    set_clock_uncertainty -setup [dict get $setup_uncertainty $clock] [get_clocks [list $clock ${clock}_outside]]
-    set_clock_uncertainty -hold $hold_uncertainty [get_clocks [list $clock ${clock}_outside]]
+    create_clock -name ${clock}_launch -period $period
+    set_clock_latency -min $early [get_clocks ${clock}_launch]
+    set_clock_latency -max $late  [get_clocks ${clock}_launch]
+    create_clock -name ${clock}_capture -period $period
+    set_clock_latency -min $late  [get_clocks ${clock}_capture]
+    set_clock_latency -max $early [get_clocks ${clock}_capture]
+    set group [get_clocks [list $clock ${clock}_launch ${clock}_capture]]
+    set_clock_uncertainty -setup [dict get $setup_uncertainty $clock] $group
+    set_clock_uncertainty -hold $hold_uncertainty $group
 }
-set_clock_groups -asynchronous -group {core_clk core_clk_outside} -group {host_clk host_clk_outside}
+set_clock_groups -asynchronous -group {core_clk core_clk_launch core_clk_capture} \
+    -group {host_clk host_clk_launch host_clk_capture}
+
+# =============================================================================
+# Derates
+# =============================================================================
+# The top's own derates, and none on the block's cells, as the integration
+# notes give them, because the model's arcs carry the block's own derates
+set_timing_derate -early 0.95 -cell_delay
+set_timing_derate -late  1.05 -cell_delay
+set_timing_derate -early 0.95 -net_delay
+set_timing_derate -late  1.05 -net_delay
+foreach model_cell [get_lib_cells [list ${design}_$corner/$design ${design}_${corner}_early/$design]] {
+    set_timing_derate -early 1.0 -cell_delay $model_cell
+    set_timing_derate -late  1.0 -cell_delay $model_cell
+}
 
 # =============================================================================
 # Mode, drivers and loads
@@ -152,10 +182,10 @@ set_load $port_load_ff [all_outputs]
 # Port budgets
 # =============================================================================
 foreach {group clock outside inputs outputs} $port_groups {
-    set_input_delay  -clock ${clock}_outside -max $outside [get_ports $inputs]
-    set_input_delay  -clock ${clock}_outside -min 0.0      [get_ports $inputs]
-    set_output_delay -clock ${clock}_outside -max $outside [get_ports $outputs]
-    set_output_delay -clock ${clock}_outside -min 0.0      [get_ports $outputs]
+    set_input_delay  -clock ${clock}_launch  -max $outside [get_ports $inputs]
+    set_input_delay  -clock ${clock}_launch  -min 0.0      [get_ports $inputs]
+    set_output_delay -clock ${clock}_capture -max $outside [get_ports $outputs]
+    set_output_delay -clock ${clock}_capture -min 0.0      [get_ports $outputs]
 }
 
 # =============================================================================
