@@ -35,7 +35,7 @@ COMMON    := $(LIB)/common.tcl $(LIB)/checks.tcl $(LIB)/report.tcl $(LIB)/run.sh
 TOOLS     := yosys=$(shell yosys -V | tr -cs 'A-Za-z0-9.+' '_') openroad=$(shell openroad -version | tr -cs 'A-Za-z0-9.+' '_') threads=$(THREADS) \
              platform=$(PLATFORM_DIR)
 
-SYNTH_IN     := design.json $(RTL) $(LIB)/synth.tcl $(SETUP) $(LIB)/run.sh
+SYNTH_IN     := design.json $(RTL) $(LIB)/synth.tcl $(LIB)/unit_map.tcl $(LIB)/unit_map.py $(SETUP) $(LIB)/run.sh
 FLOORPLAN_IN := $(BUILD)/synth/$(DESIGN).v $(LIB)/floorplan.tcl $(LIB)/scan.tcl $(LIB)/pdn.tcl \
                 $(BLOCK)/floorplan.tcl $(BLOCK)/rules.tcl $(COMMON)
 GPL_IN       := $(BUILD)/floorplan/$(DESIGN).odb $(LIB)/gpl.tcl $(LIB)/scan_stitch.tcl $(LIB)/constraints.tcl \
@@ -52,7 +52,8 @@ REROUTE_IN   := $(BUILD)/eco/$(DESIGN).odb $(BUILD)/eco/drc_eco.rpt $(BUILD)/eco
                 $(BLOCK)/rules.tcl $(BLOCK)/clock_routes.tcl $(SDC) $(COMMON)
 SWAP_IN      := $(BUILD)/reroute/$(DESIGN).odb $(BUILD)/reroute/reroute.spef $(LIB)/swap.tcl $(SDC) $(COMMON)
 FINAL_IN     := $(BUILD)/swap/$(DESIGN).odb $(LIB)/final.tcl $(LIB)/gds.sh $(COMMON)
-VIEWS_IN     := $(BUILD)/final/$(DESIGN).odb $(LIB)/views.tcl $(LIB)/liberty.tcl $(SDC) $(COMMON)
+VIEWS_IN     := $(BUILD)/final/$(DESIGN).odb $(LIB)/views.tcl $(LIB)/delays.tcl $(LIB)/sdf_derate.py $(LIB)/liberty.tcl \
+                $(LIB)/liberty_finish.py $(LIB)/scan_view.tcl $(SDC) $(COMMON)
 
 # =============================================================================
 # Targets
@@ -110,7 +111,7 @@ pictures:
 	@for database in $(PICTURES_IN); do \
 	    test -f $$database || { echo "pictures: $$database is missing, run make final first" >&2; exit 1; }; \
 	done
-	@FLOW_INPUT=$(BUILD)/cts/$(DESIGN).odb FLOW_PICTURE=placement \
+	@FLOW_INPUT=$(BUILD)/cts/$(DESIGN).odb FLOW_PICTURE=placement FLOW_UNITS=$(BUILD)/synth/units.map \
 	    $(RUN) pictures placement $(OPENROAD) $(LIB)/picture.tcl
 	@FLOW_INPUT=$(BUILD)/final/$(DESIGN).odb FLOW_PICTURE=routing \
 	    $(RUN) pictures routing $(OPENROAD) $(LIB)/picture.tcl
@@ -161,6 +162,7 @@ $(BUILD)/views/inputs.sha: $(BUILD)/final/$(DESIGN).gds FORCE
 # =============================================================================
 $(BUILD)/synth/$(DESIGN).v: $(BUILD)/synth/inputs.sha
 	@$(RUN) synth synth yosys -c $(LIB)/synth.tcl
+	@$(RUN) synth unit_map yosys -c $(LIB)/unit_map.tcl
 
 $(BUILD)/floorplan/$(DESIGN).odb: $(BUILD)/floorplan/inputs.sha
 	@FLOW_NETLIST=$(BUILD)/synth/$(DESIGN).v \
@@ -226,11 +228,16 @@ $(BUILD)/final/$(DESIGN).gds: $(BUILD)/final/inputs.sha
 	@$(RUN) final gds $(LIB)/gds.sh
 
 # Liberty is written in one session per corner, so that each view carries
-# only its own corner's delays
+# only its own corner's delays. The derated delays come from a session with
+# the port drivers, and the models from one without.
 $(BUILD)/views/$(DESIGN).lef: $(BUILD)/views/inputs.sha
 	@FLOW_INPUT=$(BUILD)/final/$(DESIGN).odb \
 	    $(RUN) views views $(OPENROAD) $(LIB)/views.tcl
+	@FLOW_INPUT=$(BUILD)/final/$(DESIGN).odb \
+	    $(RUN) views scan_view $(OPENROAD) $(LIB)/scan_view.tcl
 	@for corner in SS TT FF; do \
+	    FLOW_INPUT=$(BUILD)/final/$(DESIGN).odb FLOW_CORNER=$$corner \
+	        $(RUN) views delays_$$corner $(OPENROAD) $(LIB)/delays.tcl || exit 1; \
 	    FLOW_INPUT=$(BUILD)/final/$(DESIGN).odb FLOW_CORNER=$$corner \
 	        $(RUN) views liberty_$$corner $(OPENROAD) $(LIB)/liberty.tcl || exit 1; \
 	done

@@ -157,9 +157,41 @@ and in shift (1) both run at 100 MHz. The constraints of each mode are in ``cons
 Scan is full, in 16 chains on the south edge. Chains 0 to 13 (``scan_in[0]`` to ``scan_in[13]``) are on core_clk
 and chains 14 and 15 on host_clk. Each chain is clocked by one domain, and within a domain the chains differ in
 length by at most one flop. A bit taken from ``scan_in[N]`` leaves ``scan_out[N]`` uninverted after as many shift
-clocks as the chain has flops. Run 15's final netlist has 11,597 flops on its chains. The length of each chain is in
-the stitch's ``scan_chains.rpt`` beside the stage database, which is not among the hand-off views. The tester holds
-both resets inactive while the chains shift.
+clocks as the chain has flops. The final netlist has 11,597 flops on its chains. The tester holds both resets
+inactive while the chains shift.
+
+
+6.1  Scan chains
+----------------
+
+The chains of the final database are given in Table 6. Each chain shifts on the rising edge of its clock while
+``scan_enable`` is 1, and its flush polarity is the value that ``scan_out[N]`` shows once the chain has been
+flushed with 0 at ``scan_in[N]``. The flops of every chain, in shift order and with the polarity at each flop, are
+in the scan view ``scatter_engine.scan``, and ``scripts/read_views_scan.py`` checks that view and this table
+against the netlist.
+
+.. table:: Table 6. Scan chains
+
+   =====  ===========  ============  ========  ======  ==============
+   Chain  Scan-in      Scan-out      Clock     Length  Flush polarity
+   =====  ===========  ============  ========  ======  ==============
+   0      scan_in[0]   scan_out[0]   core_clk  736     0
+   1      scan_in[1]   scan_out[1]   core_clk  736     0
+   2      scan_in[2]   scan_out[2]   core_clk  736     0
+   3      scan_in[3]   scan_out[3]   core_clk  736     0
+   4      scan_in[4]   scan_out[4]   core_clk  736     0
+   5      scan_in[5]   scan_out[5]   core_clk  736     0
+   6      scan_in[6]   scan_out[6]   core_clk  736     0
+   7      scan_in[7]   scan_out[7]   core_clk  736     0
+   8      scan_in[8]   scan_out[8]   core_clk  736     0
+   9      scan_in[9]   scan_out[9]   core_clk  736     0
+   10     scan_in[10]  scan_out[10]  core_clk  736     0
+   11     scan_in[11]  scan_out[11]  core_clk  736     0
+   12     scan_in[12]  scan_out[12]  core_clk  735     0
+   13     scan_in[13]  scan_out[13]  core_clk  735     0
+   14     scan_in[14]  scan_out[14]  host_clk  648     0
+   15     scan_in[15]  scan_out[15]  host_clk  647     0
+   =====  ===========  ============  ========  ======  ==============
 
 
 ======================================

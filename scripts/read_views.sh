@@ -77,7 +77,9 @@ done
 
 missing=0
 for file in "$views/$design.lef" "$views/$design.v" "$views/$design.spef" \
-            "$views/${design}_SS.lib" "$views/${design}_TT.lib" "$views/${design}_FF.lib" "$gds"; do
+            "$views/${design}_SS.lib" "$views/${design}_TT.lib" "$views/${design}_FF.lib" \
+            "$views/${design}_SS_early.lib" "$views/${design}_TT_early.lib" "$views/${design}_FF_early.lib" \
+            "$views/$design.scan" "$gds"; do
     if [[ ! -r $file ]]; then
         echo "FAIL  cannot read $file"
         missing=$((missing + 1))
@@ -112,16 +114,9 @@ fi
 # =============================================================================
 # Timing
 # =============================================================================
-for corner in "${corners[@]}"; do
-    export VIEWS_CORNER=$corner
-    run_step "Liberty $corner under a one-instance top" "$out/liberty_$corner.log" \
-        "$out/liberty_$corner.txt" -- $sta scripts/read_views_liberty.tcl
-done
-
 pids=()
 for corner in "${corners[@]}"; do
-    export VIEWS_CORNER=$corner
-    $sta scripts/read_views_block.tcl > "$out/block_$corner.log" 2>&1 &
+    VIEWS_CORNER=$corner $sta scripts/read_views_block.tcl > "$out/block_$corner.log" 2>&1 &
     pids+=($!)
 done
 for index in "${!corners[@]}"; do
@@ -136,8 +131,32 @@ for index in "${!corners[@]}"; do
     fi
 done
 
+# The model's top clocks its outside registers at the early and late arrival
+# of the block's reference register, so that both sessions count the port
+# budgets from one point
+for corner in "${corners[@]}"; do
+    arrival=$(awk '/^reference/ {printf "%s {%s %s} ", $2, $4, $6}' "$out/block_$corner.log" 2>/dev/null)
+    if [[ $(wc -w <<< "$arrival") -ne 6 ]]; then
+        fail "Liberty $corner under a one-instance top (no reference arrivals in $out/block_$corner.log)"
+        continue
+    fi
+    VIEWS_CORNER=$corner VIEWS_ARRIVAL=$arrival run_step "Liberty $corner under a one-instance top" \
+        "$out/liberty_$corner.log" "$out/liberty_$corner.txt" -- $sta scripts/read_views_liberty.tcl
+done
+
 run_step "Comparison of the model with the block" "$out/compare.log" -- \
     "$python" scripts/read_views.py compare "$out" "${corners[@]}"
+
+run_step "Drivers without parasitics and cells without timing" "$out/unannotated.log" -- \
+    "$python" scripts/read_views.py unannotated "$out" "${corners[@]}"
+
+# =============================================================================
+# Scan chains
+# =============================================================================
+run_step "Scan chains of the netlist against the scan view" "$out/scan.log" -- \
+    "$python" scripts/read_views_scan.py "$views/$design.v" "$views/$design.scan" doc/integration.rst
+run_step "Scan view check failing on two swapped flops" "$out/scan_swap.log" -- \
+    "$python" scripts/read_views_scan.py --swap-test "$views/$design.v" "$views/$design.scan"
 
 # =============================================================================
 # Report
@@ -174,18 +193,24 @@ run_step "Comparison of the model with the block" "$out/compare.log" -- \
     echo "Block at each corner (OpenSTA, netlist, SPEF, kit Liberty and the memories' typical view)"
     for corner in "${corners[@]}"; do
         echo "  $corner"
-        grep -E '^mean arrival|^Found [0-9]+ unannotated|^Warning: There (is|are)' "$out/block_$corner.log" 2>/dev/null \
+        grep -E '^mean arrival|^reference|^Warning: There (is|are)' "$out/block_$corner.log" 2>/dev/null \
             | sed 's/^/    /'
-        blackboxes=$(grep -c 'Creating black box' "$out/block_$corner.log" 2>/dev/null)
-        echo "    ${blackboxes:-0} instances without a Liberty cell (fill and decap) taken as black boxes"
     done
     echo
     cat "$out/compare.log" 2>/dev/null
+    echo
+    cat "$out/unannotated.log" 2>/dev/null
+    echo
+    echo "Scan chains (netlist against the scan view and the integration notes)"
+    sed 's/^/  /' "$out/scan.log" 2>/dev/null
+    sed 's/^/  /' "$out/scan_swap.log" 2>/dev/null
+    echo
     echo "Notes"
     echo "  diff is the model's slack less the block's own, so a positive figure means that the model is optimistic."
-    echo "  Under the top, the registers outside are clocked at the middle of the model's earliest and latest"
-    echo "  clock-tree arrival, with the clocks propagated and no derate. The block's own budgets count from"
-    echo "  the mean clock arrival that its constraints take (listed above), with their 5% derates."
+    echo "  The comparison fails where the model is optimistic by more than 5 ps."
+    echo "  Under the top, the late model times setup and the early model hold, with no derate on the block's cell and"
+    echo "  the top's own 5% derates elsewhere. The registers outside are clocked as the block's reference register,"
+    echo "  at the early and late arrivals listed above, which the block's own port budgets count from."
     echo "  Timing through the memories rests on their typical-only view, derated by 10%, and is an estimate."
     echo "  The block's own figures use the views' OpenRCX parasitics, not the sign-off extraction."
     echo "  The resets and the supply pins are not timed."

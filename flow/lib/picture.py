@@ -2,11 +2,10 @@
 # picture.py
 # Drawing and palette encoding for picture.tcl
 # =============================================================================
-# Usage: picture.py placement PLACEMENT_TXT PICTURE_PNG
+# Usage: picture.py placement PLACEMENT_TXT UNIT_MAP PICTURE_PNG
 #        picture.py palette SOURCE_PNG PICTURE_PNG
 # Needs KLayout's Python module.
 
-import re
 import struct
 import sys
 import zlib
@@ -19,50 +18,58 @@ import klayout.lay as lay
 # Units and colours
 # =============================================================================
 UNITS = [
-    ("u_host_interface",  "host interface",  0xE6194B),
-    ("u_command_decoder", "command decoder", 0xF58231),
-    ("u_counter_unit",    "counter unit",    0xFFE119),
-    ("u_list_scheduler",  "list scheduler",  0x3CB44B),
-    ("u_payload_table",   "payload table",   0xAAFFC3),
-    ("u_lane_crossbar",   "lane crossbar",   0x911EB4),
-    ("gen_lane[0]",       "lane 0",          0x4363D8),
-    ("gen_lane[1]",       "lane 1",          0x42D4F4),
-    ("gen_lane[2]",       "lane 2",          0x469990),
-    ("gen_lane[3]",       "lane 3",          0xFABED4),
-    ("u_header_queue",    "header queue",    0xF032E6),
-    ("u_resend_unit",     "resend unit",     0x9A6324),
-    ("gen_rank",          "rank tables",     0xBFEF45),
-    ("u_core_reset_sync", "core reset sync", 0x808000),
+    ("u_host_interface",   "host interface",  0x800000),
+    ("u_command_decoder",  "command decoder", 0xF58231),
+    ("u_counter_unit",     "counter unit",    0xFFE119),
+    ("u_list_scheduler",   "list scheduler",  0x3CB44B),
+    ("u_payload_table",    "payload table",   0xAAFFC3),
+    ("u_lane_crossbar",    "lane crossbar",   0xFF0000),
+    ("gen_lane[0].u_lane", "lane 0",          0x4363D8),
+    ("gen_lane[1].u_lane", "lane 1",          0x42D4F4),
+    ("gen_lane[2].u_lane", "lane 2",          0x469990),
+    ("gen_lane[3].u_lane", "lane 3",          0xFABED4),
+    ("u_header_queue",     "header queue",    0xF032E6),
+    ("u_resend_unit",      "resend unit",     0x9A6324),
+    ("gen_rank",           "rank tables",     0xBFEF45),
+    ("u_core_reset_sync",  "core reset sync", 0x808000),
+    ("top",                "top level",       0x000075),
 ]
 NEUTRAL = 0xD0D0D0
 CLOCK   = 0x000000
+WIRE    = 0x909090
 OUTLINE = 0x404040
 
-# Timing repair and tie cells keep the neutral colour. Repair buffers still
-# pass unit labels on, so that logic behind one is not cut off from its unit.
-REPAIR = re.compile(r"^(place|load_slew|rebuffer|hold|delaybuf_|wire|clone|split|input|output)\d+$")
-TIE    = re.compile(r"^TIE")
 
-# Wider nets (enables, selects, resets) span units and carry no label
-LABEL_FANOUT = 16
-
-
-def unit_of(name):
-    plain = name.replace("\\", "")
-    for prefix, _, _ in UNITS:
-        if plain.startswith(prefix + ".") or plain.startswith(prefix + "["):
-            return prefix
-    return None
+def read_units(path):
+    units = {}
+    known = {key for key, _, _ in UNITS}
+    with open(path) as text:
+        for line in text:
+            if line.startswith("#"):
+                continue
+            fields = line.rstrip("\n").split("\t")
+            if len(fields) != 3:
+                sys.exit(f"picture.py: {path}: cannot read line: {line.strip()}")
+            name, unit, _ = fields
+            if unit != "-" and unit not in known:
+                sys.exit(f"picture.py: {path}: unit {unit} has no colour")
+            if unit != "-":
+                units[name] = unit
+    if not units:
+        sys.exit(f"picture.py: {path} maps no instance")
+    return units
 
 
 # =============================================================================
 # Placement picture
 # =============================================================================
-def placement(source, target):
+def placement(source, unit_map, target):
     die = None
     cells = {}
     macros = {}
-    nets = []
+    physical = Counter()
+    drivers = {}
+    loads = {}
     tree = set()
     clock_nets = []
     with open(source) as dump:
@@ -77,62 +84,68 @@ def placement(source, target):
                 cells[int(fields[1])] = (db.DBox(*map(float, fields[2:6])), fields[6], fields[7])
             elif kind == "macro":
                 macros[int(fields[1])] = (db.DBox(*map(float, fields[2:6])), fields[6])
+            elif kind == "physical":
+                physical[fields[2]] += 1
             elif kind == "net":
                 driver = None if fields[2] == "-" else int(fields[2])
-                nets.append((fields[1], driver, [int(load) for load in fields[3:]]))
+                members = [int(load) for load in fields[3:]]
+                if driver is not None:
+                    loads.setdefault(driver, []).extend(members)
+                    for load in members:
+                        drivers.setdefault(load, []).append(driver)
             elif kind == "tree":
                 tree.add(int(fields[1]))
             elif kind == "clock":
                 start = db.DPoint(float(fields[2]), float(fields[3]))
-                loads = [(int(fields[index]), db.DPoint(float(fields[index + 1]), float(fields[index + 2])))
-                         for index in range(4, len(fields), 3)]
-                clock_nets.append((start, loads))
+                points = [(int(fields[index]), db.DPoint(float(fields[index + 1]), float(fields[index + 2])))
+                          for index in range(4, len(fields), 3)]
+                clock_nets.append((start, points))
     if die is None or not cells or not clock_nets:
         sys.exit(f"picture.py: {source} holds no die, no cells or no clock net")
 
     # =========================================================================
     # Labels
     # =========================================================================
-    # A cell takes the unit in its own name, or else in the name of the net
-    # that it drives. Synthesis leaves most logic cells with a bare number,
-    # and those take the unit that most of their neighbours carry, round by
-    # round, which is an estimate.
-    label = {}
-    for ident, (_, _, name) in cells.items():
-        unit = unit_of(name)
+    # A cell from the synthesized netlist takes its unit from the map. A cell
+    # added later takes the unit of the first mapped instances downstream of
+    # it, through other added cells, or upstream when its loads are ports.
+    units = read_units(unit_map)
+    names = {ident: name.replace("\\", "") for ident, (_, _, name) in cells.items()}
+    names.update({ident: name.replace("\\", "") for ident, (_, name) in macros.items()})
+    label = {ident: units[name] for ident, name in names.items() if name in units}
+    mapped = sum(1 for ident in cells if ident in label)
+
+    def trace(start, links):
+        seen = {start}
+        level = [start]
+        while level:
+            found = Counter(label[ident] for ident in level if ident in label and ident != start)
+            if found:
+                return found.most_common(1)[0][0]
+            following = []
+            for ident in level:
+                if ident in label and ident != start:
+                    continue
+                for other in links.get(ident, ()):
+                    if other not in seen and (other in label or other not in tree):
+                        seen.add(other)
+                        following.append(other)
+            level = following
+        return None
+
+    added = [ident for ident in cells if ident not in label and ident not in tree]
+    downstream = upstream = 0
+    traced = {}
+    for ident in added:
+        unit = trace(ident, loads)
         if unit:
-            label[ident] = unit
-    named = len(label)
-    for ident, (_, name) in macros.items():
-        label[ident] = unit_of(name)
-
-    neighbours = {}
-    for name, driver, loads in nets:
-        if name.startswith("clknet_") or driver in tree:
-            continue
-        if driver in cells and driver not in label and unit_of(name):
-            label[driver] = unit_of(name)
-        members = [ident for ident in [driver] + loads if ident is not None and ident not in tree]
-        if len(members) > LABEL_FANOUT:
-            continue
-        for ident in members:
-            neighbours.setdefault(ident, []).extend(other for other in members if other != ident)
-    by_net_name = sum(1 for ident in label if ident in cells) - named
-
-    open_cells = [ident for ident in cells if ident not in label and ident not in tree]
-    rounds = 0
-    while open_cells:
-        found = {}
-        for ident in open_cells:
-            votes = Counter(label[other] for other in neighbours.get(ident, ()) if label.get(other))
-            if votes:
-                found[ident] = votes.most_common(1)[0][0]
-        if not found:
-            break
-        label.update(found)
-        open_cells = [ident for ident in open_cells if ident not in found]
-        rounds += 1
-    by_neighbours = sum(1 for ident in label if ident in cells) - named - by_net_name
+            downstream += 1
+        else:
+            unit = trace(ident, drivers)
+            upstream += unit is not None
+        if unit:
+            traced[ident] = unit
+    label.update(traced)
 
     # =========================================================================
     # Shapes
@@ -147,26 +160,30 @@ def placement(source, target):
         styles.append((index, colour, fill, width))
         return top.shapes(index)
 
-    unit_shapes = {prefix: layer(colour) for prefix, _, colour in UNITS}
+    unit_shapes = {key: layer(colour) for key, _, colour in UNITS}
     neutral_shapes = layer(NEUTRAL)
     macro_shapes = layer(OUTLINE, fill=False, width=2)
     die_shapes = layer(OUTLINE, fill=False)
-    tree_lines = layer(CLOCK)
+    tree_lines = layer(WIRE)
     clock_shapes = layer(CLOCK)
     text_shapes = layer(CLOCK)
 
-    # Clock cells are drawn 0.3 um larger, to stand out at this scale
+    # Clock tree cells are drawn 0.3 um larger, to stand out at this scale.
+    # Clock gates from the RTL keep their unit. The crossbar cells are spread
+    # between the lanes that they feed, and are drawn 0.2 um larger so that
+    # they still show.
     counts = Counter()
     for ident, (box, master, name) in cells.items():
-        if ident in tree:
+        if ident in tree and ident not in label:
             clock_shapes.insert(box.enlarged(0.3, 0.3))
             counts["clock"] += 1
-        elif REPAIR.match(name) or TIE.match(master) or ident not in label:
-            neutral_shapes.insert(box)
-            counts["neutral"] += 1
-        else:
-            unit_shapes[label[ident]].insert(box)
+        elif ident in label:
+            grow = 0.2 if label[ident] == "u_lane_crossbar" else 0.0
+            unit_shapes[label[ident]].insert(box.enlarged(grow, grow))
             counts[label[ident]] += 1
+        else:
+            neutral_shapes.insert(box)
+            counts["open"] += 1
     for box, _ in macros.values():
         macro_shapes.insert(box)
     die_shapes.insert(die)
@@ -174,15 +191,18 @@ def placement(source, target):
     # Flight lines from each driver to the tree cells that it drives. Lines to
     # the registers and macros are left out, because their thousands of lines
     # would hide the units.
-    for start, loads in clock_nets:
-        for ident, point in loads:
+    for start, points in clock_nets:
+        for ident, point in points:
             if ident in tree:
                 tree_lines.insert(db.DPath([start, point], 0.0))
+
+    total = len(cells) + len(macros) + sum(physical.values())
+    drawn = sum(counts.values())
 
     # =========================================================================
     # Legend
     # =========================================================================
-    step = die.height() / 22.0
+    step = die.height() / 27.0
     swatch = step * 0.6
     left = die.right + step
     row = die.top - step
@@ -197,17 +217,22 @@ def placement(source, target):
     def sample():
         return db.DBox(left, row, left + swatch, row + swatch)
 
-    for prefix, text, _ in UNITS:
-        entry(f"{text} ({counts[prefix]})", sample(), unit_shapes[prefix])
-    entry(f"repair, tie, no unit ({counts['neutral']})", sample(), neutral_shapes)
-    entry(f"core_clk tree cells ({counts['clock']})", sample(), clock_shapes)
+    entry(f"placed instances ({total})")
+    for key, text, _ in UNITS:
+        entry(f"{text} ({counts[key]})", sample(), unit_shapes[key])
+    if counts["open"]:
+        entry(f"no unit found ({counts['open']})", sample(), neutral_shapes)
+    entry(f"clock tree cells ({counts['clock']})", sample(), clock_shapes)
     middle = row + swatch / 2
-    entry("core_clk nets to tree cells", db.DPath([db.DPoint(left, middle), db.DPoint(left + swatch, middle)], 0.0),
+    entry("clock nets to tree cells", db.DPath([db.DPoint(left, middle), db.DPoint(left + swatch, middle)], 0.0),
           tree_lines)
     entry(f"macros ({len(macros)})", sample(), macro_shapes)
+    for kind, count in sorted(physical.items()):
+        entry(f"{kind.lower().replace('core_', '')} cells ({count}), not drawn")
     row -= step / 2
-    entry("Unnamed logic shows")
-    entry("its neighbours' unit.")
+    entry("Units come from synthesis.")
+    entry(f"Cells added later ({len(traced)})")
+    entry("take the unit that they drive.")
 
     # =========================================================================
     # Image
@@ -228,17 +253,24 @@ def placement(source, target):
         properties.width = width
         view.insert_layer(view.end_layers(), properties)
 
-    area = db.DBox(die.left - step, die.bottom - step, die.right + 14 * step, die.top + step)
+    area = db.DBox(die.left - step, die.bottom - step, die.right + 18 * step, die.top + step)
     width = 800
     height = round(width * area.height() / area.width())
     view.save_image_with_options(target, width, height, 0, 1, 0, area, False)
 
-    print(f"picture.py: {len(cells)} cells, unit from the cell name {named}, from the driven net "
-          f"{by_net_name}, from neighbours {by_neighbours} in {rounds} rounds")
-    for prefix, text, _ in UNITS:
-        print(f"picture.py: {text:<22} {counts[prefix]:6d}")
-    print(f"picture.py: {'repair, tie, no unit':<22} {counts['neutral']:6d}")
-    print(f"picture.py: {'core_clk tree cells':<22} {counts['clock']:6d}")
+    # Every placed instance is counted exactly once
+    if drawn + len(macros) + sum(physical.values()) != total:
+        sys.exit("picture.py: the legend counts do not add up to the placed instances")
+    print(f"picture.py: {len(cells)} cells, unit from the map {mapped}, traced downstream {downstream}, "
+          f"upstream {upstream}, none {counts['open']}")
+    for key, text, _ in UNITS:
+        print(f"picture.py: {text:<22} {counts[key]:6d}")
+    print(f"picture.py: {'no unit found':<22} {counts['open']:6d}")
+    print(f"picture.py: {'clock tree cells':<22} {counts['clock']:6d}")
+    print(f"picture.py: {'macros':<22} {len(macros):6d}")
+    for kind, count in sorted(physical.items()):
+        print(f"picture.py: {kind.lower().replace('_', ' '):<22} {count:6d} (not drawn)")
+    print(f"picture.py: {'placed instances':<22} {total:6d}")
     print(f"picture.py: wrote {target}, {width} x {height} px")
 
 
@@ -287,9 +319,9 @@ def palette(source, target):
 # =============================================================================
 # Command
 # =============================================================================
-if len(sys.argv) != 4 or sys.argv[1] not in ("placement", "palette"):
-    sys.exit("usage: picture.py placement PLACEMENT_TXT PICTURE_PNG | palette SOURCE_PNG PICTURE_PNG")
-if sys.argv[1] == "placement":
-    placement(sys.argv[2], sys.argv[3])
-else:
+if len(sys.argv) == 5 and sys.argv[1] == "placement":
+    placement(sys.argv[2], sys.argv[3], sys.argv[4])
+elif len(sys.argv) == 4 and sys.argv[1] == "palette":
     palette(sys.argv[2], sys.argv[3])
+else:
+    sys.exit("usage: picture.py placement PLACEMENT_TXT UNIT_MAP PICTURE_PNG | palette SOURCE_PNG PICTURE_PNG")

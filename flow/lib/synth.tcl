@@ -121,6 +121,10 @@ foreach lib $logic_libs {
     lappend liberty_args -liberty $lib
 }
 set ::env(TMPDIR) /tmp
+
+# Saved for the unit map. A copy saved any earlier, ahead of flatten, changes
+# the netlist, so the design is saved only here.
+design -save unmapped
 abc -D $synth_delay_ps -constr $out/abc.constr {*}$liberty_args {*}$dont_use_args
 
 setundef -zero
@@ -207,3 +211,11 @@ puts $report [format "%-34s %10.1f" "flop area (um2)"              [dict get $ar
 puts $report [format "%-34s %10.1f" "macro area (um2)"             [dict get $areas macros]]
 puts $report [format "%-34s %10.1f" "total area (um2)"             [dict get $areas total]]
 close $report
+
+# =============================================================================
+# Unit map input
+# =============================================================================
+# The flat design ahead of ABC still has its src attributes, and unit_map.py
+# matches the mapped cells to it. It is written only after the netlist.
+design -load unmapped
+write_json $out/unmapped.json
