@@ -214,7 +214,8 @@ shows the list RAMs facing each other across the scheduler as planned.
 
 The block at commit e9dafbe, the first routed and streamed block, was read against the requirements. The eight
 findings are listed in Table 3 with the fix that followed and the run or test that covers it. The block at commit
-c72040e was read again for its clock, and its three findings, C-1 to C-3, close the table. Runs are those of
+c72040e was read again for its clock, and its three findings are C-1 to C-3. Release 1.1 (commit c3a4a4a) was read
+as chip integration reads a hand-off, and its seven findings, H-1 to H-7, close the table. Runs are those of
 runs/, and the figures of open items are kept in signoff/pending.
 
 .. table:: Table 3. Findings on the implemented block
@@ -285,4 +286,39 @@ runs/, and the figures of open items are kept in signoff/pending.
            ps in all against 350 ps.                                derived again (specification, Table 13). A    (338.0 ps, release 1.1)
                                                                     trunk rule was judged worth about 8 ps and
                                                                     not applied.
+
+   H-1     The integration notes named release 1.0 as the  Medium   The notes were written again from the         Run 34 (release 1.2) and its view
+           release, said the block was not signed off,              release build and its view reading, and were  reading
+           and gave run 15's views, chain count, track              read through for any earlier release
+           counts, clock layers and IR drop.                        described as current.
+
+   H-2     The Liberty models under a one-instance top     High     The models are written from derated delays    Run 34's view reading (every group
+           read up to 61.5 ps more setup slack and 41.3             annotated as SDF, as a late model for setup   within 2.0 ps); fails on release
+           ps more hold slack at SS than the block's own            and an early one for hold, with the           1.1's models (up to 78.8 ps)
+           timing, because write_timing_model sets the              clock-to-output arcs set to the block's own
+           derates aside.                                           delays. The reading fails over 5 ps of
+                                                                    optimism.
+
+   H-3     185 drivers without parasitics and the fill     Low      The block session lists each by kind:         Run 34's view reading; fails on a
+           and decap cells taken as black boxes were not            drivers with no load (128) and unconnected    SPEF with one loaded net removed
+           itemized.                                                fill, decap and tap cells (92,286). The
+                                                                    reading fails on any other.
+
+   H-4     The scan chains were given only in a stage      Medium   make views writes scatter_engine.scan, and    Run 34's view reading (16 of 16
+           report, not in a view.                                   the reading checks it and the notes' chain    chains); fails on a copy with two
+                                                                    table against the netlist.                    flops swapped
+
+   H-5     The latest committed path excerpts were run     Low      scripts/report_paths.tcl reports the worst    runs/34_paths.txt (worst slacks
+           08's, and the release record gave the worst              paths on a final database with sign-off's     equal sign-off's)
+           slacks without their paths.                              parasitics, and scripts/path_excerpts.py
+                                                                    cuts them.
+
+   H-6     The placement picture showed no lane crossbar   Low      Synthesis keeps the design ahead of ABC, and  Run 34 (netlist equal to release
+           cell and 5,282 cells without a unit, and                 every cell is mapped to its RTL unit by src   1.1's, picture with no cell
+           coloured unnamed logic by its neighbours.                attributes and simulation signatures. The     without a unit)
+                                                                    netlist is unchanged.
+
+   H-7     runs/signoff.csv held run 25's figures while    Low      The record holds the release layout's         Run 33 (record), run 34 (release
+           the README gave run 29's, and the README named           figures, and the README lists each release    run compared with it)
+           tags that the branch does not carry.                     with its commit, run and verdict.
    ======  ==============================================  =======  ============================================  ==================================

@@ -10,10 +10,10 @@ Scatter Engine Integration
 The scatter engine is handed to chip integration as one hardened block on the ASAP7 kit, placed in R0 under the
 NIC's top level. It has two asynchronous clock domains, core_clk at 860 MHz and host_clk at 500 MHz, fourteen
 kit SRAM macros inside, supply pins on M9 and signal pins on M4 and M5. A quarter of its M6 and M7 tracks is left
-free for the NIC's datapath, which crosses the block. The block is not signed off, and each figure below names the
-run that it comes from (runs/). Release 1.0 is commit 0cc4389, built from a clean checkout by ``make signoff`` in
-run 16. Run 16's databases, reports and views equal run 15's apart from date fields, so the figures of run 15 and
-the reading of its views in run 32 hold for the release.
+free for the NIC's datapath, which crosses the block. The block is signed off. Release 1.2 is commit 37e5260,
+built from a clean clone by ``make signoff SIGNOFF_ARGS=--release`` in run 34, whose views were read by
+``scripts/read_views.sh`` (section 11). Every figure below comes from run 34 and that reading unless another run
+is named. Run 34's layout equals that of release 1.1 (run 29), and the earlier runs are recorded in runs/.
 
 
 ===========
@@ -21,34 +21,75 @@ the reading of its views in run 32 hold for the release.
 ===========
 
 The hand-off views are written by ``make views`` into ``build/scatter_engine/views/``, and the GDS by the final
-stage into ``build/scatter_engine/final/``. They are listed in Table 1. The views of release 1.0 are those of run 16,
-equal to run 15's that run 32 read. The release is not signed off, and its open items are listed in the README.
+stage into ``build/scatter_engine/final/``. They are listed in Table 1.
 
 .. table:: Table 1. Hand-off views
 
-   ==========================  ================================================================================
-   File                        Content
-   ==========================  ================================================================================
-   scatter_engine.gds          Layout with the kit's cells. The three memory masters are empty cells
-   scatter_engine.lef          Abstract, with supply pins on M9 and the reserved M6 and M7 tracks left open
-   scatter_engine_SS.lib       Timing model at SS, 0.63 V, 100 C, written in a session of its own
-   scatter_engine_TT.lib       Timing model at TT
-   scatter_engine_FF.lib       Timing model at FF
-   scatter_engine.v            Netlist, with fill and decap instances
-   scatter_engine.spef         OpenRCX parasitics of the routed database
-   scatter_engine.sdc          Functional constraints as written by the timer
-   ==========================  ================================================================================
+   ===========================  ===============================================================================
+   File                         Content
+   ===========================  ===============================================================================
+   scatter_engine.gds           Layout with the kit's cells. The three memory masters are empty cells
+   scatter_engine.lef           Abstract, with supply pins on M9 and the reserved M6 and M7 tracks left open
+   scatter_engine_SS.lib        Late timing model at SS, 0.63 V, 100 C, for setup
+   scatter_engine_SS_early.lib  Early timing model at SS, for hold
+   scatter_engine_TT.lib        Late timing model at TT, and ``scatter_engine_TT_early.lib`` its early model
+   scatter_engine_FF.lib        Late timing model at FF, and ``scatter_engine_FF_early.lib`` its early model
+   scatter_engine.v             Netlist, with fill, decap and tap instances
+   scatter_engine.spef          OpenRCX parasitics of the routed database
+   scatter_engine.scan          Scan chains, with their flops in shift order and the polarity at each (section 6.1)
+   scatter_engine.sdc           Functional constraints as written by the timer
+   ===========================  ===============================================================================
+
+Each timing model is written in a session of its own with only its corner loaded, from the block's delays with
+the 5% derates on cells and nets and the 10% derate on the memories in force. A model cell has one arc for each
+pin, so each corner has two models with the same cell and pins. The late model gives the late delays and the
+setup arcs, and the early model the early clock-to-output delays with the same input arcs. Both are read for one
+corner, the late model as the maximum library and the early one as the minimum library (``read_liberty -max`` and
+``read_liberty -min`` in OpenSTA). The clock-to-output arcs are set to the block's own delays at the 10 fF port
+load of section 5. The top must not derate the block's cell again, so its derate on that cell is 1.0, early and
+late, whatever it sets elsewhere.
+
+
+1.1  Parasitics and cells without timing
+------------------------------------------
+
+Every driver whose net has a load has parasitics in the SPEF. The 128 drivers without them are drivers whose
+net has no load, given in Table 2. The netlist also holds 92,286 physical cells without a Liberty view and
+without connections, given in Table 3, which a timer takes as black boxes. The view reading fails on a driver
+without parasitics that has a load, and on a cell without a Liberty view that is not an unconnected fill, decap
+or tap cell.
+
+.. table:: Table 2. Drivers without parasitics
+
+   =====  ==================================================================================================
+   Count  Drivers
+   =====  ==================================================================================================
+   93     Outputs of the clock tree's dummy load cells (``clkload0`` to ``clkload92``), which load the tree
+   20     Memory read bits 59 to 63 of the four counter RAMs, which nothing reads (the counter word has 59 bits)
+   4      Memory read bits 126 and 127 of the two list RAMs, which nothing reads
+   11     Unread input bits ``ack_data[30:27]`` and ``counter_event_data[31:25]``
+   =====  ==================================================================================================
+
+.. table:: Table 3. Cells without a Liberty view
+
+   ======  =========================================================
+   Count   Kind
+   ======  =========================================================
+   39,065  Fill (``FILLER*``)
+   47,710  Decap (``DECAP*``)
+   5,511   Well tap (``TAPCELL*``)
+   ======  =========================================================
 
 
 ==========
 2  Pins
 ==========
 
-The pins are placed by edge as given in Table 2. Horizontal edges carry their pins on M5 and vertical edges on M4,
-each pin on a track of its layer. The counts are those of the specification, section 6.3, and the LEF of run 15's
-views, read in run 32, has the same counts on the same layers.
+The pins are placed by edge as given in Table 4. Horizontal edges carry their pins on M5 and vertical edges on M4,
+each pin on a track of its layer. The counts are those of the specification, section 6.3, and the LEF has the same
+counts on the same layers.
 
-.. table:: Table 2. Pins by edge
+.. table:: Table 4. Pins by edge
 
    =====  =====  ====  ===================================================================================
    Edge   Layer  Pins  Ports and place
@@ -61,17 +102,17 @@ views, read in run 32, has the same counts on the same layers.
    =====  =====  ====  ===================================================================================
 
 Signal pins are 0.024 x 0.084 um and the four clock and reset pins 0.024 x 0.400 um. The die is 185.652 x
-155.520 um (specification, section 6.1), and the GDS of run 15 has the same box as its LEF (run 32).
+155.520 um (specification, section 6.1), and the GDS has the same box as the LEF.
 
 
 =============================
 3  Clocks and Insertion Delay
 =============================
 
-The clocks are given in Table 3. They are asynchronous, and every path between them passes a synchronizer or an
+The clocks are given in Table 5. They are asynchronous, and every path between them passes a synchronizer or an
 asynchronous FIFO inside the block.
 
-.. table:: Table 3. Clocks
+.. table:: Table 5. Clocks
 
    ========  ==============  =============  =================  ================
    Clock     Func period     Shift period   Setup uncertainty  Hold uncertainty
@@ -80,28 +121,40 @@ asynchronous FIFO inside the block.
    host_clk  2000 ps         10 ns          60 ps              10 ps
    ========  ==============  =============  =================  ================
 
-The core clock's insertion delay, which the NIC balances with the MAC, is limited to 350 ps at SS (the README's
-targets table). On the routed block of release 1.1 (run 29) it is 338.0 ps at SS on sign-off's parasitics, with a
-mean over all sinks of 290.8 ps and the earliest sink at 258.0 ps; it was 356.1 ps on run 23 and 382.4 ps on run
-15. The port budgets of section 5 count from the mean clock arrival that the constraints take for each clock, which
-is 269.8 ps for core_clk and 120.7 ps for host_clk at SS on the release's views. The registers that face the
-block's ports must therefore be clocked that much later than the block's clock pins. The timing models give the
-spread of arrivals as clock-tree paths, 224.8 to 311.4 ps for core_clk and 63.2 to 117.9 ps for host_clk at SS.
-Both sets come from ``scripts/read_views.sh`` on the release's views, every step of which passed
-(runs/28_release_1_1.rst).
+The core clock's insertion delay, which the NIC balances with the MAC, is limited to 350 ps at SS. On sign-off's
+parasitics at SS it is 338.0 ps to the latest sink, with a mean over all sinks of 290.8 ps and the earliest sink at
+258.0 ps, and the skew is 80.0 ps.
+
+The port budgets of section 5 count from a reference register of each clock, the register whose clock arrival
+lies nearest the mean of all the clock's registers, at its late arrival in setup checks and its early arrival in
+hold checks. The registers that face the block's ports must be clocked at those arrivals, given in Table 6 on the
+views' parasitics. The timing models give the spread of arrivals as clock-tree paths, with the derates in force.
+
+.. table:: Table 6. Clock arrivals that the port budgets count from (ps)
+
+   ======  ========  ============  =============  ==============  ===================
+   Corner  Clock     Mean arrival  Early, late    Model's tree    Reference register
+   ======  ========  ============  =============  ==============  ===================
+   SS      core_clk  269.8         248.2, 291.4   217.7 to 331.8  ``u_payload_table.entry_data[311]``
+   SS      host_clk  120.7         109.5, 132.0   65.9 to 130.3   ``u_host_interface.u_command_fifo.gen_entry[0].word[124]``
+   TT      core_clk  212.8         196.7, 228.9   171.2 to 267.8  ``gen_lane[1].u_lane.header_build[56]``
+   TT      host_clk  91.5          83.6, 99.5     51.6 to 102.9   ``u_host_interface.u_command_fifo.gen_entry[5].word[10]``
+   FF      core_clk  183.5         170.0, 197.0   146.9 to 235.1  ``gen_lane[2].u_lane.gen_header_entry[1].entry[63]``
+   FF      host_clk  76.8          70.0, 83.5     44.4 to 89.0    ``u_host_interface.u_command_fifo.gen_entry[1].word[1]``
+   ======  ========  ============  =============  ==============  ===================
 
 
 ============
 4  Resets
 ============
 
-Each domain has its own active-low reset, given in Table 4. A reset is asserted asynchronously, enters a two-stage
+Each domain has its own active-low reset, given in Table 7. A reset is asserted asynchronously, enters a two-stage
 synchronizer in its own domain and resets the registers synchronously, so both clocks must run while either
 reset is low, and a reset must stay low for at least 8 ns (four host_clk cycles). Inputs close with ready = 0
 before the logic behind them is reset. The full behaviour is given in the interface specification, section 12,
 and the specification, section 4.2.
 
-.. table:: Table 4. Resets
+.. table:: Table 7. Resets
 
    ==========  ========  =======================================================  ==================================
    Reset       Domain    Clears                                                   Ports during and after
@@ -122,11 +175,11 @@ synchronizer, and no hold check.
 5  Port Budgets
 ==================
 
-The NIC must meet the outside share of every port budget, given in Table 5 (specification, section 5.1, and the
-functional constraints for the scan ports). Budgets count from the mean clock arrival of section 3, minimum
-delays are 0 ps, every input is driven by BUFx4_ASAP7_75t_R and every output drives 10 fF.
+The NIC must meet the outside share of every port budget, given in Table 8 (specification, section 5.1, and the
+functional constraints for the scan ports). Budgets count from the reference arrivals of Table 6, minimum delays
+are 0 ps, every input is driven by BUFx4_ASAP7_75t_R and every output drives 10 fF.
 
-.. table:: Table 5. Port budgets
+.. table:: Table 8. Port budgets
 
    =========================  ========  ============  =============  ================
    Ports                      Clock     Period        Outside (max)  Left inside
@@ -139,11 +192,15 @@ delays are 0 ps, every input is driven by BUFx4_ASAP7_75t_R and every output dri
    Scan ports, shift          both      10 ns         3000 ps        6940 ps or more
    =========================  ========  ============  =============  ================
 
-Every data and handshake port is registered at the pin. Read through a timing model under a top, with the outside
-registers clocked at the middle of the model's clock-tree arrivals, run 15's views show up to 61.2 ps more setup
-slack and 41.9 ps more hold slack at SS than the block's own timing of its netlist and parasitics (run 32). On run
-12's views most of the difference went when the block was timed without its 5% derates (run 31), so the model
-carries no derate, and the top must keep that margin or time the block flat.
+Every data and handshake port is registered at the pin. Read through the timing models under a one-instance top,
+as section 1 gives them and with the outside registers clocked at the arrivals of Table 6, each port group's worst
+slack is within 2.0 ps of the block's own timing of its netlist and parasitics at SS, TT and FF, in setup and
+hold. The model is at most 2.0 ps optimistic in setup (host and host scan outputs) and 1.0 ps in hold, and at most
+1.3 ps pessimistic in hold (host scan outputs). These residues were not traced path by path. The model takes the
+wire from each port to its first cell without the port driver's slew, and adds an output's load through its
+driver's table, and either can account for differences of this size. The reading fails where a model is more
+than 5 ps optimistic. Models written without the derates, as release 1.1's were, are up to 78.8 ps optimistic in
+setup and 34.8 ps in hold at SS under the same reading (core scan outputs), and fail it.
 
 
 ====================
@@ -164,13 +221,13 @@ inactive while the chains shift.
 6.1  Scan chains
 ----------------
 
-The chains of the final database are given in Table 6. Each chain shifts on the rising edge of its clock while
+The chains of the final database are given in Table 9. Each chain shifts on the rising edge of its clock while
 ``scan_enable`` is 1, and its flush polarity is the value that ``scan_out[N]`` shows once the chain has been
 flushed with 0 at ``scan_in[N]``. The flops of every chain, in shift order and with the polarity at each flop, are
 in the scan view ``scatter_engine.scan``, and ``scripts/read_views_scan.py`` checks that view and this table
 against the netlist.
 
-.. table:: Table 6. Scan chains
+.. table:: Table 9. Scan chains
 
    =====  ===========  ============  ========  ======  ==============
    Chain  Scan-in      Scan-out      Clock     Length  Flush polarity
@@ -207,16 +264,14 @@ the top's tracks.
 The block keeps the tracks free in three ways. The rule script rebuilds the M6 and M7 track grids without them
 and lays a routing obstruction of one wire width (0.032 um) over each across the whole die. The power grid puts
 its M5 to M8 via stacks on the middle track of each group of three free tracks. The abstract obstructs M6 and M7
-only between reserved tracks, a wire spacing short of them. On run 15's LEF (run 32) 607 of 2,430 M6 tracks and
-725 of 2,901 M7 tracks are reserved, none of them is obstructed and every other track is. The rule check found no
-block wire on a reserved track on run 15's routed block (README).
+only between reserved tracks, a wire spacing short of them. In the LEF 607 of 2,430 M6 tracks and 725 of 2,901 M7
+tracks are reserved, none of them is obstructed and every other track is. The rule check finds no block wire on a
+reserved track of the finished block.
 
 Core clock nets above the last buffer level route on M6 and M7, apart from pin access.
 ``flow/scatter_engine/clock_routes.tcl`` holds their guides to M6 and M7 before detailed routing, and the routing
-stage routes them first. On run 15 (the release's databases), 9 of 58 such nets still carry short wires off those
-layers near a pin, and 11 of 60 on run 19. The routing stage now closes M2 to M5 away from their pins while it routes
-them, which left none of 60 off M6 and M7 on the routed database of run 21 and on the finished block of run 22, whose
-ECO round holds these nets' cells in place (README).
+stage routes them first with M2 to M5 closed away from their pins, then again any net that strays below M6 away
+from its own pins. On the finished block none of the 59 such nets is off M6 and M7.
 
 
 =================
@@ -224,10 +279,10 @@ ECO round holds these nets' cells in place (README).
 =================
 
 The supply pins VDD and VSS are straps on M9, 1.6 um wide at a pitch of 10.24 um, running north to south over the
-core height. Run 15's abstract has 18 of each. The grid below them is given in Table 6 (``flow/lib/pdn.tcl`` and
-the specification, section 7).
+core height. The abstract has 18 of each. The grid below them is given in Table 10 (``flow/lib/pdn.tcl`` and the
+specification, section 7).
 
-.. table:: Table 6. Power grid
+.. table:: Table 10. Power grid
 
    ========  ======================================================================
    Layer     Use
@@ -240,9 +295,9 @@ the specification, section 7).
    ========  ======================================================================
 
 The static IR drop limit is 3% per rail at SS, or 18.9 mV at 0.63 V, for the block and the NIC's grid together,
-because their drops add. The block's own drop, from its M9 pins, is 1.81% (11.4 mV) on run 15 with the workload
-activity and the memories at their stated power (README), so the NIC's grid down to those pins may take 1.19%
-(7.5 mV) on each rail. The figure is an estimate, because the memories' power is taken as stated.
+because their drops add. The block's own drop, from its M9 pins, is 1.81% (11.4 mV) with the workload activity
+and the memories at their stated power, so the NIC's grid down to those pins may take 1.19% (7.5 mV) on each
+rail. The figure is an estimate, because the memories' power is taken as stated.
 
 
 ========================================
@@ -287,8 +342,9 @@ database.
 ===================
 
 ``scripts/read_views.sh`` reads the hand-off views once as a top level would: the abstract with the kit's
-technology LEF in OpenROAD, the GDS in KLayout, each Liberty under a one-instance top with the budgets of Table 5,
-and the netlist with its SPEF, each corner in an OpenSTA session of its own. Its report gives the figures of
-sections 2 and 7, the GDS box against the LEF size, and the worst slack of each port group from the model and the
-block side by side. ``VIEWS_DIR``, ``VIEWS_GDS`` and ``VIEWS_OUT`` move its inputs and report. A step that cannot
-run ends it with a FAIL line and a nonzero exit. Run 31 read run 12's views with it, and run 32 run 15's.
+technology LEF in OpenROAD, the GDS in KLayout, each pair of timing models under a one-instance top with the
+budgets of Table 8, and the netlist with its SPEF, each corner in an OpenSTA session of its own. It checks the
+scan view and Table 9 against the netlist, and fails on a copy of the scan view with two flops swapped. Its report
+gives the figures of sections 1.1, 2, 3 and 7, the GDS box against the LEF size, and the worst slack of each port
+group from the models and the block side by side. ``VIEWS_DIR``, ``VIEWS_GDS`` and ``VIEWS_OUT`` move its inputs
+and report. A step that cannot run ends it with a FAIL line and a nonzero exit.

@@ -84,6 +84,8 @@ Run    Stage       WNS place       TNS place    WNS route       Hold      Overfl
 28     swap        --              --           +1.2 (ext.)     +4.1      --        --     --          28_release_1_1
 28     sign-off    --              --           +1.18 (ext.)    +4.1      --        0      9,070.0     28_release_1_1
 29     sign-off    --              --           +1.18 (ext.)    +4.1      --        0      9,070.0     28_release_1_1
+33     sign-off    --              --           +1.18 (ext.)    +4.1      --        0      9,070.0     34_release_1_2
+34     sign-off    --              --           +1.18 (ext.)    +4.1      --        0      9,070.0     34_release_1_2
 =====  ==========  ==============  ===========  ==============  ========  ========  =====  ==========  ====================
 
 Run 06 took run 04's placement through the thin clock-tree stage with
@@ -135,3 +137,7 @@ went on from that stage after a move to commit c3a4a4a, which fixed it.
 Its reroute row is before the swap stage.
 Run 29 is a clean clone of commit c3a4a4a built by ``make signoff
 SIGNOFF_ARGS=--release``, release 1.1; its reports equal run 28's.
+Run 33 is a sign-off run with ``--record`` on run 29's build folder, which
+wrote ``runs/signoff.csv``. Run 34 is a clean clone of commit 37e5260 built
+by ``make signoff SIGNOFF_ARGS=--release``, release 1.2, with the same
+layout as run 29.

@@ -9,19 +9,28 @@ payload table that the host writes. Network acks bump completion counters, which
 resend a header after a programmed delay. The block is built on the ASAP7 kit at 860 MHz, with fourteen SRAM
 macros, by the project's own Yosys and OpenROAD flow.
 
-![Placed block of the release run: cells coloured by unit, clock tree in black](runs/28_placement.png)
+![Placed block of release 1.2 (run 34): cells coloured by the RTL unit they were synthesized from, clock tree in black](runs/34_placement.png)
 
-The block is signed off. Release 1.1 is commit c3a4a4a (tag release-1.1). Run 29 (`runs/28_release_1_1.rst`), a
-clean clone of that commit built by `make signoff SIGNOFF_ARGS=--release` from an empty build folder at 8
-threads with the locked limits beside it, gave SIGNOFF PASS with 29 checks passing, and every one of the
-project's own checks passed. The figures below come from that run. They cover every stage, the ECO round, the
-reroute and swap stages, fill, GDS, the hand-off views and the sign-off run. Timing is at SS (0.63 V, 100 C), TT
-and FF with 5% derates, the 10% memory derate and the clock uncertainties, on sign-off's extracted parasitics.
-Figures that include the memories rest on their typical-only view and are estimates. Run 23 (commit 894fba0),
-the last build of the earlier clock structure, is given for comparison. Release 1.0 (commit 0cc4389, tag
-release-1.0) was made before the clock targets were met.
+The block is signed off. Release 1.2 is commit 37e5260. Run 34 (`runs/34_release_1_2.rst`), a clean clone of that
+commit built by `make signoff SIGNOFF_ARGS=--release` from an empty build folder at 8 threads with the locked
+limits beside it, gave SIGNOFF PASS with 29 checks passing, and every one of the project's own checks passed.
+`scripts/read_views.sh` then passed every step on its views. The figures below come from that run. They cover
+every stage, the ECO round, the reroute and swap stages, fill, GDS, the hand-off views and the sign-off run.
+Timing is at SS (0.63 V, 100 C), TT and FF with 5% derates, the 10% memory derate and the clock uncertainties, on
+sign-off's extracted parasitics. Figures that include the memories rest on their typical-only view and are
+estimates. Release 1.2 keeps release 1.1's layout and changes the hand-off views and notes, so run 29 (release
+1.1) gave the same sign-off figures. Run 23 (commit 894fba0), the last build of the earlier clock structure, is given
+for comparison.
 
-| Target | Specification | Release 1.1, run 29 (commit c3a4a4a) | Run 23 (commit 894fba0) | Where |
+The releases are listed below. Each was built from a clean clone by `make signoff SIGNOFF_ARGS=--release`.
+
+| Release | Commit | Run | Verdict | Content |
+|---|---|---|---|---|
+| 1.0 | 0cc4389 | 16 | SIGNOFF FAIL, not signed off | First full pass; clock skew, insertion delay, clock slew and clock layers missed |
+| 1.1 | c3a4a4a | 29 | SIGNOFF PASS, signed off | Clock structure with one leaf driver per sink; every target met |
+| 1.2 | 37e5260 | 34 | SIGNOFF PASS, signed off | Release 1.1's layout; derated late and early timing models, scan view, itemized parasitics, unit picture |
+
+| Target | Specification | Release 1.2, run 34 (commit 37e5260) | Run 23 (commit 894fba0) | Where |
 |---|---|---|---|---|
 | Core clock, func setup | 1162.8 ps at SS | met, +1.18 ps | met, +0.07 ps | sign-off |
 | Host clock and scan shift setup | 2000 ps, 10 ns | met | met | sign-off |
@@ -45,13 +54,14 @@ release-1.0) was made before the clock targets were met.
 | Mutants | 26 of 30, 14 of 20 | 90% and 85% (six survivors, `runs/10_mutants.rst`) | the same | sign-off |
 | Coverage | 90% of lines and branches | 99.8% lines, 99.8% branches | the same | sign-off |
 | Sign-off | SIGNOFF PASS | SIGNOFF PASS with `--release`, 29 checks passing, lock and record among them | SIGNOFF PASS, 28 checks passing | sign-off |
+| Timing models against the block | at most 5 ps optimistic (the hand-off's own bound) | within 2.0 ps at every port group and corner, setup and hold | not judged | `scripts/read_views.sh` |
 
 ## Status
 
 The RTL is frozen at commit 2eac5c9, after the review of the 128-bit header (DR-19 to DR-26 in
 `doc/design_review.rst`). A later change of the RTL needs a reason from a report, a review or a failing test, and
-CI holds the coverage bars and the frozen outline from the freeze on. The findings read on the first routed block
-and their fixes are listed in Table 3 of `doc/design_review.rst`.
+CI holds the coverage bars and the frozen outline from the freeze on. The findings read on the routed block and on
+the hand-off of release 1.1, and their fixes, are listed in Table 3 of `doc/design_review.rst`.
 
 Closed: the 128-bit header, in which every bit carries a field, with its review, reference model, cases and
 testbench checks of every header bit; the specification, the interface specification and the integration notes
@@ -60,12 +70,17 @@ check; the synthesis script, which keeps every register of the RTL, so that sign
 against the RTL; the outline of 181.332 x 151.200 um for 52% starting utilization, held by the floorplan check in
 CI; the clock structure, in which every register and memory is reached through exactly one leaf driver placed by
 the clock script below three tree levels, with leaf clusters off the memories; scan chains reordered along the
-clock leaves; the whole flow through `make signoff` from a clean checkout, ECO round included; and release 1.1.
-Run 29 meets every target of the specification with the manufacturability rules in force: the core skew (80.0 ps)
+clock leaves; the whole flow through `make signoff` from a clean checkout, ECO round included; the hand-off views,
+with late and early timing models that carry the block's derates, a scan view, and every driver without parasitics
+and every cell without timing listed by kind (`doc/integration.rst`); and release 1.2. Run 34 meets every target
+of the specification with the manufacturability rules in force: the core skew (80.0 ps)
 and insertion delay (338.0 ps) at SS on sign-off's parasitics, setup and hold in both modes at every corner,
 clock and signal slew, the clock layers, reserved tracks and padding, IR drop, routing, DRC with no marker outside
 the stock rules and a clean LVS. The scan flush (16 of 16 chains), the four-state reset check, the rule check,
-the floorplan check and the cell check pass, and `signoff/pending` is empty.
+the floorplan check and the cell check pass, and `signoff/pending` is empty. The view reading passes every step:
+each port group's worst slack through the timing models is within 2.0 ps of the block's own timing at SS, TT and
+FF, the scan view matches the netlist's 16 chains, and it fails as it should on models written without the
+derates, on a scan view with two flops swapped and on a SPEF with one loaded net removed (`runs/34_release_1_2.rst`).
 
 Open:
 
@@ -73,12 +88,19 @@ Open:
   above the cluster buffers, where one third-level buffer is reached 31 ps after the median
   (`runs/25_clean_checkout.rst`, section 3). A change of the tree, or of the cells beside it, can put it over.
 - The reroute stage routes every signal net that joins the scan flop's 1.02 um SE bar on M2 again (536 nets on
-  run 29, nearly the whole scan enable tree), because the incremental router stopped with DRT-1231 on such a pin
+  runs 29 and 34, nearly the whole scan enable tree), because the incremental router stopped with DRT-1231 on such a pin
   (`runs/28_release_1_1.rst`). It takes 15 minutes, and the second clock pass 7 to 26 minutes for one net.
 - The legalization after the repair at global routing was not changed, and the ECO round's slew step beside the
   87-load decode driver of the header queue (run 22) was not read again after run 25.
-- The placement picture colours most cells by their neighbours' unit, because flat synthesis leaves only
-  registers and some nets with their unit's name.
+- The timing models are read against the block's own timing on the views' OpenRCX parasitics, not on sign-off's
+  extraction. Their residue of up to 2.0 ps was not traced path by path.
+- In the placement picture about 20,700 of the synthesized cells take their unit from the logic cone between kept
+  nets, a rule that gave the right unit for 97% of the cells on which it could be checked, so about 600 may carry a
+  neighbouring unit. Where ABC merged crossbar selects into a lane's register enables, those cells count as the
+  lane's, so the crossbar's 1,526 cells are a lower bound.
+- The path excerpts' session gives 5.3 ps more setup slack than sign-off on one shift-mode path at FF
+  (`core_rst_n` into its synchronizer), because sign-off reads its own copy of the clock gate's Liberty
+  (`runs/34_paths.txt`).
 
 ## Building
 
@@ -92,11 +114,12 @@ under `$FLOW_HOME/platforms/asap7` (`flow/lib/platform.sh`), and the flow stops 
 |---|---|
 | `make ci` | The test command: sign-off of lock, design, bench, coverage and mutants, the model's tests, the flow through global placement, `signoff --early` on that database and the floorplan check |
 | `make synth`, `floorplan`, `gpl`, `place` | Flow stages; each saves its database under `build/scatter_engine/STAGE/` and reruns only when the content of its inputs changes |
-| `make cts`, `groute`, `route`, `eco`, `reroute`, `swap`, `final`, `views` | Clock tree, global route, detailed route (upper clock nets first, then again within their own pin windows where one strays below M6), the ECO round on the routed block, a second route of the nets at any router violation or slew miss that the round left and of the nets that join the scan flop's SE bar on M2, threshold-voltage swaps for what the new wires left, fill and GDS, and the hand-off views (abstract LEF, Liberty per corner, netlist, SPEF, SDC) |
+| `make cts`, `groute`, `route`, `eco`, `reroute`, `swap`, `final`, `views` | Clock tree, global route, detailed route (upper clock nets first, then again within their own pin windows where one strays below M6), the ECO round on the routed block, a second route of the nets at any router violation or slew miss that the round left and of the nets that join the scan flop's SE bar on M2, threshold-voltage swaps for what the new wires left, fill and GDS, and the hand-off views (abstract LEF, a late and an early Liberty model per corner from the derated delays, netlist, SPEF, scan view, SDC) |
 | `make signoff` | Every stage to the views, then `signoff run` (`SIGNOFF_ARGS=--record` or `--release` as needed) and `scripts/own_checks.sh`; hours |
-| `make pictures` | The placed block coloured by unit with its clock tree, and the routed block |
+| `make pictures` | The placed block coloured by the RTL unit of each cell (from synthesis' unit map) with its clock tree, and the routed block |
 | `make model` | The Murphi protocol models (outside CI, about five minutes) |
-| `scripts/read_views.sh` | Reads the views as chip integration would (`doc/integration.rst`) |
+| `scripts/read_views.sh` | Reads the views as chip integration would (`doc/integration.rst`), and fails where a timing model is more than 5 ps optimistic, on a driver with loads and no parasitics, or on a scan chain that differs from the scan view |
+| `scripts/report_paths.tcl`, `scripts/path_excerpts.py` | The worst paths of a final database on sign-off's parasitics, and their excerpts by `runs/paths.spec` |
 
 ## Contents
 
