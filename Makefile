@@ -241,3 +241,44 @@ $(BUILD)/views/$(DESIGN).lef: $(BUILD)/views/inputs.sha
 	    FLOW_INPUT=$(BUILD)/final/$(DESIGN).odb FLOW_CORNER=$$corner \
 	        $(RUN) views liberty_$$corner $(OPENROAD) $(LIB)/liberty.tcl || exit 1; \
 	done
+
+# =============================================================================
+# Release 2.0: functional ECO on release 1.2's layout
+# =============================================================================
+# Release 1.2's files and stages above stay as they are, so `make signoff`
+# still builds and signs off release 1.2. The change is eco/nack_reserved.patch,
+# applied to a copy of the released design files, synthesized as release 1.2
+# was, and brought into release 1.2's final database by the ECO stage.
+ECO_BUILD  := build/$(DESIGN)_2_0
+ECO_PATCH  := eco/nack_reserved.patch
+START_DB   := $(BUILD)/final/$(DESIGN).odb
+RELEASED   := $(shell git ls-files rtl tb model tests/cases design.json)
+
+.PHONY: design_2_0 synth_2_0 model_2_0 eco_2_0 final_2_0 views_2_0 signoff_2_0
+
+design_2_0: $(ECO_BUILD)/design/signoff.json
+synth_2_0:  $(ECO_BUILD)/synth/$(DESIGN).v
+eco_2_0:    $(ECO_BUILD)/route/$(DESIGN).odb
+final_2_0:  $(ECO_BUILD)/final/$(DESIGN).gds
+views_2_0:  $(ECO_BUILD)/views/$(DESIGN).lef
+
+$(ECO_BUILD)/design/inputs.sha: FORCE
+	@$(STAMP) $@ $(ECO_PATCH) $(LIB)/eco_design.sh $(RELEASED)
+
+$(ECO_BUILD)/design/signoff.json: $(ECO_BUILD)/design/inputs.sha
+	@$(LIB)/eco_design.sh $(ECO_PATCH) $(ECO_BUILD)/design
+
+# Synthesis runs inside the copy, which holds its own design.json
+$(ECO_BUILD)/synth/inputs.sha: $(ECO_BUILD)/design/signoff.json FORCE
+	@$(STAMP) $@ $(TOOLS) $(ECO_BUILD)/design/inputs.sha $(LIB)/synth.tcl $(LIB)/unit_map.tcl $(LIB)/unit_map.py \
+	    $(SETUP) $(LIB)/run.sh
+
+$(ECO_BUILD)/synth/$(DESIGN).v: $(ECO_BUILD)/synth/inputs.sha
+	@cd $(ECO_BUILD)/design && FLOW_BLOCK=$(CURDIR)/$(BLOCK) FLOW_BUILD=$(CURDIR)/$(ECO_BUILD) \
+	    $(CURDIR)/$(RUN) synth synth yosys -c $(CURDIR)/$(LIB)/synth.tcl
+	@cd $(ECO_BUILD)/design && FLOW_BLOCK=$(CURDIR)/$(BLOCK) FLOW_BUILD=$(CURDIR)/$(ECO_BUILD) \
+	    $(CURDIR)/$(RUN) synth unit_map yosys -c $(CURDIR)/$(LIB)/unit_map.tcl
+
+# The patched message model, outside CI as the released one
+model_2_0: $(ECO_BUILD)/design/signoff.json
+	$(MAKE) -C $(ECO_BUILD)/design/model

@@ -322,3 +322,76 @@ runs/, and the figures of open items are kept in signoff/pending.
            the README gave run 29's, and the README named           figures, and the README lists each release    run compared with it)
            tags that the branch does not carry.                     with its commit, run and verdict.
    ======  ==============================================  =======  ============================================  ==================================
+
+
+==================================
+4  Findings on the Release 2.0 ECO
+==================================
+
+Release 2.0 changes the function of release 1.2 by an ECO on its routed layout: a nack whose descriptor is
+reserved sends no header and posts a NACK_RESERVED event (interface specification, sections 6.4 and 7). The change
+was reviewed before its RTL patch. E-1 to E-4 were found in the release 1.2 project before the design of the
+change, and E-5 to E-11 by a reviewer who had no part in the change and worked it through cycle by cycle, partly in
+a scheduler-only simulation of the proposal. The findings are listed in Table 4.
+
+.. table:: Table 4. Findings on the release 2.0 ECO
+
+   ======  ==============================================  =======  ============================================  ==================================
+   ID      Failing case                                    Sev.     Fix                                           Covered by
+   ======  ==============================================  =======  ============================================  ==================================
+   E-1     A new event field beyond bits [1:0] and         High     The event uses type 0 and bits [21:4], which  Equivalence, crossings and the
+           [21:4] needs a register in each of twelve                every stage already registers, so no          scan flush of the ECO's sign-off;
+           stages under their clock gates on two clocks.            register is added. The index is not           +test=nack_reserved with the event
+           One hung on the wrong gate copy or domain                reported.                                     in each FIFO entry
+           loads at the wrong time or makes an untimed
+           shift path.
+
+   E-2     Editing rtl/ in place changes the synthesis     High     rtl/, tb/, model/ and tests/cases/ stay as    The release run, which rebuilds
+           stamp, so a clean clone places and routes a              released. make applies eco/nack_reserved.     release 1.2's databases before the
+           new netlist, the frozen start is no longer               patch to a copy, and the ECO has its own      ECO stage
+           release 1.2's layout, and release 1.2 no                 sign-off configuration.
+           longer builds.
+
+   E-3     The message model has no descriptor kind, no    Medium   The model gains a nacked descriptor that a    make model_2_0
+           event path and no host hold-off, so it passes            host rewrite makes reserved or not, and a
+           an RTL that drops the new event while the                one-entry event queue drained by a host that
+           event FIFO is full.                                      may hold off, with properties for no header,
+                                                                    one event, no lost event and no deadlock.
+
+   E-4     An incremental route of a new scan flop's SE    Medium   No flop is added. The ECO stage routes every  The ECO stage's log
+           pin, the 1.02 um M2 bar, stopped release                 touched net that joins an SE bar with the
+           1.1's build with DRT-1231.                               reroute stage's long-pin rule.
+
+   E-5     With the resend word held a cycle in the skid   Medium   Kept, because the other place for the kind    Specification, section 2.8;
+           buffer, the list read after it finds no room,            decode is the RAM-output path to the lanes    interface specification,
+           so each nack that falls due costs a running              (9 to 20 ps of setup slack). The cost is      section 9
+           list four descriptor slots instead of two                written in the specifications. The workload
+           (1.94 instead of 1.98 headers a cycle at one             has no nacks and is not affected.
+           nack per 100 headers).
+
+   E-6     Release 1.2 built event_data[0] from the        Low      The ECO carries one net from the scheduler    The ECO's change report
+           arbiter's grants alone, so type 0 needs a new            into the host interface's event_data[0]
+           net from the scheduler into the host band.               cone, listed with the change.
+
+   E-7     The cost given for type 4 said five stages on   Low      Corrected: twelve registers under the         Specification, section 2.3
+           host_clk and new clock gates. Three stages are           stages' gates, three on host_clk, and a
+           on host_clk and each joins its stage's gate.             change to both clocks' chains.
+
+   E-8     A NACK_RESERVED for address 0 and rank 0 is an  Low      Written in the interface specification and    Interface specification, section
+           all-zero beat, which a host that takes a zero            the integration notes. No spare registered    7; integration notes
+           word for an empty ring entry would miss.                 bit is left for a non-zero type.
+
+   E-9     A nack for an address never written can now     Low      The specification leaves both outcomes open:  Interface specification, section
+           give an event instead of a header, since the             a header or a NACK_RESERVED.                  6.4
+           kind bits of an unwritten word are unknown.
+
+   E-10    The kind decode loads the skid registers that   Low      The decode has its own per-entry term and     The ECO stage's timing report and
+           start a 2.5 ps path into the lanes, lengthens            multiplexer. The ECO stage repairs the        sign-off's slack check
+           the event valid into the event clock gate's              touched paths, and their slacks are given
+           enable, and adds a ready path into the skid              before and after.
+           head and count.
+
+   E-11    The protocol checking document said nothing of  Low      The message model and the protocol checking   make model_2_0, protocol checking
+           resends that end without a header or of event            document cover the new rule (E-3).            document
+           back-pressure on the scheduler.
+   ======  ==============================================  =======  ============================================  ==================================

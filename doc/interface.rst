@@ -398,8 +398,15 @@ earlier than the resend delay after the edge at which the nack was taken. The de
 RAM, and the node ID and the payload entry are looked up again. The resent header carries the rank and index of the
 nack and otherwise has the fields of section 5, with its source offset computed from that index. Neither the rank
 nor the index is checked against the destinations of the descriptor, and the offset follows Table 10 for any
-index. The header sent for a nack that names a reserved descriptor, or an
-address that was never written, is not specified.
+index.
+
+The descriptor read for the resend decides what is sent. If its kind is 3 (reserved), no header is sent, and a
+NACK_RESERVED event (section 7) reports the nack's descriptor address and rank. Its index is not reported. While
+that event cannot be posted, the list scheduler waits with it, so later descriptors and resends wait behind it. What
+is sent for a nack that names an address that was never written, a header or a NACK_RESERVED event, is not
+specified. A resent header leaves at
+least one core cycle after its descriptor read, because the kind is decoded from a register before the job is
+offered to the lanes.
 
 Nacks wait in a resend FIFO of 16 entries, each with its own due time, computed from the delay in force when the
 nack was taken. Ack words are taken in order, so while the resend FIFO is full a nack holds the words behind it and
@@ -411,23 +418,27 @@ nack was taken. Ack words are taken in order, so while the resend FIFO is full a
 ================
 
 Each host event is one 64-bit beat on ``host_event_tdata``. Bits [3:0] hold the type, the fields are given in
-Table 14, and every other bit is 0.
+Table 14, and every other bit is 0. Type 0 is an event like the others, and a beat with every bit 0 is a
+NACK_RESERVED for descriptor address 0 and rank 0.
 
 .. table:: Table 14. Host events
 
-   ====  =========  =====  =========  ===================================================
-   Type  Event      Bits   Field      Meaning
-   ====  =========  =====  =========  ===================================================
-   1     LIST_DONE  12:4   counter    Counter that fired the list
-   1     LIST_DONE  21:13  list head  First descriptor of the list
-   2     NOTIFY     12:4   counter    Counter that fired
-   2     NOTIFY     21:13  list head  List head of the counter
-   3     DISCARD    7:4    opcode     Opcode of the discarded command
-   3     DISCARD    11:8   reason     1 for more than eight beats, 2 for an unknown opcode
-   ====  =========  =====  =========  ===================================================
+   ====  =============  =====  ==========  ===============================================
+   Type  Event          Bits   Field       Meaning
+   ====  =============  =====  ==========  ===============================================
+   0     NACK_RESERVED  12:4   descriptor  Descriptor address named by the nack
+   0     NACK_RESERVED  21:13  rank        Rank named by the nack
+   1     LIST_DONE      12:4   counter     Counter that fired the list
+   1     LIST_DONE      21:13  list head   First descriptor of the list
+   2     NOTIFY         12:4   counter     Counter that fired
+   2     NOTIFY         21:13  list head   List head of the counter
+   3     DISCARD        7:4    opcode      Opcode of the discarded command
+   3     DISCARD        11:8   reason      1 for more than eight beats, 2 for an unknown opcode
+   ====  =============  =====  ==========  ===============================================
 
 LIST_DONE is posted when the last descriptor of a list has been handed to a lane, NOTIFY when a counter with notify
-set fires, and DISCARD when a command is discarded (section 3.4).
+set fires, DISCARD when a command is discarded (section 3.4), and NACK_RESERVED when a resend finds its descriptor
+reserved (section 6.4). Exactly one NACK_RESERVED is posted for each such resend.
 
 LIST_DONE can be posted while headers of the list are still in the block. No event is lost except by a reset
 (section 12). While ``host_event_tready`` is low and the event FIFO is full, the units that raise events wait, so
@@ -458,7 +469,8 @@ wait behind a fenced header that entered that bank's class before it.
 ----------------
 
 The order of host events of different kinds is free, and the NOTIFY and the LIST_DONE of one fire can come in
-either order. A testbench compares host events as a multiset.
+either order. NACK_RESERVED events are posted in the order of their descriptor reads. A testbench compares host
+events as a multiset.
 
 
 ================
@@ -466,8 +478,10 @@ either order. A testbench compares host events as a multiset.
 ================
 
 With both transmit ports ready, the block sustains two headers per core cycle, or 1.72 G headers/s at 860 MHz, for
-lists in one class or several, as long as each descriptor gives at least one header and no fence holds the queue. A sustained workload of single-class lists of k = 1 dissemination descriptors must
-show at least 1.98 headers per cycle.
+lists in one class or several, as long as each descriptor gives at least one header, no fence holds the queue and
+no nack falls due. A sustained workload of single-class lists of k = 1 dissemination descriptors must show at least
+1.98 headers per cycle. Each resend read takes the place of two list reads of a running list, so each nack that
+falls due while a list runs costs up to four descriptor slots (two in release 1.2).
 
 An uncontended counter event that fires a list puts the list's first header on a transmit port within 20 core
 cycles. The count runs from the rising edge at which the event transfers to the rising edge at which the header
@@ -529,6 +543,20 @@ free, every order listed is correct.
                                              ignore the fence.
    CONTROL_WRITE of the resend delay         Nacks already taken keep their due times.
    against waiting nacks
+   DESCRIPTOR_WRITE of the address that a    The descriptor read at the resend decides, so a write
+   waiting nack names                        before that read turns a header into a NACK_RESERVED or
+                                             back. A write in the cycle of the read waits, and the read
+                                             returns the old word.
+   NACK_RESERVED against a full event FIFO   The event waits in the list scheduler, and descriptors and
+                                             resends behind it wait too. The resend FIFO can fill, and
+                                             ``ack_ready`` then falls. No event is lost.
+   NACK_RESERVED against a LIST_DONE in the  Both are posted, in either order.
+   same cycle
+   Fenced descriptor against a resend of a   The reserved resend gives no header, so no fence waits for
+   reserved descriptor                       it. Descriptors read after it reach the lanes only once
+                                             its event has been posted.
+   Nacks of every kind back to back          Each gives exactly one header, or one NACK_RESERVED for a
+                                             reserved descriptor. Their order is free.
    Command cut by a reset                    A prefix of its words is written, each word whole
                                              (section 12.3).
    ========================================  ==========================================================
@@ -554,6 +582,8 @@ synchronizer. The host event port's two registers, the port register and the ski
    Counters                                    Cleared                  Kept
    Fire queue, lanes, header queue, resend     Emptied                  Kept
    FIFO
+   NACK_RESERVED waiting in the scheduler      Lost                     Kept, posted when both
+                                                                        sides are out of reset
    Resend delay                                0                        Kept
    List RAMs, rank tables, payload table       Kept                     Kept
    Command FIFO, event FIFO                    Emptied                  Emptied

@@ -136,6 +136,26 @@ The odd half starts at (start + stride) mod N. Every rank and step that a lane a
 fenced descriptor is held in the crossbar until every lane has written the last header of every job handed before
 it, resend jobs included.
 
+Every word read from the list RAMs is written into the scheduler's four-entry skid buffer. A list word can also be
+offered straight from the RAM output, while a resend word is offered from the skid buffer only, one cycle after its
+read. Its kind is therefore decoded from a register, away from the RAM-output paths to the lanes, which had 9 to
+20 ps of setup slack in release 1.2. A resend whose descriptor is reserved is not offered to the crossbar. It stays
+at the skid head, where it withholds both job slots, and is offered as a NACK_RESERVED event on the scheduler's
+event port, which LIST_DONE events also use. A waiting LIST_DONE goes first. The resend cannot wait for ever behind
+LIST_DONE events, because no list end is taken while it holds the skid head. Once the event is taken, the entry is
+retired as a taken job would be. The host interface's arbiter between NOTIFY, LIST_DONE and DISCARD is unchanged.
+
+The place and the encoding were chosen for release 2.0, which is an ECO on the routed layout of release 1.2. The
+scheduler already reads the descriptor for the resend and already posts events, so the change is a few gates there
+and adds no register. The event uses type 0 and bits [21:4], which release 1.2 registers in all twelve stages of
+the event path (the event data register and the eight event FIFO words on ``core_clk``, and the FIFO's read
+register, the port's skid register and the port register on ``host_clk``). A type of 4 would need bit 2 in each
+stage, twelve new registers under the stages' clock gates, three of them on ``host_clk``, and a change to the scan
+chains of both clocks. The nack's 9-bit index would need 108 more, so it is not reported. Type 0 costs one net
+from the scheduler to the host interface, because release 1.2 folded the constant type bit of LIST_DONE away and
+built ``event_data[0]`` from the arbiter's grants alone. It also makes a NACK_RESERVED for address 0 and rank 0 an
+all-zero beat, which a host must not take for an empty entry.
+
 2.4  Expansion lanes
 --------------------
 
@@ -226,6 +246,11 @@ of which the queue takes two. A single class still reaches both ports, because e
 single long stride reaches two a cycle because it is split between two lanes. Two headers a cycle at 860 MHz are
 1.72 G headers/s. The sustained workload must show at least 1.98 headers per cycle, which leaves 1% for the start
 and the end of the run.
+
+A resend read takes a list read cycle, and since release 2.0 the resend word waits one cycle in the skid buffer
+(section 2.3). The next list read then finds the skid buffer too full and is skipped, so each nack that falls due
+while a list runs costs the list up to four descriptor slots, against two in release 1.2. At one nack for every
+100 headers the rate falls by about 2%. The workload has no nacks and is not affected.
 
 
 =============
