@@ -6,11 +6,13 @@ The fences, the nack resend and the completion counters are the ordering and
 replay rules of the engine. They are checked in two Murphi models before their
 RTL is written. ``model/messages.m`` holds the messages between the counter
 unit, the list scheduler, the crossbar, the lanes, the header queue and the
-network. ``model/counter_bank.m`` holds one counter bank pipeline cycle by cycle.
-Both are built and run by ``make model`` (``model/Makefile``) with rumur, whose
-generated C is compiled with ``-O2 -mcx16`` and run at 4 threads. Idle fields
-are left undefined in both models, and every read of an undefined field is an
-error of the run.
+network, and from release 2.0 also the host event path, for the resend that
+finds its descriptor reserved, sends no header and posts a NACK_RESERVED
+event. ``model/counter_bank.m`` holds one counter bank pipeline cycle by
+cycle. Both are built and run by ``make model`` (``model/Makefile``), and
+release 2.0's patched copy by ``make model_2_0``, with rumur, whose generated C is compiled with ``-O2 -mcx16`` and run at 4 threads.
+Idle fields are left undefined in both models, and every read of an undefined
+field is an error of the run.
 
 1. Message model
 ================
@@ -31,7 +33,16 @@ Ack port               one word, acks to the counters and nacks to the resend
                        unit
 Resend unit            FIFO of nacks, issued in order after any delay
 List scheduler         one fired list at a time, descriptor read again for a
-                       resend
+                       resend, and a resend that reads a reserved descriptor
+                       held at the skid head, ahead of every later job, until
+                       its event is taken
+Scheduler event port   LIST_DONE of each list, in list order, and NACK_RESERVED
+                       of the held resend, which waits while a LIST_DONE is
+                       pending
+Event FIFO             one entry, the raising unit waiting while it is full
+Host                   rewrites the kind of a nacked descriptor to reserved or
+                       back, any number of times while the nack waits, and
+                       takes events after any hold-off
 Crossbar               descriptors in list order to an idle lane, fenced ones
                        held, and resend jobs to any idle lane, oldest first
 Lanes (2)              one job each, one header a step into either bank
@@ -41,6 +52,10 @@ Network                one ack or nack for every sent header, in any order, and
                        possibly a nack for a header that is still queued
 =====================  ==========================================================
 
+The scheduler event port, the event FIFO and the host are present only when
+``HOST_EVENTS`` is set, which the second size does (section 1.2). Without them
+the model is that of release 1.2.
+
 The scenario is fixed and the start state chooses the class of every
 descriptor. Counter 0 is armed on list 0 with threshold 1, and one counter
 event on counter 0 is waiting at the port. List 0 holds descriptor 0 (two
@@ -49,23 +64,30 @@ descriptor 2 (one header, fenced or not, by start state). Every header of list
 0 carries completion counter 1. The host arms counter 1 on list 1, with the
 header count of list 0 as threshold, at any point of the run, before or after
 the acks. List 1 holds descriptor 3 (one header) on counter 2, which is never
-armed.
+armed. With host events, LIST_DONE is raised when the last descriptor of a list
+is handed to a lane, and the host can rewrite every descriptor that a waiting
+nack names. A header whose resend finds its descriptor reserved is never acked,
+so counter 1 then stays below its threshold and list 1 never fires.
 
 1.2 Sizes
 ---------
 
 The model is run at two sizes, which differ as follows.
 
-==================  ===========  =====  =====  =======  ===========
-Run                 Descriptors  Lanes  Banks  Classes  Nacks
-==================  ===========  =====  =====  =======  ===========
-messages            4            2      2      2        1
-messages_two_nacks  3            2      2      2        2
-==================  ===========  =====  =====  =======  ===========
+==================  ===========  =====  =====  =======  =====  ===========
+Run                 Descriptors  Lanes  Banks  Classes  Nacks  Host events
+==================  ===========  =====  =====  =======  =====  ===========
+messages            4            2      2      2        1      no
+messages_two_nacks  3            2      2      2        2      yes
+==================  ===========  =====  =====  =======  =====  ===========
 
 A run with four descriptors and two nacks was stopped after 24 minutes with
 over 227 million states explored, so the nack count and the third descriptor
-of list 0 are split between the two runs.
+of list 0 are split between the two runs. Host events multiply the states by
+about three at the second size (7.5 to 21.1 million). A run of the first size
+with host events passed once outside ``make model``, with 39,114,576 states in
+251.7 s at 4 threads. That is too close to the 300 s limit, so ``make model``
+checks host events at the second size only.
 
 1.3 Left out
 ------------
@@ -77,13 +99,31 @@ The model leaves out the following.
 - Stride splitting over two lanes, descriptors with no destination, lanes that
   take a second job while busy, and more than two lanes.
 - Queue and FIFO capacity. The queues are deeper than the model can fill, so
-  back-pressure from a full bank is not covered.
-- Header contents other than descriptor, rank and class, and the LIST_DONE and
-  NOTIFY events other than their count. The payload entry, index, part length
-  and source offset are data of the header and change no ordering or replay
-  rule: a nack's index only sets the resent header's offset, and the payload
-  table follows the same host rule as the lists. The models were therefore
-  not changed when the header gained those fields.
+  back-pressure from a full bank is not covered, nor a resend FIFO that fills
+  behind a held reserved resend until ``ack_ready`` falls.
+- Host events with the third descriptor of list 0. A fenced descriptor behind
+  a held reserved resend is covered by descriptor 1 at the second size.
+- NOTIFY and DISCARD events, the host interface's arbiter and the depth of the
+  event path, which the one-entry event FIFO stands for. A pending LIST_DONE
+  enters the FIFO in the step that frees it. In the block it waits for the
+  arbiter, but no other event of the model can enter the FIFO in that time,
+  so no order is lost.
+- Rewrites of fields other than the kind. A rewrite switches the kind between
+  reserved and the kind of the list run, and a write in the cycle of the
+  resend read is one of the two orders. A nack that names an address never
+  written is not modelled, because its outcome is not specified.
+- The skid buffer. A held reserved resend stands ahead of every descriptor
+  not yet handed. A descriptor that the block reads into the skid buffer ahead
+  of it is covered by the order in which the model hands that descriptor
+  before the resend read, because the read may come at any step and the host
+  may rewrite at any time.
+- Resets, and the host's recovery after a NACK_RESERVED.
+- Header contents other than descriptor, rank and class, and event contents
+  other than the list or resend that raised them. The payload entry, index,
+  part length and source offset are data of the header and change no
+  ordering or replay rule: a nack's index only sets the resent header's
+  offset, and the payload table follows the same host rule as the lists. The
+  models were therefore not changed when the header gained those fields.
 - A nack for a header that is still in a lane, and a nack of a resent header
   that is still queued.
 
@@ -99,18 +139,42 @@ Fence order                   when a header of a fenced descriptor leaves, every
                               header of every job handed to the lanes in an
                               earlier step, resend jobs included, has left
 No lost header                in the final state every header of both lists has
-                              been acked exactly once
+                              been acked exactly once, apart from a header whose
+                              resend read a reserved descriptor, which is never
+                              acked, and list 1 when that header is in list 0
 No duplicated header          each header is sent once plus once for each nack of
-                              it
+                              it that read a kind of 0 to 2
 Rounds                        each list fires and is expanded exactly once, and
                               list 1 fires only after the last ack of list 0
+Reserved resend               no header is sent for a resend whose descriptor was
+                              reserved at its read
+Resend of kind 0 to 2         in the final state every resend whose descriptor
+                              read a kind of 0 to 2 has sent exactly one header
+One event per reserved        the host takes exactly one NACK_RESERVED for each
+resend                        resend that read a reserved descriptor, and none
+                              for any other resend
+No lost event                 in every state a retired reserved resend has its
+                              event in the event FIFO or taken by the host, and
+                              in the final state the FIFO is empty and the host
+                              has taken every LIST_DONE and NACK_RESERVED
+Event order                   NACK_RESERVED events reach the host in the order of
+                              their descriptor reads
 Deadlock freedom              every state that is not the final state has a step
                               (rumur ``--deadlock-detection stuck``)
 Unexpected messages           a second fire of a list, a resend from a list that
                               never fired, an ack of an acked or unsent header, a
-                              job for a busy lane, a counter past its round, and a
-                              queue or FIFO overflow are errors
+                              job for a busy lane, a counter past its round, a
+                              second LIST_DONE of a list, and a queue or FIFO
+                              overflow are errors
 ============================  ====================================================
+
+The host may hold ``host_event_tready`` low for any number of steps. Every
+rule of the model moves some message forward and none back, apart from the
+host's rewrites while a nack waits. A run in which the resend falls due and the
+host takes its events therefore ends either in the final state or in a state
+without a step, and deadlock detection excludes the second. Every raised event
+is so delivered once the host drains, although no liveness property is part of
+the runs.
 
 2. Counter bank model
 =====================
@@ -183,16 +247,25 @@ The runs of ``make model`` gave the figures below, at 4 threads with rumur
 ==================  ===========  ========  ======
 Run                 States       Time (s)  Result
 ==================  ===========  ========  ======
-messages            16,690,688   110.3     pass
-messages_two_nacks  7,508,884    50.9      pass
-counter_bank        2,156,274    56.9      pass
+messages            16,690,688   98.5      pass
+messages_two_nacks  21,070,440   142.6     pass
+counter_bank        2,156,274    39.2      pass
 ==================  ===========  ========  ======
+
+The first size is unchanged from release 1.2 and gives the same state count.
+The times were taken on a shared machine and vary by about a third from run to
+run. Release 1.2 gave 7,508,884 states for the second size, before host events.
 
 Each rule that the checked models add to the first description of the
 architecture is a switch at the top of its model. ``make model`` also sets each
 switch false and fails unless the run then gives the counterexample of section
 4. The make was also seen to fail on a run stopped by a 5 s limit, on a checked
-model with a switch already set false, and without rumur installed.
+model with a switch already set false, and without rumur installed. Each check
+added for release 2.0 was also seen to fail once on a copy of the model with a
+matching fault: a reserved resend posted twice, an event for a resend that read
+kind 0 to 2, a lost event with the every-state check removed, a resend of kind
+0 to 2 that sends no header, a list without LIST_DONE, and a host that never
+takes a NACK_RESERVED, which deadlocks.
 
 4. Counterexamples and directed tests
 =====================================
@@ -321,6 +394,48 @@ lists. Send one event on each in consecutive cycles, starting once at an even
 and once at an odd cycle after ``counter_event_ready`` rises. Expected: three
 fires each time.
 
+4.8 A reserved resend sends no header (RESERVED_RESEND_HELD)
+------------------------------------------------------------
+
+Without the hold, the resend job of a reserved descriptor goes to a lane as in
+release 1.2. Counter 0 fires list 0 and descriptor 0 writes its first header
+into bank 0. The network nacks it while it is still queued, and the host
+rewrites descriptor 0 as reserved before the resend falls due. The resend
+reads the reserved kind, lane 1 writes a header into bank 1, and port 1 sends
+it.
+
+Test. Set the resend delay to 1000. Write list 64 with descriptor 64
+(explicit, ranks 30 and 31, class 0, last, completion counter 17) and list 72
+with descriptor 72 (explicit, rank 40, last). ARM counter 16 with threshold 1
+and head 64, and counter 17 with threshold 2 and head 72. Send one event of 1
+on counter 16, receive both headers, ack rank 31 and nack rank 30 of
+descriptor 64. Rewrite descriptor 64 with kind 3 100 cycles later. Expected:
+exactly one NACK_RESERVED (address 64, rank 30), no header with resend = 1, and
+no header of rank 40. The test is repeated with both ports held not ready from
+before the event until after the resend is due, so that the nacked header is
+still queued, as in the trace. Exactly one header of rank 30 (resend = 0) is
+then sent.
+
+4.9 The event waits for room (NACK_EVENT_WAITS)
+-----------------------------------------------
+
+With the event dropped while the event FIFO is full, descriptor 0 writes both
+its headers and descriptor 1, the last of list 0, is handed to a lane, so its
+LIST_DONE enters the FIFO, where the host leaves it. The network nacks the
+first header of descriptor 0, the host rewrites the descriptor as reserved, and
+the resend reads it. The scheduler offers the NACK_RESERVED while the FIFO is
+still full and retires the resend, and the event is lost.
+
+Test. Set the resend delay to 3000. Write list 80 with descriptor 80
+(explicit, rank 50, last) and sixteen lists at 96 to 111 of one reserved
+descriptor each. ARM counter 18 on list 80 and counters 20 to 35 on lists 96
+to 111, each with threshold 1. Send an event on counter 18 and receive the
+header of rank 50 without acking it. Hold ``host_event_tready`` at 0 and send
+one event on each of counters 20 to 35. Nack rank 50 of descriptor 80 and
+rewrite descriptor 80 with kind 3 100 cycles later. Wait 4000 cycles, then
+release ``host_event_tready``. Expected: seventeen LIST_DONE and exactly one
+NACK_RESERVED (address 80, rank 50), and no header with resend = 1.
+
 5. Decisions
 ============
 
@@ -375,3 +490,26 @@ choice.
 - ARM writes threshold, list head, notify and armed and keeps the value. SET
   writes the value. Both pass as updates that add 0 and fire at once when they
   leave the counter armed at or above threshold.
+
+5.3 Reserved resends
+--------------------
+
+The change to release 2.0 did not fix the following, and the message model
+checks each choice.
+
+- The kind read for the resend decides, and a rewrite before that read turns
+  a header into a NACK_RESERVED or back. The kind at the nack, or at the list
+  run, does not count.
+- A reserved resend is never offered to a lane. It stays at the skid head and
+  every job read after it waits, so NACK_RESERVED events follow the order of
+  their descriptor reads.
+- A pending LIST_DONE goes to the event FIFO before the NACK_RESERVED. The
+  resend cannot wait for ever, because no list end is taken while it holds the
+  skid head.
+- The skid entry is retired only when the event FIFO takes the event. A
+  retire on the offer loses the event when the FIFO is full (section 4.9).
+- The reserved resend adds no header, so no fence waits for it, and a fenced
+  descriptor read after it waits only for its event.
+- A header whose resend read a reserved descriptor is never acked. Its
+  completion counter stays short and the next round does not fire until the
+  host acts on the NACK_RESERVED.
