@@ -270,8 +270,8 @@ $(ECO_BUILD)/design/signoff.json: $(ECO_BUILD)/design/inputs.sha
 
 # Synthesis runs inside the copy, which holds its own design.json
 $(ECO_BUILD)/synth/inputs.sha: $(ECO_BUILD)/design/signoff.json FORCE
-	@$(STAMP) $@ $(TOOLS) $(ECO_BUILD)/design/inputs.sha $(LIB)/synth.tcl $(LIB)/unit_map.tcl $(LIB)/unit_map.py \
-	    $(SETUP) $(LIB)/run.sh
+	@$(STAMP) $@ $(TOOLS) $(addprefix $(ECO_BUILD)/design/,design.json $(RTL)) $(LIB)/synth.tcl $(LIB)/unit_map.tcl \
+	    $(LIB)/unit_map.py $(SETUP) $(LIB)/run.sh
 
 $(ECO_BUILD)/synth/$(DESIGN).v: $(ECO_BUILD)/synth/inputs.sha
 	@cd $(ECO_BUILD)/design && FLOW_BLOCK=$(CURDIR)/$(BLOCK) FLOW_BUILD=$(CURDIR)/$(ECO_BUILD) \

@@ -63,7 +63,7 @@ def read_units(path):
 # =============================================================================
 # Placement picture
 # =============================================================================
-def placement(source, unit_map, target):
+def placement(source, unit_map, target, marks=()):
     die = None
     cells = {}
     macros = {}
@@ -166,6 +166,7 @@ def placement(source, unit_map, target):
     die_shapes = layer(OUTLINE, fill=False)
     tree_lines = layer(WIRE)
     clock_shapes = layer(CLOCK)
+    mark_shapes = layer(CLOCK, fill=False, width=2)
     text_shapes = layer(CLOCK)
 
     # Clock tree cells are drawn 0.3 um larger, to stand out at this scale.
@@ -187,6 +188,12 @@ def placement(source, unit_map, target):
     for box, _ in macros.values():
         macro_shapes.insert(box)
     die_shapes.insert(die)
+
+    # Cells of an ECO, found by name prefix, are ringed so that single cells
+    # show at this scale
+    marked = [box for box, _, name in cells.values() if name.replace("\\", "").startswith(tuple(marks))]
+    for box in marked:
+        mark_shapes.insert(db.DPolygon.ellipse(box.enlarged(1.5, 1.5), 16))
 
     # Flight lines from each driver to the tree cells that it drives. Lines to
     # the registers and macros are left out, because their thousands of lines
@@ -227,6 +234,8 @@ def placement(source, unit_map, target):
     entry("clock nets to tree cells", db.DPath([db.DPoint(left, middle), db.DPoint(left + swatch, middle)], 0.0),
           tree_lines)
     entry(f"macros ({len(macros)})", sample(), macro_shapes)
+    if marks:
+        entry(f"ECO cells, ringed ({len(marked)})", sample(), mark_shapes)
     for kind, count in sorted(physical.items()):
         entry(f"{kind.lower().replace('core_', '')} cells ({count}), not drawn")
     row -= step / 2
@@ -271,6 +280,8 @@ def placement(source, unit_map, target):
     for kind, count in sorted(physical.items()):
         print(f"picture.py: {kind.lower().replace('_', ' '):<22} {count:6d} (not drawn)")
     print(f"picture.py: {'placed instances':<22} {total:6d}")
+    if marks:
+        print(f"picture.py: {'ECO cells, ringed':<22} {len(marked):6d} ({', '.join(marks)})")
     print(f"picture.py: wrote {target}, {width} x {height} px")
 
 
@@ -321,6 +332,8 @@ def palette(source, target):
 # =============================================================================
 if len(sys.argv) == 5 and sys.argv[1] == "placement":
     placement(sys.argv[2], sys.argv[3], sys.argv[4])
+elif len(sys.argv) == 6 and sys.argv[1] == "placement":
+    placement(sys.argv[2], sys.argv[3], sys.argv[4], tuple(sys.argv[5].split(",")))
 elif len(sys.argv) == 4 and sys.argv[1] == "palette":
     palette(sys.argv[2], sys.argv[3])
 else:

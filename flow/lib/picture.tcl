@@ -183,4 +183,9 @@ close $dump
 # =============================================================================
 # Drawing
 # =============================================================================
-puts [exec $python $drawing placement $out/placement.txt $units_map $out/placement.png 2>@1]
+# FLOW_MARK lists name prefixes of cells to ring, such as an ECO's
+set marks {}
+if {[info exists ::env(FLOW_MARK)] && $::env(FLOW_MARK) ne ""} {
+    set marks [list $::env(FLOW_MARK)]
+}
+puts [exec $python $drawing placement $out/placement.txt $units_map $out/placement.png {*}$marks 2>@1]
