@@ -660,7 +660,8 @@ runs the models outside CI.
 A Python reference model in ``model/`` generates the cases in ``tests/cases/``, which the testbench plays and
 compares as multisets of headers and host events. The self-checking testbench is written from this specification
 and the interface specification by an author other than the RTL's. Its runs are listed in Table 15, and each ends
-in BENCH PASS.
+in BENCH PASS. The sign-off command takes at most twelve runs, so a run can name several tests, which play one
+after another in one simulation. The release 2.0 bench is part of eco/nack_reserved.patch.
 
 .. table:: Table 15. Testbench runs
 
@@ -679,10 +680,17 @@ in BENCH PASS.
                            LIST_DONE events, against the model's cases
    +test=fences            Fences across lanes, a fence with a resend, and a fenced descriptor
                            behind headers queued in the other bank with either port held
-   +test=resend            A nack resent after the programmed delay, a nack for a header still
-                           queued, and a list rewritten after its NOTIFY with a nack in flight.
+   +test=resend,           A nack resent after the programmed delay, a nack for a header still
+   nack_reserved           queued, and a list rewritten after its NOTIFY with a nack in flight.
                            Nacks with indexes from 0 to 511, and a payload entry rewritten while
-                           its nacks wait
+                           its nacks wait. Then nacks of reserved descriptors in mid-traffic, with
+                           the NACK_RESERVED in each of the eight event FIFO entries and against a
+                           full FIFO, nacks of all four kinds into a full resend FIFO, a
+                           DESCRIPTOR_WRITE of the named address before the due time, after the
+                           read and swept across the read in both directions, against a LIST_DONE,
+                           a fenced descriptor behind a reserved resend, and each reset alone with
+                           the nack waiting and with its event pending, with an ack and a command
+                           in the first cycle after
    +test=commands          8- and 9-beat commands, unknown opcodes, rank packets, payload writes
                            that wrap past entry 15, a control write, back-to-back commands of eight
                            beats. A payload write against descriptors being handed to the lanes
@@ -700,7 +708,8 @@ in BENCH PASS.
                            packet, and a payload write cut by the reset
    +test=stress +seed=1    Random traffic and random back-pressure on every port
    +test=stress +seed=2    The same with another seed
-   +test=protocol          Each counterexample of the protocol models
+   +test=protocol          Each counterexample of the protocol models, and the reserved-resend
+                           interleavings of the message model (release 2.0)
    ======================  ========================================================================
 
 Short scripts of the project cover what sign-off does not: a scan shift simulation through every chain, a

@@ -25,11 +25,14 @@ done
 patch -p1 --batch --forward --no-backup-if-mismatch -d "$copy" < "$patch_file"
 
 # Sign-off manifest
+# The bench runs from the repository root, so each run is told where the
+# copy's cases are
 jq --arg root "$copy/" '
-    .files       |= map($root + .)
-  | .bench.files |= map($root + .)
-  | .bench.data  |= map($root + .)
-  | .model        = $root + .model
+    .files          |= map($root + .)
+  | .bench.files    |= map($root + .)
+  | .bench.data     |= map($root + .)
+  | .bench.plusargs |= map(. + " +cases=" + $root + "tests/cases")
+  | .model           = $root + .model
 ' "$copy/design.json" > "$copy/signoff.json"
 
 echo "eco_design.sh: $(git ls-files rtl tb model tests/cases design.json | wc -l) released files copied to $copy, $(grep -c '^+++ ' "$patch_file") patched"
