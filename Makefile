@@ -254,11 +254,14 @@ ECO_PATCH  := eco/nack_reserved.patch
 START_DB   := $(BUILD)/final/$(DESIGN).odb
 RELEASED   := $(shell git ls-files rtl tb model tests/cases design.json)
 
-.PHONY: design_2_0 synth_2_0 model_2_0 eco_2_0 final_2_0 views_2_0 signoff_2_0
+.PHONY: design_2_0 synth_2_0 model_2_0 change_2_0 apply_2_0 route_2_0 repair_2_0 final_2_0 views_2_0 signoff_2_0
 
 design_2_0: $(ECO_BUILD)/design/signoff.json
 synth_2_0:  $(ECO_BUILD)/synth/$(DESIGN).v
-eco_2_0:    $(ECO_BUILD)/route/$(DESIGN).odb
+change_2_0: $(ECO_BUILD)/change/eco_change.json
+apply_2_0:  $(ECO_BUILD)/apply/$(DESIGN).odb
+route_2_0:  $(ECO_BUILD)/route/$(DESIGN).odb
+repair_2_0: $(ECO_BUILD)/repair/$(DESIGN).odb
 final_2_0:  $(ECO_BUILD)/final/$(DESIGN).gds
 views_2_0:  $(ECO_BUILD)/views/$(DESIGN).lef
 
@@ -282,3 +285,113 @@ $(ECO_BUILD)/synth/$(DESIGN).v: $(ECO_BUILD)/synth/inputs.sha
 # The patched message model, outside CI as the released one
 model_2_0: $(ECO_BUILD)/design/signoff.json
 	$(MAKE) -C $(ECO_BUILD)/design/model
+
+# =============================================================================
+# Release 2.0: inputs of the ECO stages
+# =============================================================================
+ECO_LIBS      := $(foreach group,AO INVBUF OA SIMPLE SEQ,$(sort $(wildcard $(PLATFORM_DIR)/lib/NLDM/asap7sc7p5t_$(group)_*VT_SS_*))) \
+                 $(foreach macro,fakeram_256x128 fakeram7_128x64 fakeregfile_128x64,$(PLATFORM_DIR)/lib/NLDM/$(macro).lib)
+ECO_CHANGE    := $(ECO_BUILD)/change/eco_change.json
+ECO_EDIT      := $(LIB)/eco_edit.tcl $(BLOCK)/eco_change.tcl $(BLOCK)/rules.tcl $(BLOCK)/clock_routes.tcl
+
+CHANGE_IN     := $(START_DB) $(ECO_BUILD)/synth/$(DESIGN).v $(LIB)/eco_netlist.tcl $(LIB)/eco_change.py \
+                 $(LIB)/eco_prove.tcl $(ECO_LIBS) $(COMMON)
+APPLY_IN      := $(START_DB) $(ECO_CHANGE) $(LIB)/eco_apply.tcl $(ECO_EDIT) $(COMMON)
+ECO_ROUTE_IN  := $(ECO_BUILD)/apply/$(DESIGN).odb $(ECO_BUILD)/apply/changed_nets.txt $(LIB)/eco_route.tcl \
+                 $(LIB)/extract.tcl $(ECO_EDIT) $(SDC) $(COMMON)
+REPAIR_IN     := $(ECO_BUILD)/route/$(DESIGN).odb $(ECO_BUILD)/route/route.spef $(ECO_BUILD)/apply/new_cells.txt \
+                 $(ECO_BUILD)/apply/changed_nets.txt $(LIB)/eco_repair.tcl $(LIB)/extract.tcl $(ECO_EDIT) $(SDC) $(COMMON)
+ECO_FINAL_IN  := $(ECO_BUILD)/repair/$(DESIGN).odb $(ECO_BUILD)/repair/repair.spef $(START_DB) \
+                 $(LIB)/eco_final.tcl $(LIB)/eco_markers.tcl $(LIB)/gds.sh $(ECO_EDIT) $(SDC) $(COMMON)
+ECO_VIEWS_IN  := $(ECO_BUILD)/final/$(DESIGN).odb $(LIB)/views.tcl $(LIB)/delays.tcl $(LIB)/sdf_derate.py $(LIB)/liberty.tcl \
+                 $(LIB)/liberty_finish.py $(LIB)/scan_view.tcl $(SDC) $(COMMON)
+
+# The final stage writes the start database beside its GDS
+$(START_DB): $(BUILD)/final/$(DESIGN).gds ;
+
+$(ECO_BUILD)/change/inputs.sha: $(START_DB) $(ECO_BUILD)/synth/$(DESIGN).v FORCE
+	@$(STAMP) $@ $(TOOLS) $(CHANGE_IN)
+
+$(ECO_BUILD)/apply/inputs.sha: $(ECO_CHANGE) FORCE
+	@$(STAMP) $@ $(TOOLS) $(APPLY_IN)
+
+$(ECO_BUILD)/route/inputs.sha: $(ECO_BUILD)/apply/$(DESIGN).odb FORCE
+	@$(STAMP) $@ $(TOOLS) $(ECO_ROUTE_IN)
+
+$(ECO_BUILD)/repair/inputs.sha: $(ECO_BUILD)/route/$(DESIGN).odb FORCE
+	@$(STAMP) $@ $(TOOLS) $(REPAIR_IN)
+
+$(ECO_BUILD)/final/inputs.sha: $(ECO_BUILD)/repair/$(DESIGN).odb FORCE
+	@$(STAMP) $@ $(TOOLS) $(ECO_FINAL_IN)
+
+$(ECO_BUILD)/views/inputs.sha: $(ECO_BUILD)/final/$(DESIGN).gds FORCE
+	@$(STAMP) $@ $(TOOLS) $(ECO_VIEWS_IN)
+
+# =============================================================================
+# Release 2.0: ECO stages on release 1.2's final database
+# =============================================================================
+# The change: every compare point whose function differs between the start
+# database and the patched synthesis, with the logic that it needs, built
+# from the database's own nets where they already compute it, and proved
+$(ECO_BUILD)/change/eco_change.json: $(ECO_BUILD)/change/inputs.sha
+	@FLOW_BUILD=$(ECO_BUILD) FLOW_INPUT=$(START_DB) \
+	    $(RUN) change netlist $(OPENROAD) $(LIB)/eco_netlist.tcl
+	@FLOW_BUILD=$(ECO_BUILD) \
+	    $(RUN) change change python3 $(LIB)/eco_change.py $(ECO_BUILD)/change/$(DESIGN).netlist.json \
+	    $(ECO_BUILD)/synth/$(DESIGN).v $(ECO_BUILD)/change $(ECO_LIBS) --hold scan_enable=0 --ignore-output 'scan_out*'
+
+# New nets and cells, reconnected pins and removed cells. The new cells
+# stand on cleared fill and every start cell keeps its place.
+$(ECO_BUILD)/apply/$(DESIGN).odb: $(ECO_BUILD)/apply/inputs.sha
+	@FLOW_BUILD=$(ECO_BUILD) FLOW_INPUT=$(START_DB) FLOW_CHANGE=$(ECO_CHANGE) \
+	    $(RUN) apply apply $(OPENROAD) $(LIB)/eco_apply.tcl
+
+# Only the changed nets are routed again
+$(ECO_BUILD)/route/$(DESIGN).odb: $(ECO_BUILD)/route/inputs.sha
+	@FLOW_BUILD=$(ECO_BUILD) FLOW_INPUT=$(ECO_BUILD)/apply/$(DESIGN).odb FLOW_NETS=$(ECO_BUILD)/apply/changed_nets.txt \
+	    $(RUN) route route $(OPENROAD) $(LIB)/eco_route.tcl
+	@FLOW_BUILD=$(ECO_BUILD) FLOW_INPUT=$(ECO_BUILD)/route/$(DESIGN).odb FLOW_NAME=route \
+	    $(RUN) route extract_route $(OPENROAD) $(LIB)/extract.tcl
+
+# Slew, hold and setup of the changed logic: new cells sized, start cells
+# swapped in flavour only, new buffers, and what changed routed again
+$(ECO_BUILD)/repair/$(DESIGN).odb: $(ECO_BUILD)/repair/inputs.sha
+	@FLOW_BUILD=$(ECO_BUILD) FLOW_INPUT=$(ECO_BUILD)/route/$(DESIGN).odb FLOW_SPEF=$(ECO_BUILD)/route/route.spef \
+	    FLOW_CELLS=$(ECO_BUILD)/apply/new_cells.txt FLOW_NETS=$(ECO_BUILD)/apply/changed_nets.txt \
+	    $(RUN) repair repair $(OPENROAD) $(LIB)/eco_repair.tcl
+	@FLOW_BUILD=$(ECO_BUILD) FLOW_INPUT=$(ECO_BUILD)/repair/$(DESIGN).odb FLOW_NAME=repair \
+	    $(RUN) repair extract_repair $(OPENROAD) $(LIB)/extract.tcl
+
+# Fill of the cleared sites, the router's markers against the start's, GDS
+$(ECO_BUILD)/final/$(DESIGN).gds: $(ECO_BUILD)/final/inputs.sha
+	@FLOW_BUILD=$(ECO_BUILD) FLOW_INPUT=$(ECO_BUILD)/repair/$(DESIGN).odb FLOW_SPEF=$(ECO_BUILD)/repair/repair.spef \
+	    FLOW_START=$(START_DB) FLOW_DRC="$(ECO_BUILD)/route/drc_route.rpt $(ECO_BUILD)/repair/drc_repair.rpt" \
+	    $(RUN) final final $(OPENROAD) $(LIB)/eco_final.tcl
+	@FLOW_BUILD=$(ECO_BUILD) FLOW_INPUT=$(START_DB) FLOW_CHECK=$(ECO_BUILD)/final \
+	    $(RUN) final markers $(OPENROAD) $(LIB)/eco_markers.tcl
+	@FLOW_BUILD=$(ECO_BUILD) $(RUN) final gds $(LIB)/gds.sh
+
+# The hand-off views of release 2.0, as release 1.2's
+$(ECO_BUILD)/views/$(DESIGN).lef: $(ECO_BUILD)/views/inputs.sha
+	@FLOW_BUILD=$(ECO_BUILD) FLOW_INPUT=$(ECO_BUILD)/final/$(DESIGN).odb \
+	    $(RUN) views views $(OPENROAD) $(LIB)/views.tcl
+	@FLOW_BUILD=$(ECO_BUILD) FLOW_INPUT=$(ECO_BUILD)/final/$(DESIGN).odb \
+	    $(RUN) views scan_view $(OPENROAD) $(LIB)/scan_view.tcl
+	@for corner in SS TT FF; do \
+	    FLOW_BUILD=$(ECO_BUILD) FLOW_INPUT=$(ECO_BUILD)/final/$(DESIGN).odb FLOW_CORNER=$$corner \
+	        $(RUN) views delays_$$corner $(OPENROAD) $(LIB)/delays.tcl || exit 1; \
+	    FLOW_BUILD=$(ECO_BUILD) FLOW_INPUT=$(ECO_BUILD)/final/$(DESIGN).odb FLOW_CORNER=$$corner \
+	        $(RUN) views liberty_$$corner $(OPENROAD) $(LIB)/liberty.tcl || exit 1; \
+	done
+
+# Release 2.0's sign-off: the ECO's configuration, then the own checks on
+# the ECO's database with release 1.2's floorplan, placement and chains as
+# the start, and the reading of the views
+signoff_2_0: views_2_0
+	signoff run signoff/$(DESIGN)_2_0.toml --out build/signoff_2_0 $(SIGNOFF_ARGS) | tee build/signoff_2_0.log; \
+	    tail -1 build/signoff_2_0.log | grep -q '^SIGNOFF PASS'; verdict=$$?; \
+	    STAGES=$(ECO_BUILD) START_STAGES=$(BUILD) RESET_FILES="$(addprefix $(ECO_BUILD)/design/,$(RTL))" \
+	    CLOCK_SPEF=build/signoff_2_0/parasitics/SS.spef scripts/own_checks.sh build/own_checks_2_0; own=$$?; \
+	    VIEWS_DIR=$(ECO_BUILD)/views VIEWS_GDS=$(ECO_BUILD)/final/$(DESIGN).gds VIEWS_OUT=$(ECO_BUILD)/read_views \
+	    scripts/read_views.sh; views=$$?; \
+	    test $$verdict -eq 0 && test $$own -eq 0 && test $$views -eq 0

@@ -86,6 +86,8 @@ Run    Stage       WNS place       TNS place    WNS route       Hold      Overfl
 29     sign-off    --              --           +1.18 (ext.)    +4.1      --        0      9,070.0     28_release_1_1
 33     sign-off    --              --           +1.18 (ext.)    +4.1      --        0      9,070.0     34_release_1_2
 34     sign-off    --              --           +1.18 (ext.)    +4.1      --        0      9,070.0     34_release_1_2
+35     views       --              --           +1.18 (ext.)    +4.1      --        0      9,070.0     35_release_2_0_eco
+36     eco route   --              --           -1,474 (ext.)   +4.2      --        1,360  --          35_release_2_0_eco
 =====  ==========  ==============  ===========  ==============  ========  ========  =====  ==========  ====================
 
 Run 06 took run 04's placement through the thin clock-tree stage with
@@ -141,3 +143,9 @@ Run 33 is a sign-off run with ``--record`` on run 29's build folder, which
 wrote ``runs/signoff.csv``. Run 34 is a clean clone of commit 37e5260 built
 by ``make signoff SIGNOFF_ARGS=--release``, release 1.2, with the same
 layout as run 29.
+Run 35 is a clean clone of commit b029dc9 built by ``make views`` in an
+empty build folder, release 1.2's stages with the same results as run 34,
+as the start of the release 2.0 ECO (its row repeats run 34's sign-off
+figures). Run 36 is the first pass of the release 2.0 ECO stages on that
+start, through the incremental route; its DRC is the router's count and
+its slack the extracted one before repair.

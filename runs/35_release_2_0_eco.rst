@@ -1,0 +1,84 @@
+35 Release 2.0, start and first ECO pass
+========================================
+
+Release 2.0 changes the function of release 1.2 by an ECO on its routed layout: a nack whose descriptor is
+reserved sends no header and posts a NACK_RESERVED event (interface specification, sections 6.4 and 7). The
+change is carried by ``eco/nack_reserved.patch``, which make applies to a copy of the released files, and the ECO
+stages of the Makefile bring the patched synthesis into release 1.2's final database. This record covers the
+rebuilt start (run 35) and the first pass of the ECO stages on it (run 36). Release 2.0 is not made yet.
+
+1. Start: release 1.2 rebuilt
+-----------------------------
+
+Run 35 is a clean clone of commit b029dc9, whose release 1.2 stage inputs equal commit 37e5260's by content, built
+by ``make views`` at 8 threads in an empty build folder with the locked limits beside it. Every database, netlist
+and view that was compared equals run 34's byte for byte (md5 of the synthesized netlist, the routed, ECO,
+reroute, swap and final databases, the final DEF and netlist, and the LEF). The stages took 2 hours 2 minutes
+beside other work, which slowed global placement (502 s against 361 s) and global routing (685 s against 535 s).
+
+2. The derived change
+---------------------
+
+The change step (``flow/lib/eco_netlist.tcl``, ``flow/lib/eco_change.py``) simulates the start database's
+netlist, with ``scan_enable`` at 0, and the patched synthesized netlist with the same 8,192 random values on
+every register output, macro output and input port, and compares their 14,411 compare points (register data
+inputs, clock gate enables, macro inputs and output ports). A point whose values differ gets the patched
+netlist's logic, built from database nets wherever one already carries the needed function or its complement.
+On run 35's start database it gave::
+
+    Compare points      14411
+    Changed points      237
+    Cells added         354
+    Nets added          354
+    Nets reused         342
+    Inverters on reused 59
+    Pins moved          210
+    Cells removed       234
+
+The changed points are the skid head and count, the LIST_DONE pointers, the event data's type bit 0 and the event
+arbiter's state in the host interface, and the job-take logic of the crossbar with every lane's job register
+enables and their clock gate copies. The patched crossbar masks ``job_valid`` by the reserved flag, so its
+hand-off logic to the four lanes is new, and synthesis built it afresh. The released synthesized netlist in place
+of the patched one gives 0 changed points (negative control). The proof of the changed points by Yosys
+(``flow/lib/eco_prove.tcl``, ``equiv_simple`` on views cut at registers, macros and clock gates) left 33 of them
+unproven in this pass, among them points outside the change (``u_command_fifo.read_pointer[3]``), so the change
+rests on simulation until the proof or sign-off's equivalence check decides it.
+
+3. Apply, route and repair
+--------------------------
+
+The apply step (``flow/lib/eco_apply.tcl``) added the 354 cells and nets, moved 210 pins, removed the 234 dead
+cells, cleared 492 fill and decap cells and placed the new cells in the cleared sites near their connections,
+with every start cell locked. The route step (``flow/lib/eco_route.tcl``) destroyed and routed the 778 changed
+nets and, by the long-pin rule, 483 nets that join an SE bar within 20 um. The router stopped twice with
+DRT-1231 on pins of untouched flops (``gen_lane[0].u_lane.header_build[120]`` D and
+``u_list_scheduler.done_entry[54]`` SI), whose nets were then added, and the third attempt ended with 1,360
+violations::
+
+    495 violation type: Recheck
+    287 violation type: Lef58EolKeepOut
+    249 violation type: Metal Spacing
+    245 violation type: Short
+     64 violation type: Lef58SpacingEndOfLine
+     19 violation type: Lef58CutSpacingTable
+      1 violation type: Cut Short
+
+On the extracted wires of that database, setup at SS is -1,474.1 ps (TNS -277,307.8 ps) and hold +4.2 ps. The
+worst path runs from ``gen_lane[3].u_lane.job_empty`` through 15 new cells of minimum size into
+``gen_lane[1].u_lane.job_last``. One new INVx1 drives 32 loads with 912 ps of slew. The patched synthesis was
+mapped without the placement-stage sizing and buffering that the released logic had, so the new cones come
+unsized and, through the crossbar, span all four lanes. The repair step (``flow/lib/eco_repair.tcl``) stopped in
+its first try with RSZ-3006 at a new net whose load is a dont_touch register pin.
+
+Sign-off's frozen check, run alone on the routed database (``--only frozen``), passed pins and outline and failed
+placement on the 234 removed cells alone. The cleared fill is not counted.
+
+4. Open
+-------
+
+- Routing: 1,360 router violations after the incremental route, and DRT-1231 on untouched flops.
+- Timing: -1,474.1 ps of setup before repair. The repair step does not run through yet.
+- The proof of the changed points is incomplete (33 unproven in this pass).
+- The removed dead cells need an ``except`` entry with its reason in the ECO's sign-off configuration, or must be
+  kept.
+- Not run: the final, views and sign-off stages of release 2.0, the own checks on it, and the view reading.

@@ -29,6 +29,11 @@ The releases are listed below. Each was built from a clean clone by `make signof
 | 1.0 | 0cc4389 | 16 | SIGNOFF FAIL, not signed off | First full pass; clock skew, insertion delay, clock slew and clock layers missed |
 | 1.1 | c3a4a4a | 29 | SIGNOFF PASS, signed off | Clock structure with one leaf driver per sink; every target met |
 | 1.2 | 37e5260 | 34 | SIGNOFF PASS, signed off | Release 1.1's layout; derated late and early timing models, scan view, itemized parasitics, unit picture |
+| 2.0 | not made | 35, 36 | not signed off | ECO on release 1.2's layout: a nack of a reserved descriptor posts NACK_RESERVED instead of a header; in progress |
+
+Release 1.2 stays buildable and is signed off by `make signoff`, which its files and stages still build unchanged
+(run 35 rebuilt it from an empty build folder, equal to run 34 byte for byte). Release 2.0 is built by
+`make signoff_2_0` from release 1.2's final database.
 
 | Target | Specification | Release 1.2, run 34 (commit 37e5260) | Run 23 (commit 894fba0) | Where |
 |---|---|---|---|---|
@@ -82,7 +87,33 @@ each port group's worst slack through the timing models is within 2.0 ps of the 
 FF, the scan view matches the netlist's 16 chains, and it fails as it should on models written without the
 derates, on a scan view with two flops swapped and on a SPEF with one loaded net removed (`runs/34_release_1_2.rst`).
 
-Open:
+## Release 2.0, in progress
+
+Release 2.0 changes the function by an ECO on release 1.2's routed layout, with its placement, pins and outline
+kept. A nack whose descriptor, read for the resend, is reserved sends no header, and the block posts a
+NACK_RESERVED host event with the descriptor address and rank (interface specification, sections 6.4 and 7). The
+event uses type 0 and bits that every stage of the event path already registers, so no register, clock gate or
+scan flop is added (specification, section 2.3). The released `rtl/`, `tb/`, `model/` and `tests/cases/` stay as
+they are. The change is `eco/nack_reserved.patch`, which make applies to a copy under
+`build/scatter_engine_2_0/design/`, and `signoff/scatter_engine_2_0.toml` is its sign-off configuration, with the
+same locked limits and a frozen table against release 1.2's final database.
+
+Closed for release 2.0: the review of the change (design review Table 4, E-1 to E-11); the specification and the
+interface specification; the message model with the reserved resend, a one-entry event queue and a holding host
+(`make model_2_0`: every run within 146 s, every counterexample found, `doc/protocol_checking.rst`); the RTL patch,
+whose synthesis keeps release 1.2's 11,624 registers (54,874 cells synthesized against 55,203, ABC's own spread);
+the bench, reference model and cases from the specification, in which every run passes on the patched design with
+99.8% of lines and branches covered and the mutant bars held by the same six survivors as release 1.2, and which
+the release 1.2 scheduler fails; the four-state reset check on the patched RTL. CI runs the patched bench and
+model tests beside the released ones.
+
+Open for release 2.0 (`runs/35_release_2_0_eco.rst`): the ECO stages derive the change (237 changed compare
+points, 354 cells added, 234 removed), apply it with every start cell in place and route it, but the incremental
+route left 1,360 router violations, setup is -1,474 ps at SS before repair because the new crossbar logic comes
+unsized from synthesis, the repair step does not run through yet, and the proof of the changed points is
+incomplete. The final, views and sign-off stages of release 2.0 have not run, and release 2.0 is not signed off.
+
+Open for release 1.2:
 
 - The skew meets 80 ps with no margin at the clock check's resolution of 0.1 ps. Its spread comes from the tree
   above the cluster buffers, where one third-level buffer is reached 31 ps after the median
@@ -112,12 +143,15 @@ under `$FLOW_HOME/platforms/asap7` (`flow/lib/platform.sh`), and the flow stops 
 
 | Command | What it does |
 |---|---|
-| `make ci` | The test command: sign-off of lock, design, bench, coverage and mutants, the model's tests, the flow through global placement, `signoff --early` on that database and the floorplan check |
+| `make ci` | The test command: sign-off of lock, design, bench, coverage and mutants, the model's tests, the same sign-off of lock, design and bench and the model's tests on release 2.0's patched copy, the flow through global placement, `signoff --early` on that database and the floorplan check |
 | `make synth`, `floorplan`, `gpl`, `place` | Flow stages; each saves its database under `build/scatter_engine/STAGE/` and reruns only when the content of its inputs changes |
 | `make cts`, `groute`, `route`, `eco`, `reroute`, `swap`, `final`, `views` | Clock tree, global route, detailed route (upper clock nets first, then again within their own pin windows where one strays below M6), the ECO round on the routed block, a second route of the nets at any router violation or slew miss that the round left and of the nets that join the scan flop's SE bar on M2, threshold-voltage swaps for what the new wires left, fill and GDS, and the hand-off views (abstract LEF, a late and an early Liberty model per corner from the derated delays, netlist, SPEF, scan view, SDC) |
 | `make signoff` | Every stage to the views, then `signoff run` (`SIGNOFF_ARGS=--record` or `--release` as needed) and `scripts/own_checks.sh`; hours |
 | `make pictures` | The placed block coloured by the RTL unit of each cell (from synthesis' unit map) with its clock tree, and the routed block |
 | `make model` | The Murphi protocol models (outside CI, about five minutes) |
+| `make design_2_0`, `synth_2_0`, `model_2_0` | Release 2.0's patched copy of the design files, its synthesis and its message model |
+| `make change_2_0`, `apply_2_0`, `route_2_0`, `repair_2_0`, `final_2_0`, `views_2_0` | Release 2.0's ECO stages on release 1.2's final database, under `build/scatter_engine_2_0/` |
+| `make signoff_2_0` | Release 2.0's sign-off (`signoff/scatter_engine_2_0.toml`), the own checks on its database and the view reading |
 | `scripts/read_views.sh` | Reads the views as chip integration would (`doc/integration.rst`), and fails where a timing model is more than 5 ps optimistic, on a driver with loads and no parasitics, or on a scan chain that differs from the scan view |
 | `scripts/report_paths.tcl`, `scripts/path_excerpts.py` | The worst paths of a final database on sign-off's parasitics, and their excerpts by `runs/paths.spec` |
 
@@ -131,7 +165,8 @@ under `$FLOW_HOME/platforms/asap7` (`flow/lib/platform.sh`), and the flow stops 
 | `tests/cases/` | Generated model cases and bad inputs of the project's own checks |
 | `constraints/` | `func.sdc` and `shift.sdc` |
 | `flow/` | Flow library (`lib/`) and the block's setup, floorplan, clock, clock routing, rule and ECO files |
-| `signoff/` | Sign-off configuration, the specification's limits and pending items |
+| `signoff/` | Sign-off configurations of release 1.2 and release 2.0, the specification's limits and pending items |
+| `eco/` | Release 2.0's change to the design, bench and models, as a patch |
 | `scripts/` | The project's own checks and the view reading |
 | `doc/` | Specification, interface, integration notes, design review and protocol checking |
 | `runs/` | Run table, run records, report excerpts and pictures |
