@@ -40,9 +40,23 @@ arbiter's state in the host interface, and the job-take logic of the crossbar wi
 enables and their clock gate copies. The patched crossbar masks ``job_valid`` by the reserved flag, so its
 hand-off logic to the four lanes is new, and synthesis built it afresh. The released synthesized netlist in place
 of the patched one gives 0 changed points (negative control). The proof of the changed points by Yosys
-(``flow/lib/eco_prove.tcl``, ``equiv_simple`` on views cut at registers, macros and clock gates) left 33 of them
-unproven in this pass, among them points outside the change (``u_command_fifo.read_pointer[3]``), so the change
-rests on simulation until the proof or sign-off's equivalence check decides it.
+(``flow/lib/eco_prove.tcl``) left 33 of them unproven in this first pass, which was applied and routed below.
+
+The derivation step of commit 3b226f3 cuts both views at registers, macros and clock gates, proves every changed
+point, and adds each counterexample to the patterns and derives again. Run on the same start with the patched
+synthesis of ``make synth_2_0``, it ended in 395 s::
+
+    Cells added         362
+    Nets reused         337
+    Inverters on reused 60
+    Pins moved          210
+    Cells removed       256
+    Patterns            8197
+    eco_change.py: round 6: all 237 changed points proved
+
+Five counterexamples were needed, so five reuses of the first pass were wrong on rare values, and the first
+pass's applied database below does not carry the proved change. Sign-off's equivalence check has not been run on
+any ECO database yet.
 
 3. Apply, route and repair
 --------------------------
@@ -78,7 +92,8 @@ placement on the 234 removed cells alone. The cleared fill is not counted.
 
 - Routing: 1,360 router violations after the incremental route, and DRT-1231 on untouched flops.
 - Timing: -1,474.1 ps of setup before repair. The repair step does not run through yet.
-- The proof of the changed points is incomplete (33 unproven in this pass).
+- The routed database of this pass carries the first, unproved change. The proved change (362 cells added, 256
+  removed) has not been applied.
 - The removed dead cells need an ``except`` entry with its reason in the ECO's sign-off configuration, or must be
   kept.
 - Not run: the final, views and sign-off stages of release 2.0, the own checks on it, and the view reading.

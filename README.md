@@ -107,11 +107,12 @@ the bench, reference model and cases from the specification, in which every run 
 the release 1.2 scheduler fails; the four-state reset check on the patched RTL. CI runs the patched bench and
 model tests beside the released ones.
 
-Open for release 2.0 (`runs/35_release_2_0_eco.rst`): the ECO stages derive the change (237 changed compare
-points, 354 cells added, 234 removed), apply it with every start cell in place and route it, but the incremental
-route left 1,360 router violations, setup is -1,474 ps at SS before repair because the new crossbar logic comes
-unsized from synthesis, the repair step does not run through yet, and the proof of the changed points is
-incomplete. The final, views and sign-off stages of release 2.0 have not run, and release 2.0 is not signed off.
+Open for release 2.0 (`runs/35_release_2_0_eco.rst`): the ECO stages derive the change and prove every changed
+point (237 points, 362 cells added from the patched synthesis, 256 dead cells removed). A first, unproved form of
+the change (354 cells added, 234 removed) was applied with every start cell in place and routed, but the
+incremental route left 1,360 router violations, setup was -1,474 ps at SS before repair because the new crossbar
+logic comes unsized from synthesis, and the repair step does not run through yet. The final, views and sign-off
+stages of release 2.0 have not run, and release 2.0 is not signed off.
 
 Open for release 1.2:
 
