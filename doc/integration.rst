@@ -348,3 +348,16 @@ scan view and Table 9 against the netlist, and fails on a copy of the scan view 
 gives the figures of sections 1.1, 2, 3 and 7, the GDS box against the LEF size, and the worst slack of each port
 group from the models and the block side by side. ``VIEWS_DIR``, ``VIEWS_GDS`` and ``VIEWS_OUT`` move its inputs
 and report. A step that cannot run ends it with a FAIL line and a nonzero exit.
+
+
+=================
+12  Release 2.0
+=================
+
+Release 2.0, which is not made yet, changes one thing that the top sees. A nack whose descriptor is reserved sends
+no header, and the block posts a NACK_RESERVED host event instead, with type 0, the descriptor address in bits
+[12:4] and the rank in bits [21:13] (interface specification, sections 6.4 and 7). A NACK_RESERVED for address 0
+and rank 0 is a beat with every bit 0, so a host driver must not take a zero word for an empty entry. The event
+path keeps release 1.2's registers, and no port, pin or scan chain changes. Release 2.0 is an ECO on release 1.2's
+layout with its placement, pins and outline kept, and its views will be compared with release 1.2's when it is
+made. Everything above describes release 1.2.

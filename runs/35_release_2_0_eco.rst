@@ -55,7 +55,17 @@ synthesis of ``make synth_2_0``, it ended in 395 s::
     eco_change.py: round 6: all 237 changed points proved
 
 Five counterexamples were needed, so five reuses of the first pass were wrong on rare values, and the first
-pass's applied database below does not carry the proved change. Sign-off's equivalence check has not been run on
+pass's applied database below does not carry the proved change. The 237 changed points are 73 registers (in each
+lane ``job_active``, ``job_empty``, ``job_first``, ``job_last`` and ``multiplying``; the scheduler's skid head and
+count and ``done_taken``; the host interface's event data, turn and valid and the command FIFO's read pointer;
+the counter unit's fire queue count and read pointer and ``fire_done``; the command decoder's state) and 164 copies
+of 10 clock gates (each lane's job and offset gates, the command FIFO's read gate and the event gate). Why the
+command FIFO, the decoder and the fire queue change was not traced. Their functions may differ only in states
+that cannot be reached, where the two syntheses need not agree, and the change follows the patched synthesis
+there too. A whole-block check with Yosys (``flow/lib/eco_equiv.tcl``, registers paired by name) proved 49,282 of
+49,283 pairs and left the next state of ``u_counter_unit.notify_done`` undecided, so it ends with an error. Other
+bad inputs were tried on the step: a patched netlist with one NAND2 made an AND2 gives 723 changed points, and a
+renamed or an added register stops it with the register named. Sign-off's equivalence check has not been run on
 any ECO database yet.
 
 3. Apply, route and repair
