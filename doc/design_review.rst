@@ -358,9 +358,9 @@ a scheduler-only simulation of the proposal. The findings are listed in Table 4.
            event FIFO is full.                                      may hold off, with properties for no header,
                                                                     one event, no lost event and no deadlock.
 
-   E-4     An incremental route of a new scan flop's SE    Medium   No flop is added. The ECO stage routes every  The ECO stage's log
-           pin, the 1.02 um M2 bar, stopped release                 touched net that joins an SE bar with the
-           1.1's build with DRT-1231.                               reroute stage's long-pin rule.
+   E-4     An incremental route of a new scan flop's SE    Medium   No flop is added. The ECO stage routes every  Open: runs 36 and 37 still met
+           pin, the 1.02 um M2 bar, stopped release                 touched net that joins an SE bar with the     DRT-1231 on D and SI pins of
+           1.1's build with DRT-1231.                               reroute stage's long-pin rule.                untouched flops beside new cells
 
    E-5     With the resend word held a cycle in the skid   Medium   Kept, because the other place for the kind    Specification, section 2.8;
            buffer, the list read after it finds no room,            decode is the RAM-output path to the lanes    interface specification,

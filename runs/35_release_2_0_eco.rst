@@ -92,7 +92,31 @@ worst path runs from ``gen_lane[3].u_lane.job_empty`` through 15 new cells of mi
 ``gen_lane[1].u_lane.job_last``. One new INVx1 drives 32 loads with 912 ps of slew. The patched synthesis was
 mapped without the placement-stage sizing and buffering that the released logic had, so the new cones come
 unsized and, through the crossbar, span all four lanes. The repair step (``flow/lib/eco_repair.tcl``) stopped in
-its first try with RSZ-3006 at a new net whose load is a dont_touch register pin.
+its first try with RSZ-3006 at a new net whose load is a dont_touch register pin. With start cells left free to
+the repair and any cell of another width given its master back, a second try placed 192 new cells and swapped
+578 cells to another flavour of the same width. Its own route of what it changed, in a session of its own,
+ended with 0 router violations. Setup at SS was then -337.9 ps and hold at FF +4.1 ps, with 0 cells moved. The
+remaining miss lies in the lanes' job and clock gate enable logic, where new x1 drivers sit on nets that release
+1.2 had buffered. The final step, run on it for its figures alone, counted 424 cells added, 234 removed, 578
+resized, 0 moved and 949 nets rerouted, and the marker step found 33 router checker markers that the start does
+not have in the same area. Some of these lie on the checker's tile edges, where the start shows false markers
+too, so how many are real was not settled.
+
+The same stages closed a test change of one new AND2 ahead of ``u_list_scheduler.skid_count[2]``: -34.1 ps of
+setup after the route, +0.9 ps after the repair with two flavour swaps, hold +4.1 ps, 0 router violations, 0
+added markers, 0 cells moved and 57 nets rerouted, in about 40 minutes. Bad change files (a wrong ``from`` net, an
+unknown master or pin, an extra key, the removal of a cell that still drives a load) stop the apply step with the
+fault named, and a marker added to a checker report fails the marker step.
+
+Run 37 is ``make repair_2_0`` of commit 50d13a8 in the development build (release 1.2's build of run 29, equal to
+run 34), with the proved change. Its apply step took 103 s. Its route step stopped twice with DRT-1231 on the same
+two flops as run 36 (``gen_lane[0].u_lane.header_build[120]`` D and ``u_list_scheduler.done_entry[54]`` SI), and its
+third attempt in the same session ended with 1,310 violations, so the step failed after 2,139 s::
+
+    Error: eco_route.tcl, 32 route_changed_nets: the router left 1310 violations, see build/scatter_engine_2_0/route/drc_route.rpt
+    route/route: failed after 2139 s
+
+The proved change has therefore not been repaired, and its timing was not read.
 
 Sign-off's frozen check, run alone on the routed database (``--only frozen``), passed pins and outline and failed
 placement on the 234 removed cells alone. The cleared fill is not counted.
@@ -100,8 +124,10 @@ placement on the 234 removed cells alone. The cleared fill is not counted.
 4. Open
 -------
 
-- Routing: 1,360 router violations after the incremental route, and DRT-1231 on untouched flops.
-- Timing: -1,474.1 ps of setup before repair. The repair step does not run through yet.
+- Routing: the incremental route stops with DRT-1231 on untouched flops next to new cells, and a retry in the
+  same session did not converge (1,360 violations), while a route in a fresh session did. The route step now
+  fails when the router leaves a violation.
+- Timing: -337.9 ps of setup after repair on the first pass, in the lanes' job and clock gate enable logic.
 - The routed database of this pass carries the first, unproved change. The proved change (362 cells added, 256
   removed) has not been applied.
 - The removed dead cells need an ``except`` entry with its reason in the ECO's sign-off configuration, or must be

@@ -88,6 +88,8 @@ Run    Stage       WNS place       TNS place    WNS route       Hold      Overfl
 34     sign-off    --              --           +1.18 (ext.)    +4.1      --        0      9,070.0     34_release_1_2
 35     views       --              --           +1.18 (ext.)    +4.1      --        0      9,070.0     35_release_2_0_eco
 36     eco route   --              --           -1,474 (ext.)   +4.2      --        1,360  --          35_release_2_0_eco
+36     eco repair  --              --           -337.9 (ext.)   +4.1      --        0      --          35_release_2_0_eco
+37     eco route   --              --           --              --        --        1,310  --          35_release_2_0_eco
 =====  ==========  ==============  ===========  ==============  ========  ========  =====  ==========  ====================
 
 Run 06 took run 04's placement through the thin clock-tree stage with
@@ -147,5 +149,7 @@ Run 35 is a clean clone of commit b029dc9 built by ``make views`` in an
 empty build folder, release 1.2's stages with the same results as run 34,
 as the start of the release 2.0 ECO (its row repeats run 34's sign-off
 figures). Run 36 is the first pass of the release 2.0 ECO stages on that
-start, through the incremental route; its DRC is the router's count and
-its slack the extracted one before repair.
+start, through the incremental route and the repair; its DRC is the
+router's count, its slack the extracted one (hold at FF after repair). Run
+37 is ``make repair_2_0`` of commit 50d13a8 with the proved change, which
+stopped in the route step.

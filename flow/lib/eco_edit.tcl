@@ -482,6 +482,12 @@ proc route_changed_nets {nets reach_um drc_report} {
     }
 
     route_in_attempts $drc_report
+    set channel [open $drc_report]
+    set violations [regexp -all -line {^violation type:} [read $channel]]
+    close $channel
+    if {$violations} {
+        error "route_changed_nets: the router left $violations violations, see $drc_report"
+    }
 
     set unrouted {}
     dict for {name net} $changed {

@@ -110,9 +110,11 @@ model tests beside the released ones.
 Open for release 2.0 (`runs/35_release_2_0_eco.rst`): the ECO stages derive the change and prove every changed
 point (237 points, 362 cells added from the patched synthesis, 256 dead cells removed). A first, unproved form of
 the change (354 cells added, 234 removed) was applied with every start cell in place and routed, but the
-incremental route left 1,360 router violations, setup was -1,474 ps at SS before repair because the new crossbar
-logic comes unsized from synthesis, and the repair step does not run through yet. The final, views and sign-off
-stages of release 2.0 have not run, and release 2.0 is not signed off.
+incremental route left 1,360 router violations after two stops on DRT-1231 at untouched flops, and setup was
+-1,474 ps at SS before repair and -337.9 ps after it, in the lanes' job and clock gate enable logic, whose new
+cells come unsized from synthesis onto nets that release 1.2 had buffered. The proved change stopped in the route
+step with 1,310 violations (run 37). The final, views and sign-off stages of release 2.0 have not run from make,
+and release 2.0 is not signed off. A test change of one gate passed every ECO stage with +0.9 ps of setup.
 
 Open for release 1.2:
 
