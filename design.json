@@ -40,7 +40,7 @@
       "+test=expansion",
       "+test=rounds",
       "+test=fences",
-      "+test=resend",
+      "+test=resend,nack_reserved",
       "+test=commands",
       "+test=counters",
       "+test=core_reset",

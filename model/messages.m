@@ -13,15 +13,20 @@ const
   FIRE_DEPTH      : 2;
 
   -- Size. make runs the model twice, with a third descriptor in list 0 and
-  -- one nack, and without that descriptor and with two nacks.
+  -- one nack, and without that descriptor, with two nacks and with
+  -- HOST_EVENTS, which adds host rewrites of a nacked descriptor, the event
+  -- FIFO and the host.
   LATE_DESCRIPTOR : true;
   NACK_LIMIT      : 1;
+  HOST_EVENTS     : false;
 
   -- Rule switches, all true in the checked model. Each one set false gives
   -- a known counterexample.
   CROSSBAR_HOLDS_FENCE       : true;
   CROSSBAR_WAITS_FOR_RESENDS : true;
   FENCE_EVERY_HEADER         : true;
+  RESERVED_RESEND_HELD       : true;
+  NACK_EVENT_WAITS           : true;
 
 type
   Lane      : 0..LANE_COUNT-1;
@@ -39,8 +44,9 @@ type
   Rank      : 0..1;
 
   HeaderState : enum { H_NONE, H_QUEUED, H_SENT, H_DONE };
-  JobState    : enum { J_NONE, J_WAITING, J_LANE, J_WRITTEN };
+  JobState    : enum { J_NONE, J_WAITING, J_LANE, J_WRITTEN, J_RETIRED };
   ListState   : enum { L_IDLE, L_RUNNING, L_DONE };
+  EventState  : enum { E_NONE, E_PENDING, E_QUEUED, E_DELIVERED };
 
   Header : record
     state    : HeaderState;
@@ -93,6 +99,13 @@ var
   running_list  : ListId;
   next_desc     : Desc;
   list_done     : array [ListId] of 0..2;
+  reserved      : array [Desc] of boolean;
+  read_reserved : array [ResendIdx] of boolean;
+
+  -- scheduler event port, event FIFO of one entry, host
+  done_event    : array [ListId] of EventState;
+  event_fifo    : record full: boolean; nack: boolean; source: 0..1; end;
+  reported      : array [ResendIdx] of 0..1;
 
   -- crossbar, lanes, queue
   job           : array [JobId] of Job;
@@ -223,6 +236,29 @@ begin
   return true;
 end;
 
+function reserved_resends(o: Orig): Count;
+var
+  n : Count;
+begin
+  n := 0;
+  for k: ResendIdx do
+    if k < resends_made then
+      if resend_source[k] = o & read_reserved[k] then n := n + 1; end;
+    end;
+  end;
+  return n;
+end;
+
+-- A list 0 header whose resend was reserved is never acked, so counter 1
+-- stays short of its threshold and list 1 never fires.
+function round_cut(): boolean;
+begin
+  for o: Orig do
+    if desc_list(orig_desc(o)) = 0 & reserved_resends(o) > 0 then return true; end;
+  end;
+  return false;
+end;
+
 -- ----------------------------------------------------------------------------
 -- Counter unit
 -- ----------------------------------------------------------------------------
@@ -286,6 +322,14 @@ ruleset c0: Class; c1: Class; c2: Class; f2: boolean do
     for l: ListId do
       list_state[l] := L_IDLE;
       list_done[l] := 0;
+      done_event[l] := E_NONE;
+    end;
+    for d: Desc do
+      reserved[d] := false;
+    end;
+    event_fifo.full := false;
+    for k: ResendIdx do
+      reported[k] := 0;
     end;
 
     for j: JobId do
@@ -389,6 +433,7 @@ begin
   k := resends_made;
   resends_made := resends_made + 1;
   resend_source[k] := o;
+  read_reserved[k] := reserved[orig_desc(o)];
   job[DESC_COUNT + k].state := J_WAITING;
 end;
 
@@ -417,8 +462,72 @@ begin
 end;
 
 -- ----------------------------------------------------------------------------
+-- Scheduler event port
+-- ----------------------------------------------------------------------------
+
+-- A pending LIST_DONE enters the event FIFO in the step that gives it room,
+-- list 0 first. The arbiter delay is left out: nothing else can enter the
+-- FIFO in that delay, so no order is lost.
+procedure post_list_done();
+begin
+  for l: ListId do
+    if !event_fifo.full & done_event[l] = E_PENDING then
+      event_fifo.full := true;
+      event_fifo.nack := false;
+      event_fifo.source := l;
+      done_event[l] := E_QUEUED;
+    end;
+  end;
+end;
+
+-- A reserved resend waits until every earlier resend has gone and no
+-- LIST_DONE is pending.
+function reserved_at_head(k: ResendIdx): boolean;
+begin
+  if !RESERVED_RESEND_HELD then return false; end;
+  if job[DESC_COUNT + k].state != J_WAITING then return false; end;
+  if !read_reserved[k] then return false; end;
+  for e: ResendIdx do
+    if e < k & job[DESC_COUNT + e].state = J_WAITING then return false; end;
+  end;
+  for l: ListId do
+    if done_event[l] = E_PENDING then return false; end;
+  end;
+  return true;
+end;
+
+-- The skid entry is retired when the event is taken, as if a lane had
+-- taken the job.
+ruleset k: ResendIdx do
+  rule "scheduler posts NACK_RESERVED"
+    reserved_at_head(k) & (!event_fifo.full | !NACK_EVENT_WAITS)
+  ==>
+  begin
+    if !event_fifo.full then
+      event_fifo.full := true;
+      event_fifo.nack := true;
+      event_fifo.source := k;
+    end;
+    job[DESC_COUNT + k].state := J_RETIRED;
+  end;
+end;
+
+-- ----------------------------------------------------------------------------
 -- Crossbar
 -- ----------------------------------------------------------------------------
+
+-- A reserved resend stays at the skid head until its event is taken. Every
+-- job read after it, descriptor or resend, waits behind it.
+function resend_held(): boolean;
+begin
+  if !RESERVED_RESEND_HELD then return false; end;
+  for k: ResendIdx do
+    if job[DESC_COUNT + k].state = J_WAITING then
+      if read_reserved[k] then return true; end;
+    end;
+  end;
+  return false;
+end;
 
 function fence_clear(): boolean;
 begin
@@ -445,7 +554,7 @@ end;
 
 ruleset l: Lane do
   rule "descriptor handed to a lane"
-    !isundefined(running_list) & !lane[l].busy &
+    !isundefined(running_list) & !lane[l].busy & !resend_held() &
     (!desc_fence(next_desc) | fence_clear())
   ==>
   var
@@ -462,6 +571,11 @@ ruleset l: Lane do
     if d = list_last(running_list) then
       list_done[running_list] := list_done[running_list] + 1;
       list_state[running_list] := L_DONE;
+      if HOST_EVENTS then
+        if done_event[running_list] != E_NONE then error "second LIST_DONE of one list"; end;
+        done_event[running_list] := E_PENDING;
+        post_list_done();
+      end;
       undefine running_list;
       undefine next_desc;
     else
@@ -474,7 +588,8 @@ end;
 ruleset l: Lane; k: ResendIdx do
   rule "resend job handed to a lane"
     job[DESC_COUNT + k].state = J_WAITING & !lane[l].busy &
-    forall e: ResendIdx do e < k -> job[DESC_COUNT + e].state != J_WAITING end
+    forall e: ResendIdx do e < k -> job[DESC_COUNT + e].state != J_WAITING end &
+    !(RESERVED_RESEND_HELD & read_reserved[k])
   ==>
   begin
     start_job(l, DESC_COUNT + k);
@@ -578,6 +693,9 @@ ruleset b: Bank; c: Class do
     undefine queue[b][c].entry[queue[b][c].count];
 
     check_fence_order(i);
+    if i >= ORIG_COUNT then
+      if read_reserved[i - ORIG_COUNT] then error "header sent for a reserved resend"; end;
+    end;
 
     o := inst_orig(i);
     if sends[o] = 1 + nacked[o] then error "header sent more often than nacked"; end;
@@ -631,6 +749,60 @@ ruleset i: Inst do
 end;
 
 -- ----------------------------------------------------------------------------
+-- Host: descriptor rewrites and event FIFO
+-- ----------------------------------------------------------------------------
+
+function nack_waits_for(d: Desc): boolean;
+begin
+  for s: ResendIdx do
+    if s < resend_fifo.count then
+      if orig_desc(resend_fifo.entry[s]) = d then return true; end;
+    end;
+  end;
+  return false;
+end;
+
+-- The rewrite changes the kind alone, to reserved or back, as often as the
+-- host likes while a nack for the descriptor waits.
+ruleset d: Desc do
+  rule "host rewrites a nacked descriptor"
+    HOST_EVENTS & nack_waits_for(d)
+  ==>
+  begin
+    reserved[d] := !reserved[d];
+  end;
+end;
+
+-- The host holds host_event_tready low for any number of steps.
+rule "host takes an event"
+  event_fifo.full
+==>
+var
+  k : ResendIdx;
+  l : ListId;
+begin
+  if event_fifo.nack then
+    k := event_fifo.source;
+    if !read_reserved[k] then error "NACK_RESERVED for a resend that was not reserved"; end;
+    if reported[k] = 1 then error "second event for one reserved resend"; end;
+    for e: ResendIdx do
+      if e < k & read_reserved[e] & reported[e] = 0 then
+        error "NACK_RESERVED out of read order";
+      end;
+    end;
+    reported[k] := 1;
+  else
+    l := event_fifo.source;
+    if done_event[l] != E_QUEUED then error "LIST_DONE that was not posted"; end;
+    done_event[l] := E_DELIVERED;
+  end;
+  event_fifo.full := false;
+  undefine event_fifo.nack;
+  undefine event_fifo.source;
+  post_list_done();
+end;
+
+-- ----------------------------------------------------------------------------
 -- End state and properties
 -- ----------------------------------------------------------------------------
 
@@ -642,7 +814,9 @@ begin
          (forall j: JobId do job[j].state != J_WAITING end) &
          (forall l: Lane do !lane[l].busy end) &
          (forall b: Bank do forall c: Class do queue[b][c].count = 0 end end) &
-         (forall i: Inst do header[i].state != H_SENT end);
+         (forall i: Inst do header[i].state != H_SENT end) &
+         !event_fifo.full &
+         (forall l: ListId do done_event[l] != E_PENDING & done_event[l] != E_QUEUED end);
 end;
 
 -- Idle step so that only a real hang counts as a deadlock.
@@ -652,15 +826,45 @@ rule "all rounds finished"
 begin
 end;
 
+-- A header whose resend was reserved is sent once less and never acked.
 invariant "every header delivered and acked exactly once"
   quiescent() ->
     forall o: Orig do
-      !desc_used(orig_desc(o)) | (acked[o] & sends[o] = 1 + nacked[o])
+      !desc_used(orig_desc(o)) |
+      (desc_list(orig_desc(o)) = 1 & round_cut() & sends[o] = 0) |
+      (acked[o] = (reserved_resends(o) = 0) &
+       sends[o] + reserved_resends(o) = 1 + nacked[o])
     end;
 
 invariant "each list fired and expanded exactly once"
   quiescent() ->
-    forall l: ListId do list_state[l] = L_DONE & list_done[l] = 1 end;
+    forall l: ListId do
+      (list_state[l] = L_DONE & list_done[l] = 1) |
+      (l = 1 & list_state[l] = L_IDLE & round_cut())
+    end;
+
+invariant "resend of kind 0 to 2 sent exactly once"
+  quiescent() ->
+    forall k: ResendIdx do
+      k < resends_made -> (read_reserved[k] | header[ORIG_COUNT + k].state = H_DONE)
+    end;
+
+invariant "one event for each reserved resend"
+  quiescent() ->
+    forall k: ResendIdx do
+      k < resends_made -> (read_reserved[k] = (reported[k] = 1))
+    end;
+
+-- A retired reserved resend has its event in the FIFO or delivered.
+invariant "no NACK_RESERVED lost"
+  forall k: ResendIdx do
+    (k < resends_made & job[DESC_COUNT + k].state = J_RETIRED) ->
+      (reported[k] = 1 | (event_fifo.full & event_fifo.nack & event_fifo.source = k))
+  end;
+
+invariant "one LIST_DONE for each list run"
+  quiescent() & HOST_EVENTS ->
+    forall l: ListId do (list_state[l] = L_DONE) = (done_event[l] = E_DELIVERED) end;
 
 invariant "completion counter fires only on the last ack"
   list_state[1] != L_IDLE ->

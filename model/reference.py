@@ -45,9 +45,10 @@ KIND_STRIDE        = 1
 KIND_DISSEMINATION = 2
 KIND_RESERVED      = 3
 
-EVENT_LIST_DONE = 1
-EVENT_NOTIFY    = 2
-EVENT_DISCARD   = 3
+EVENT_NACK_RESERVED = 0
+EVENT_LIST_DONE     = 1
+EVENT_NOTIFY        = 2
+EVENT_DISCARD       = 3
 
 DISCARD_TOO_LONG       = 1
 DISCARD_UNKNOWN_OPCODE = 2
@@ -129,6 +130,7 @@ COUNTER_EVENT_LAYOUT = (("counter", 0, 9), ("increment", 9, 16))
 ACK_LAYOUT = (("counter", 0, 9), ("count", 9, 16), ("kind", 31, 1))
 NACK_LAYOUT = (("descriptor", 0, 9), ("rank", 9, 9), ("index", 18, 9), ("kind", 31, 1))
 
+NACK_EVENT_LAYOUT = (("type", 0, 4), ("descriptor", 4, 9), ("rank", 13, 9))
 LIST_EVENT_LAYOUT = (("type", 0, 4), ("counter", 4, 9), ("head", 13, 9))
 DISCARD_EVENT_LAYOUT = (("type", 0, 4), ("opcode", 4, 4), ("reason", 8, 4))
 
@@ -373,6 +375,10 @@ def decode_ack(word):
     return unpack(ACK_LAYOUT, word)
 
 
+def nack_reserved_event(descriptor, rank):
+    return pack(NACK_EVENT_LAYOUT, type=EVENT_NACK_RESERVED, descriptor=descriptor, rank=rank)
+
+
 def list_done_event(counter, head):
     return pack(LIST_EVENT_LAYOUT, type=EVENT_LIST_DONE, counter=counter, head=head)
 
@@ -387,9 +393,10 @@ def discard_event(opcode, reason):
 
 def decode_host_event(word):
     layouts = {
-        EVENT_LIST_DONE: LIST_EVENT_LAYOUT,
-        EVENT_NOTIFY:    LIST_EVENT_LAYOUT,
-        EVENT_DISCARD:   DISCARD_EVENT_LAYOUT,
+        EVENT_NACK_RESERVED: NACK_EVENT_LAYOUT,
+        EVENT_LIST_DONE:     LIST_EVENT_LAYOUT,
+        EVENT_NOTIFY:        LIST_EVENT_LAYOUT,
+        EVENT_DISCARD:       DISCARD_EVENT_LAYOUT,
     }
     layout = layouts.get(word & 0xF)
     if layout is None:
@@ -557,8 +564,10 @@ class ScatterEngine:
         descriptor = self.list_ram[address]
         if descriptor is None:
             raise UnspecifiedCase(f"nack names list address {address}, never written")
+        # A reserved descriptor, as read here, sends no header and reports the nack instead
         if decode_descriptor(descriptor)["kind"] == KIND_RESERVED:
-            raise UnspecifiedCase(f"nack names a reserved descriptor at {address}")
+            self.host_events.append(nack_reserved_event(address, rank))
+            return
         entry = self.read_payload_entry(descriptor)
         self.jobs.append(HeaderJob(descriptor, address, rank, index, entry, True))
 
@@ -629,17 +638,19 @@ LAZY = "lazy"
 # Priority orders of the two fixed schedules. Eager finishes every consequence
 # of a command or event before the next is taken, lazy takes every input first.
 PRIORITIES = {
-    EAGER: ("ack", "header", "resend", "descriptor", "list", "event", "command"),
-    LAZY:  ("command", "event", "list", "descriptor", "resend", "header", "ack"),
+    EAGER: ("ack", "header", "resend", "descriptor", "list", "nack", "event", "command"),
+    LAZY:  ("command", "event", "nack", "list", "descriptor", "resend", "header", "ack"),
 }
 
 
-def run_case(beats, events, schedule=EAGER, engine=None):
+def run_case(beats, events, schedule=EAGER, engine=None, nacks=()):
     if engine is None:
         engine = ScatterEngine()
     commands = deque(split_commands(beats))
     events = deque(events)
+    nacks = deque(nacks)
     event_phase = False
+    nack_phase = False
     chooser = random.Random(schedule) if isinstance(schedule, int) else None
 
     while True:
@@ -647,11 +658,17 @@ def run_case(beats, events, schedule=EAGER, engine=None):
         if not commands and not event_phase and engine.idle():
             event_phase = True
 
+        # Nacks start once the counter events are taken and the engine is idle again
+        if event_phase and not events and not nack_phase and engine.idle():
+            nack_phase = True
+
         choices = {}
         if commands:
             choices["command"] = 1
         if event_phase and events:
             choices["event"] = 1
+        if nack_phase and nacks:
+            choices["nack"] = 1
         if engine.fire_queue:
             choices["list"] = 1
         if engine.lists:
@@ -676,6 +693,8 @@ def run_case(beats, events, schedule=EAGER, engine=None):
             engine.execute_command(commands.popleft())
         elif action == "event":
             engine.counter_event(events.popleft())
+        elif action == "nack":
+            engine.ack(nacks.popleft())
         elif action == "list":
             engine.start_list()
         elif action == "descriptor":
@@ -690,12 +709,12 @@ def run_case(beats, events, schedule=EAGER, engine=None):
     return Outcome(tuple(sorted(engine.headers)), tuple(sorted(engine.host_events)))
 
 
-def expected_outcome(beats, events, seeds=range(32)):
+def expected_outcome(beats, events, seeds=range(32), nacks=()):
     # The outcome must not depend on how inputs and internal work interleave,
     # so every case is played under both fixed schedules and many random ones.
-    reference = run_case(beats, events, EAGER)
+    reference = run_case(beats, events, EAGER, nacks=nacks)
     for schedule in [LAZY, *seeds]:
-        outcome = run_case(beats, events, schedule)
+        outcome = run_case(beats, events, schedule, nacks=nacks)
         if outcome != reference:
             raise RaceError(f"outcome depends on the interleaving (schedule {schedule!r})")
     return reference

@@ -149,6 +149,18 @@ def test_host_event_words():
         ref.decode_host_event(0x3FE051 | 1 << 40)
 
 
+def test_nack_reserved_event_words():
+    assert ref.nack_reserved_event(0, 0) == 0
+    assert ref.nack_reserved_event(0x1FF, 0x1FF) == 0x3FFFF0
+    assert ref.nack_reserved_event(261, 511) == 0x3FF050
+    assert ref.nack_reserved_event(1, 2) == 0x4010
+    assert ref.decode_host_event(0) == {"type": 0, "descriptor": 0, "rank": 0}
+    assert ref.decode_host_event(0x3FFFF0) == {"type": 0, "descriptor": 0x1FF, "rank": 0x1FF}
+    for wrong in (0x3FFFF0 | 1 << 22, 1 << 63, 0x4):
+        with pytest.raises(ValueError):
+            ref.decode_host_event(wrong)
+
+
 # =============================================================================
 # Descriptor kinds
 # =============================================================================
@@ -606,6 +618,72 @@ def test_resend_reads_the_payload_entry_again():
     assert payload_fields(engine.send_header(0)) == (12, 1, 0x20, 0x10)
 
 
+def test_nack_of_a_reserved_descriptor_posts_one_event_and_no_header():
+    engine = resend_engine(ref.reserved_descriptor(destination_class=2, completion_counter=9, tag=0x123, base=4,
+                                                   group_size=16, payload_entry=3, last=1), address=0x1A5)
+    engine.ack(ref.nack_word(0x1A5, 0x1C3, 0x155) | 0xF << 27)
+    engine.resend()
+    assert engine.jobs == []
+    assert engine.host_events == [ref.nack_reserved_event(0x1A5, 0x1C3)]
+    assert ref.decode_host_event(engine.host_events[0]) == {"type": 0, "descriptor": 0x1A5, "rank": 0x1C3}
+    assert engine.idle()
+
+
+def test_nack_of_a_reserved_descriptor_needs_no_payload_entry():
+    engine = ref.ScatterEngine()
+    engine.execute_command([w for w, _ in ref.descriptor_write(7, [ref.reserved_descriptor(payload_entry=11)])])
+    engine.ack(ref.nack_word(7, 3, 0))
+    engine.resend()
+    assert engine.host_events == [ref.nack_reserved_event(7, 3)]
+
+
+def test_descriptor_as_read_at_the_resend_decides():
+    explicit = ref.explicit_descriptor([2, 3], completion_counter=12, group_size=4, payload_entry=1, last=1)
+    reserved = ref.reserved_descriptor(completion_counter=12, last=1)
+
+    # Written reserved while the nack waits: an event and no header
+    engine = resend_engine(explicit)
+    engine.ack(ref.nack_word(5, 3, 1))
+    engine.execute_command([w for w, _ in ref.descriptor_write(5, [reserved])])
+    engine.resend()
+    assert engine.jobs == [] and engine.host_events == [ref.nack_reserved_event(5, 3)]
+
+    # Written back while the nack waits: a header and no event
+    engine = resend_engine(reserved)
+    engine.ack(ref.nack_word(5, 2, 0))
+    engine.execute_command([w for w, _ in ref.descriptor_write(5, [explicit])])
+    engine.resend()
+    assert engine.host_events == []
+    assert fields(engine.send_header(0)) == (0x4002, 2, 0, 12, 5, 0, 1)
+
+    # Written after the read: the read word stands
+    engine = resend_engine(explicit)
+    engine.ack(ref.nack_word(5, 3, 1))
+    engine.resend()
+    engine.execute_command([w for w, _ in ref.descriptor_write(5, [reserved])])
+    assert fields(engine.send_header(0)) == (0x4003, 3, 0, 12, 5, 0, 1)
+    assert engine.host_events == []
+
+
+def test_nacks_of_every_kind_give_one_header_or_one_event_each():
+    beats = ref.descriptor_write(20, [
+        ref.explicit_descriptor([1, 2], completion_counter=70, group_size=4),
+        ref.stride_descriptor(0, 1, 10, completion_counter=70, group_size=16),
+        ref.dissemination_descriptor(1, 1, 1, completion_counter=70, group_size=4),
+        ref.reserved_descriptor(completion_counter=70, last=1),
+    ]) + ref.arm(40, 1, 20) + ref.arm(70, 100, 20)
+    nacks = [ref.nack_word(20 + i % 4, i, 15 - i) for i in range(16)]
+    outcome = ref.expected_outcome(plain_table() + beats, [ref.counter_event(40, 1)], seeds=range(8), nacks=nacks)
+    resent = [h for h in outcome.headers if ref.decode_header(h)["resend"]]
+    reported = [e for e in outcome.host_events if e & 0xF == ref.EVENT_NACK_RESERVED]
+    assert len(resent) == 12 and len(reported) == 4
+    assert sorted(reported) == sorted(ref.nack_reserved_event(23, i) for i in (3, 7, 11, 15))
+    assert sorted((ref.decode_header(h)["descriptor_address"], ref.decode_header(h)["rank"]) for h in resent) == \
+        sorted((20 + i % 4, i) for i in range(16) if i % 4 != 3)
+    assert len(outcome.headers) == 2 + 10 + 1 + 12
+    assert ref.list_done_event(40, 20) in outcome.host_events
+
+
 def test_resend_of_an_unwritten_entry_is_refused():
     engine = ref.ScatterEngine()
     engine.execute_command([w for w, _ in ref.descriptor_write(5, [ref.explicit_descriptor([0], group_size=1)])])
@@ -673,6 +751,20 @@ def test_host_reset_keeps_core_state():
     assert sorted(engine.host_events) == sorted([ref.notify_event(1, 5), ref.list_done_event(1, 5)])
 
 
+def test_core_reset_loses_a_waiting_nack_and_host_reset_keeps_it():
+    reserved = ref.descriptor_write(5, [ref.reserved_descriptor(last=1)])
+    engine = engine_after(reserved, [])
+    engine.ack(ref.nack_word(5, 9, 0))
+    engine.core_reset(taken=(), offered=())
+    assert engine.nacks == deque() and engine.idle()
+
+    engine = engine_after(reserved, [])
+    engine.ack(ref.nack_word(5, 9, 0))
+    engine.host_reset(taken=())
+    engine.resend()
+    assert engine.host_events == [ref.nack_reserved_event(5, 9)]
+
+
 def test_reset_refuses_events_never_raised_or_beyond_the_port():
     engine = engine_after(RESET_LIST + ref.arm(1, 1, 5, notify=True), [(1, 1)])
     with pytest.raises(ValueError):
@@ -711,11 +803,12 @@ def test_generated_files_are_current():
 
 def test_generated_line_widths():
     files, _, _ = generate_cases.render_all()
-    widths = {".commands.hex": 33, ".events.hex": 8, ".headers.hex": 32, ".host_events.hex": 16}
+    widths = {".commands.hex": 33, ".events.hex": 8, ".nacks.hex": 8, ".headers.hex": 32, ".host_events.hex": 16}
     for name, text in files.items():
         for suffix, width in widths.items():
             if name.endswith(suffix):
                 body = text.splitlines()[1:]
-                assert body and all(len(line) == width for line in body)
+                assert body or suffix == ".nacks.hex"
+                assert all(len(line) == width for line in body)
                 if suffix in (".headers.hex", ".host_events.hex"):
                     assert body == sorted(body)

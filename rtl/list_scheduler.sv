@@ -37,7 +37,6 @@ module list_scheduler (
   input  logic              list_done_ready
 );
 
-  localparam logic [3:0] EVENT_LIST_DONE = 4'd1;
 
   // ---------------------------------------------------------------------------
   // Fire and resend holding registers
@@ -163,13 +162,33 @@ module list_scheduler (
   end
 
   // ---------------------------------------------------------------------------
+  // Reserved resends
+  // ---------------------------------------------------------------------------
+  // A resend whose descriptor is reserved sends no header. It is held at the
+  // skid head until its NACK_RESERVED event is taken, and retired then.
+  logic [SKID_DEPTH-1:0] skid_reserved;
+  logic                  head_reserved;
+  logic                  second_reserved;
+  logic                  reserved_take;
+
+  for (genvar i = 0; i < SKID_DEPTH; i++) begin : gen_reserved
+    assign skid_reserved[i] = skid_resend[i] & (skid_descriptor[i][1:0] == 2'd3);
+  end
+
+  assign head_reserved   = (skid_count != 3'd0) & skid_reserved[skid_head];
+  assign second_reserved = (skid_count >= 3'd2) & skid_reserved[skid_second];
+
+  // ---------------------------------------------------------------------------
   // Job slots
   // ---------------------------------------------------------------------------
+  // A resend word is offered from the skid buffer only, one cycle after it
+  // arrives, so that its kind is decoded from a register and not from the
+  // list RAM output.
   logic [1:0] job_end;
 
   always_comb begin
     if (skid_count != 3'd0) begin
-      job_valid[0]      = 1'b1;
+      job_valid[0]      = ~head_reserved;
       job_descriptor[0] = skid_descriptor[skid_head];
       job_address[0]    = skid_address[skid_head];
       job_resend[0]     = skid_resend[skid_head];
@@ -177,7 +196,7 @@ module list_scheduler (
       job_index[0]      = skid_index[skid_head];
       job_end[0]        = skid_end[skid_head];
     end else begin
-      job_valid[0]      = first_valid;
+      job_valid[0]      = first_valid & read_list;
       job_descriptor[0] = first_data;
       job_address[0]    = read_address;
       job_resend[0]     = ~read_list;
@@ -189,7 +208,7 @@ module list_scheduler (
 
   always_comb begin
     if (skid_count >= 3'd2) begin
-      job_valid[1]      = 1'b1;
+      job_valid[1]      = ~head_reserved & ~second_reserved;
       job_descriptor[1] = skid_descriptor[skid_second];
       job_address[1]    = skid_address[skid_second];
       job_resend[1]     = skid_resend[skid_second];
@@ -197,7 +216,7 @@ module list_scheduler (
       job_index[1]      = skid_index[skid_second];
       job_end[1]        = skid_end[skid_second];
     end else if (skid_count == 3'd1) begin
-      job_valid[1]      = first_valid;
+      job_valid[1]      = first_valid & read_list & ~head_reserved;
       job_descriptor[1] = first_data;
       job_address[1]    = read_address;
       job_resend[1]     = ~read_list;
@@ -219,7 +238,7 @@ module list_scheduler (
   logic       take_second;
   logic [1:0] ends_taken;
 
-  assign take_first  = job_valid[0] & job_ready[0];
+  assign take_first  = (job_valid[0] & job_ready[0]) | reserved_take;
   assign take_second = take_first & job_valid[1] & job_ready[1];
   assign take_count  = {1'b0, take_first} + {1'b0, take_second};
   assign ends_taken  = {1'b0, take_first & job_end[0]} + {1'b0, take_second & job_end[1]};
@@ -235,7 +254,7 @@ module list_scheduler (
   end
 
   // ---------------------------------------------------------------------------
-  // List done events
+  // List done and reserved resend events
   // ---------------------------------------------------------------------------
   // A list is entered when its end is read and posted once its last
   // descriptor has been taken. Four entries cover the lists that can be
@@ -248,6 +267,7 @@ module list_scheduler (
   logic [2:0]                  done_read;
   logic [2:0]                  done_used;
   logic                        done_room;
+  logic                        done_pending;
   logic [8:0]                  list_counter;
   logic [8:0]                  list_head;
 
@@ -268,12 +288,22 @@ module list_scheduler (
     end else begin
       done_write <= done_write + {2'd0, list_ended};
       done_taken <= done_taken + {1'b0, ends_taken};
-      done_read  <= done_read + {2'd0, list_done_valid & list_done_ready};
+      done_read  <= done_read + {2'd0, done_pending & list_done_ready};
     end
   end
 
-  assign list_done_valid = (done_read != done_taken);
-  assign list_done_data  = {42'd0, done_entry[done_read[1:0]], EVENT_LIST_DONE};
+  // A waiting LIST_DONE goes first. The reserved resend cannot starve,
+  // because no list end is taken while it holds the skid head.
+  assign done_pending    = (done_read != done_taken);
+  assign reserved_take   = head_reserved & ~done_pending & list_done_ready;
+  assign list_done_valid = done_pending | head_reserved;
+
+  // Only the fields and type bit 0 differ between the two events, so the
+  // constant bits stay constants that synthesis removes from the event path.
+  logic [17:0] event_fields;
+
+  assign event_fields    = done_pending ? done_entry[done_read[1:0]] : {skid_rank[skid_head], skid_address[skid_head]};
+  assign list_done_data  = {42'd0, event_fields, 3'd0, done_pending};
 
   // ---------------------------------------------------------------------------
   // Read decision

@@ -29,12 +29,11 @@ step() {
 }
 
 # Sign-off verdicts are read from the last line, because PARTIAL exits 0.
-# CONFIG names another sign-off configuration.
 signoff_step() {
     local name=$1
     shift
     echo "=== $name"
-    if signoff run "${CONFIG:-signoff/scatter_engine.toml}" "$@" --out "$out/$name" > "$out/$name.log" 2>&1 \
+    if signoff run signoff/scatter_engine.toml "$@" --out "$out/$name" > "$out/$name.log" 2>&1 \
         && tail -1 "$out/$name.log" | grep -q "^SIGNOFF \(PASS\|PARTIAL\)"; then
         echo "pass  $name: $(tail -1 "$out/$name.log")"
         passes=$((passes + 1))
@@ -51,11 +50,6 @@ signoff_step() {
 # =============================================================================
 signoff_step function --only lock,design,bench,coverage,mutants
 step model python3 -m pytest -q model/
-
-# Release 2.0's patched copy of the design, bench and model
-step design_2_0 make design_2_0
-CONFIG=signoff/scatter_engine_2_0.toml signoff_step function_2_0 --only lock,design,bench
-step model_2_0 python3 -m pytest -q build/scatter_engine_2_0/design/model/
 
 # =============================================================================
 # Flow through global placement

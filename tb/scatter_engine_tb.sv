@@ -43,6 +43,17 @@ module scatter_engine_tb;
   // One-header lists, each on the counter of its own number, that host reset trials fire
   localparam int  STREAM_BASE           = 440;
 
+  // Descriptors that the nacks of run nack_reserved name
+  localparam int  RESERVED_FIRST        = 30;
+  localparam int  RESERVED_COUNT        = 8;
+  localparam int  PLAIN_FIRST           = 40;
+  localparam int  TRAFFIC_LIST          = 100;
+  localparam int  TRAFFIC_LENGTH        = 48;
+  localparam int  FENCE_LIST            = 150;
+  localparam int  DONE_LIST             = 160;
+  localparam int  REWRITE_ADDRESS       = 170;
+  localparam int  FILLERS               = 15;
+
   localparam int OP_DESCRIPTOR_WRITE = 1;
   localparam int OP_ARM              = 2;
   localparam int OP_SET              = 3;
@@ -50,9 +61,10 @@ module scatter_engine_tb;
   localparam int OP_RANK_WRITE       = 5;
   localparam int OP_PAYLOAD_WRITE    = 6;
 
-  localparam int EVENT_LIST_DONE = 1;
-  localparam int EVENT_NOTIFY    = 2;
-  localparam int EVENT_DISCARD   = 3;
+  localparam int EVENT_NACK_RESERVED = 0;
+  localparam int EVENT_LIST_DONE     = 1;
+  localparam int EVENT_NOTIFY        = 2;
+  localparam int EVENT_DISCARD       = 3;
 
   localparam int KIND_EXPLICIT      = 0;
   localparam int KIND_STRIDE        = 1;
@@ -209,6 +221,7 @@ module scatter_engine_tb;
   // ==========================================================================
 
   string test_name   = "none";
+  string case_folder = "tests/cases";
   int    error_count = 0;
 
   function automatic void fail(string reason);
@@ -322,6 +335,10 @@ module scatter_engine_tb;
     endcase
   endfunction
 
+  function automatic logic [63:0] nack_reserved_event(int address, int rank);
+    return 64'(EVENT_NACK_RESERVED) | (64'(address & 511) << 4) | (64'(rank & 511) << 13);
+  endfunction
+
   function automatic logic [63:0] list_done_event(int counter, int head);
     return 64'(EVENT_LIST_DONE) | (64'(counter) << 4) | (64'(head) << 13);
   endfunction
@@ -365,6 +382,14 @@ module scatter_engine_tb;
   int           resend_handed_by  [$];
   int           resend_handoff_margin = -1;
 
+  // Nacks whose descriptor is reserved, each waiting for its NACK_RESERVED
+  int reserved_address   [$];
+  int reserved_rank      [$];
+  int reserved_index     [$];
+  int reserved_nack_edge [$];
+  int reserved_delay     [$];
+  int reserved_reported  = 0;
+
   // Host events
   int host_event_required [logic [63:0]];
   int host_event_optional [logic [63:0]];
@@ -377,6 +402,7 @@ module scatter_engine_tb;
   logic [63:0]  captured_events   [$];
   logic [127:0] observed_headers  [$];
   logic [63:0]  observed_events   [$];
+  logic [63:0]  event_log         [$];
 
   // Totals
   int headers_checked     = 0;
@@ -543,13 +569,25 @@ module scatter_engine_tb;
       rank    = int'(word[17:9]);
       index   = int'(word[26:18]);
       if (!model_list_known[address]) fail($sformatf("bench: nack names address %0d, never written", address));
-      resend_header.push_back(header_for_rank(model_list[address], address, rank, index, 1'b1));
-      resend_nack_edge.push_back(edge_number);
-      resend_delay.push_back(model_resend_delay);
-      resend_handed_by.push_back(resend_handoff_margin < 0 ? NEVER
-                                 : edge_number + model_resend_delay + resend_handoff_margin);
+      add_resend(address, rank, index, edge_number, model_resend_delay);
     end else begin
       model_update(int'(word[8:0]), int'(word[24:9]), edge_number);
+    end
+  endfunction
+
+  // The descriptor as it stands decides between a resent header and a NACK_RESERVED
+  function automatic void add_resend(int address, int rank, int index, int edge_number, int delay);
+    if (model_list[address][1:0] == 2'(KIND_RESERVED)) begin
+      reserved_address.push_back(address);
+      reserved_rank.push_back(rank);
+      reserved_index.push_back(index);
+      reserved_nack_edge.push_back(edge_number);
+      reserved_delay.push_back(delay);
+    end else begin
+      resend_header.push_back(header_for_rank(model_list[address], address, rank, index, 1'b1));
+      resend_nack_edge.push_back(edge_number);
+      resend_delay.push_back(delay);
+      resend_handed_by.push_back(resend_handoff_margin < 0 ? NEVER : edge_number + delay + resend_handoff_margin);
     end
   endfunction
 
@@ -575,10 +613,19 @@ module scatter_engine_tb;
     open_instance.delete();
     for (int a = 0; a < 512; a++) address_open[a].delete();
     foreach (fire_open[f]) fire_open[f] = 1'b0;
+    cancel_resends();
+  endfunction
+
+  function automatic void cancel_resends();
     resend_header.delete();
     resend_nack_edge.delete();
     resend_delay.delete();
     resend_handed_by.delete();
+    reserved_address.delete();
+    reserved_rank.delete();
+    reserved_index.delete();
+    reserved_nack_edge.delete();
+    reserved_delay.delete();
   endfunction
 
   function automatic void cancel_expectations();
@@ -588,7 +635,7 @@ module scatter_engine_tb;
   endfunction
 
   function automatic int outstanding();
-    return open_instance.num() + resend_header.size() + host_event_required.num();
+    return open_instance.num() + resend_header.size() + reserved_address.size() + host_event_required.num();
   endfunction
 
   // Oldest open descriptor of that address that still expects this header
@@ -673,6 +720,36 @@ module scatter_engine_tb;
     end
   endfunction
 
+  // Oldest waiting nack that this NACK_RESERVED reports
+  function automatic bit match_reserved(logic [63:0] host_event);
+    foreach (reserved_address[i]) begin
+      if (nack_reserved_event(reserved_address[i], reserved_rank[i]) == host_event) begin
+        if (core_cycle - reserved_nack_edge[i] < reserved_delay[i])
+          fail($sformatf("NACK_RESERVED %h posted %0d cycles after its nack, delay is %0d", host_event,
+                         core_cycle - reserved_nack_edge[i], reserved_delay[i]));
+        reserved_address.delete(i);
+        reserved_rank.delete(i);
+        reserved_index.delete(i);
+        reserved_nack_edge.delete(i);
+        reserved_delay.delete(i);
+        reserved_reported++;
+        return 1'b1;
+      end
+    end
+    return 1'b0;
+  endfunction
+
+  function automatic void check_event_fields(logic [63:0] host_event);
+    case (int'(host_event[3:0]))
+      EVENT_NACK_RESERVED, EVENT_LIST_DONE, EVENT_NOTIFY:
+        if (host_event[63:22] != '0) mismatch($sformatf("host event %h has bits set above its fields", host_event));
+      EVENT_DISCARD:
+        if (host_event[63:12] != '0) mismatch($sformatf("host event %h has bits set above its fields", host_event));
+      default:
+        mismatch($sformatf("host event %h has type %0d, which is not defined", host_event, host_event[3:0]));
+    endcase
+  endfunction
+
   function automatic void observe_host_event(logic [63:0] host_event);
     host_events_checked++;
     if (capture) begin
@@ -680,7 +757,9 @@ module scatter_engine_tb;
       return;
     end
     if (!strict) observed_events.push_back(host_event);
+    check_event_fields(host_event);
     if (host_event[3:0] == 4'(EVENT_LIST_DONE)) note_list_done(int'(host_event[12:4]), int'(host_event[21:13]));
+    if (host_event[3:0] == 4'(EVENT_NACK_RESERVED) && match_reserved(host_event)) return;
     if (host_event_required.exists(host_event)) begin
       host_event_required[host_event] -= 1;
       if (host_event_required[host_event] == 0) host_event_required.delete(host_event);
@@ -704,6 +783,11 @@ module scatter_engine_tb;
     end
     foreach (resend_header[r]) begin
       if (shown < 6) text = {text, $sformatf(" resend %h;", resend_header[r])};
+      shown++;
+    end
+    foreach (reserved_address[r]) begin
+      if (shown < 8) text = {text, $sformatf(" NACK_RESERVED for descriptor %0d, rank %0d;", reserved_address[r],
+                                              reserved_rank[r])};
       shown++;
     end
     foreach (host_event_required[e]) begin
@@ -1025,6 +1109,7 @@ module scatter_engine_tb;
     host_event_previous_data  = host_event_tdata;
     if (host_event_tvalid && host_event_tready) begin
       last_move_cycle = core_cycle;
+      event_log.push_back(host_event_tdata);
       observe_host_event(host_event_tdata);
     end
   endfunction
@@ -1196,6 +1281,7 @@ module scatter_engine_tb;
 
   logic [131:0] case_commands    [CASE_LINES];
   logic [32:0]  case_events      [CASE_LINES];
+  logic [32:0]  case_nacks       [CASE_LINES];
   logic [128:0] case_headers     [CASE_LINES];
   logic [63:0]  case_host_events [CASE_LINES];
 
@@ -1283,8 +1369,15 @@ module scatter_engine_tb;
       host_reset_release();
     endtask
 
-    // Both resets are low from time zero
+    bit started = 1'b0;
+
+    // Both resets are low from time zero. A later run of the same simulation starts from the drained engine.
     task start_up();
+      if (started) begin
+        wait_drained("end of the run before");
+        return;
+      end
+      started = 1'b1;
       wait_host_cycles(HOST_RESET_HOLD);
       host_reset_release();
       wait_cycles(CORE_RESET_HOLD - core_cycle);
@@ -1726,6 +1819,13 @@ module scatter_engine_tb;
       return CASE_LINES;
     endfunction
 
+    function int load_nacks(string path);
+      for (int i = 0; i < CASE_LINES; i++) case_nacks[i] = {1'b1, 32'b0};
+      $readmemh(path, case_nacks);
+      for (int i = 0; i < CASE_LINES; i++) if (case_nacks[i][32]) return i;
+      return CASE_LINES;
+    endfunction
+
     function int load_headers(string path);
       for (int i = 0; i < CASE_LINES; i++) case_headers[i] = {1'b1, 128'b0};
       $readmemh(path, case_headers);
@@ -1798,24 +1898,28 @@ module scatter_engine_tb;
       string path;
       int    commands;
       int    events;
+      int    nacks;
       int    headers;
       int    host_events;
-      path = {"tests/cases/", name};
+      path = {case_folder, "/", name};
       if (!file_present({path, ".commands.hex"}) || !file_present({path, ".events.hex"})
-          || !file_present({path, ".headers.hex"}) || !file_present({path, ".host_events.hex"})) begin
+          || !file_present({path, ".nacks.hex"}) || !file_present({path, ".headers.hex"})
+          || !file_present({path, ".host_events.hex"})) begin
         fail($sformatf("case %s: a case file is missing", name));
         return;
       end
       commands    = load_commands({path, ".commands.hex"});
       events      = load_events({path, ".events.hex"});
+      nacks       = load_nacks({path, ".nacks.hex"});
       headers     = load_headers({path, ".headers.hex"});
       host_events = load_host_events({path, ".host_events.hex"});
-      if (commands == CASE_LINES || events == CASE_LINES || headers == CASE_LINES || host_events == CASE_LINES) begin
+      if (commands == CASE_LINES || events == CASE_LINES || nacks == CASE_LINES || headers == CASE_LINES
+          || host_events == CASE_LINES) begin
         fail($sformatf("case %s: more than %0d lines in a case file", name, CASE_LINES - 1));
         return;
       end
 
-      // Commands, then events once the engine is idle, with every header answered
+      // Commands, then events and nacks each once the engine is idle, with every first header answered
       strict            = 1'b0;
       model_differences = 0;
       observed_headers.delete();
@@ -1826,6 +1930,10 @@ module scatter_engine_tb;
       wait_quiet(CASE_START_IDLE, 40000, name);
       for (int i = 0; i < events; i++) event_queue.push_back(case_events[i][31:0]);
       wait_quiet(CASE_QUIET, 60000, name);
+      if (nacks > 0) begin
+        for (int i = 0; i < nacks; i++) ack_queue.push_back(case_nacks[i][31:0]);
+        wait_quiet(CASE_QUIET, 60000, name);
+      end
 
       compare_header_sets(name, headers);
       compare_event_sets(name, host_events);
@@ -1833,8 +1941,8 @@ module scatter_engine_tb;
       if (model_differences > 0)
         note($sformatf("case %s: the bench's own model differs from the reference model in %0d places", name,
                        model_differences));
-      $display("CASE %s: %0d commands, %0d events, %0d headers, %0d host events compared", name, commands, events,
-               headers, host_events);
+      $display("CASE %s: %0d commands, %0d events, %0d nacks, %0d headers, %0d host events compared", name, commands,
+               events, nacks, headers, host_events);
       cancel_expectations();
       strict   = 1'b1;
       ack_mode = ACK_NONE;
@@ -1847,9 +1955,9 @@ module scatter_engine_tb;
       string line;
       string first;
       string second;
-      descriptor = $fopen("tests/cases/cases.txt", "r");
+      descriptor = $fopen({case_folder, "/cases.txt"}, "r");
       if (descriptor == 0) begin
-        fail("tests/cases/cases.txt is missing");
+        fail({case_folder, "/cases.txt is missing"});
         return;
       end
       played = 0;
@@ -1866,7 +1974,7 @@ module scatter_engine_tb;
         end
       end
       $fclose(descriptor);
-      if (played == 0) fail($sformatf("tests/cases/cases.txt lists no case of the run %s", run));
+      if (played == 0) fail($sformatf("%s/cases.txt lists no case of the run %s", case_folder, run));
     endtask
 
     // ==========================================================================
@@ -2619,6 +2727,617 @@ module scatter_engine_tb;
           wait_ready("after a core reset between nack streams");
         end
       end
+    endtask
+
+    // ==========================================================================
+    // Run nack_reserved
+    // ==========================================================================
+
+    // A reserved descriptor with every other field set and random bits above them, none of which an event carries
+    function logic [127:0] loaded_reserved(bit last, bit fence, int number);
+      logic [127:0] descriptor;
+      descriptor         = descriptor_fields(KIND_RESERVED, last, fence, number % 4, 220 + number, 'hA00 + number,
+                                             (97 * number) % 512, 1 + (61 * number) % 512);
+      descriptor[127:50] = 78'({random_word(STREAM_TEST), random_word(STREAM_TEST), random_word(STREAM_TEST)});
+      return descriptor;
+    endfunction
+
+    task write_nack_lists();
+      for (int i = 0; i < RESERVED_COUNT; i++) list_scratch.push_back(loaded_reserved(1, i % 3 == 0, i));
+      issue_descriptors(RESERVED_FIRST);
+      list_scratch.push_back(explicit_descriptor(1, 0, 0, 200, 'hA40, 20, 64, 8, ranks(3, 31, 0, 17, 9, 22, 5, 12)));
+      list_scratch.push_back(stride_descriptor(1, 1, 1, 201, 'hA41, 300, 512, 5, 3, 20));
+      list_scratch.push_back(dissemination_descriptor(1, 0, 2, 202, 'hA42, 60, 27, 20, 9, 3));
+      issue_descriptors(PLAIN_FIRST);
+      list_scratch.push_back(loaded_reserved(1, 1, 9));
+      list_scratch.push_back(loaded_reserved(1, 0, 10));
+      issue_descriptors(511);
+      for (int a = 0; a < TRAFFIC_LENGTH; a++)
+        list_scratch.push_back(random_descriptor(a == TRAFFIC_LENGTH - 1, 203, STREAM_TEST));
+      issue_descriptors(TRAFFIC_LIST);
+      list_scratch.push_back(explicit_descriptor(0, 1, 2, 204, 'hA50, 0, 512, 4, ranks(7, 8, 9, 10)));
+      list_scratch.push_back(stride_descriptor(0, 0, 3, 204, 'hA51, 100, 512, 0, 5, 12));
+      list_scratch.push_back(explicit_descriptor(1, 1, 0, 204, 'hA52, 5, 9, 2, ranks(1, 2)));
+      issue_descriptors(FENCE_LIST);
+      list_scratch.push_back(loaded_reserved(1, 0, 11));
+      issue_descriptors(DONE_LIST);
+      settle_commands("nack lists");
+    endtask
+
+    // Waiting nacks take the descriptor as it stands at their resend read, which lies after their due time
+    function void reread_waiting_nacks(string label);
+      logic [127:0] headers    [$];
+      int           addresses  [$];
+      int           nack_ranks [$];
+      int           indexes    [$];
+      int           edges      [$];
+      int           delays     [$];
+      foreach (resend_header[r]) begin
+        headers.push_back(resend_header[r]);
+        edges.push_back(resend_nack_edge[r]);
+        delays.push_back(resend_delay[r]);
+      end
+      foreach (reserved_address[r]) begin
+        addresses.push_back(reserved_address[r]);
+        nack_ranks.push_back(reserved_rank[r]);
+        indexes.push_back(reserved_index[r]);
+        edges.push_back(reserved_nack_edge[r]);
+        delays.push_back(reserved_delay[r]);
+      end
+      foreach (edges[e])
+        if (core_cycle >= edges[e] + delays[e])
+          fail($sformatf("bench: %s: the DESCRIPTOR_WRITE settled after a nack was due", label));
+      cancel_resends();
+      foreach (headers[h])
+        add_resend(int'(headers[h][44:36]), int'(headers[h][24:16]), int'(headers[h][70:62]), edges[h], delays[h]);
+      foreach (addresses[a])
+        add_resend(addresses[a], nack_ranks[a], indexes[a], edges[headers.size() + a], delays[headers.size() + a]);
+    endfunction
+
+    // DISCARD events of fifteen different words, from single-beat unknown opcodes and commands of nine beats
+    function void issue_filler(int number);
+      logic [127:0] beat;
+      beat = '0;
+      if (number < 10) begin
+        beat[3:0] = (number == 0) ? 4'd0 : 4'(number + 6);
+        issue_raw(beat, 1);
+      end else begin
+        beat[3:0] = 4'(number - 9);
+        issue_raw(beat, 9);
+      end
+    endfunction
+
+    function logic [63:0] filler_event(int number);
+      if (number < 10) return discard_event((number == 0) ? 0 : number + 6, 2);
+      return discard_event(number - 9, 1);
+    endfunction
+
+    task wait_event_offered(string label);
+      for (int i = 0; i < 400 && !host_event_tvalid; i++) @(negedge host_clk);
+      if (!host_event_tvalid) fail({label, ": no host event offered, so the case was not reached"});
+    endtask
+
+    // Nacks of reserved, plain and traffic descriptors among lists that run with every port throttled
+    task nacks_in_traffic();
+      int    reserved_before;
+      int    reserved_sent;
+      int    address;
+      int    rank;
+      int    index;
+      string label;
+      label = "nacks in mid-traffic";
+      set_back_pressure(80, 70, 70, 20, 20, 0);
+      ack_mode  = ACK_AUTO;
+      junk_bits = 1'b1;
+      issue_control(0, 24);
+      issue_arm(180, 1, TRAFFIC_LIST, 1);
+      issue_arm(181, 2, TRAFFIC_LIST, 0);
+      settle_commands(label);
+      reserved_before = reserved_reported;
+      reserved_sent   = 0;
+      issue_event(180, 1);
+      issue_event(181, 2);
+      for (int i = 0; i < 72; i++) begin
+        wait_cycles(random_range(STREAM_TEST, 0, 20));
+        rank  = random_range(STREAM_TEST, 0, 511);
+        index = random_range(STREAM_TEST, 0, 511);
+        case (i % 4)
+          0:       address = RESERVED_FIRST + random_range(STREAM_TEST, 0, RESERVED_COUNT - 1);
+          1:       address = PLAIN_FIRST + random_range(STREAM_TEST, 0, 2);
+          2:       address = (i % 8 == 2) ? 0 : 511;
+          default: address = TRAFFIC_LIST + random_range(STREAM_TEST, 0, TRAFFIC_LENGTH - 1);
+        endcase
+        if (i == 2) rank = 0;
+        if (i == 6) rank = 511;
+        if (model_list[address][1:0] == 2'(KIND_RESERVED)) reserved_sent++;
+        issue_nack(address, rank, index);
+      end
+      wait_drained(label, 40000);
+      if (reserved_reported - reserved_before != reserved_sent)
+        fail($sformatf("%s: %0d NACK_RESERVED events for %0d nacks of reserved descriptors", label,
+                       reserved_reported - reserved_before, reserved_sent));
+      note($sformatf("%s: %0d of 72 nacks named a reserved descriptor", label, reserved_sent));
+      junk_bits = 1'b0;
+      ack_mode  = ACK_NONE;
+      set_back_pressure(100, 100, 100, 0, 0, 0);
+    endtask
+
+    // With host_event_tready low, ahead DISCARD events, then the NACK_RESERVED, then the rest of fifteen. Every
+    // trial posts sixteen events, so the event lands in FIFO entry ahead past a fixed start and leaves in place.
+    task nack_in_each_fifo_entry();
+      int          first;
+      logic [63:0] reported;
+      logic [63:0] expected;
+      string       label;
+      issue_control(0, 0);
+      settle_commands("event FIFO entries");
+      for (int ahead = 0; ahead < 8; ahead++) begin
+        label = $sformatf("NACK_RESERVED behind %0d events", ahead);
+        wait_drained(label);
+        first            = event_log.size();
+        host_event_stall = 1'b1;
+        for (int i = 0; i < ahead; i++) issue_filler(i);
+        settle_commands(label);
+        issue_nack(PLAIN_FIRST + ahead % 3, ahead, 2 * ahead);
+        issue_nack(RESERVED_FIRST + ahead, 3 * ahead + 1, 500 - ahead);
+        issue_nack(PLAIN_FIRST + (ahead + 1) % 3, 40 + ahead, ahead);
+        wait_cycles(100);
+        reported = nack_reserved_event(RESERVED_FIRST + ahead, 3 * ahead + 1);
+        for (int i = ahead; i < FILLERS; i++) issue_filler(i);
+        wait_cycles(600);
+        if (!host_event_tvalid) fail({label, ": no host event offered while host_event_tready was low"});
+        if (host_queue.size() == 0 && !host_cmd_tvalid)
+          fail({label, ": every command was taken, so the event FIFO never filled"});
+        host_event_stall = 1'b0;
+        wait_drained(label);
+        if (event_log.size() - first != FILLERS + 1) begin
+          fail($sformatf("%s: %0d host events, expected %0d", label, event_log.size() - first, FILLERS + 1));
+          continue;
+        end
+        for (int j = 0; j <= FILLERS; j++) begin
+          expected = (j < ahead) ? filler_event(j) : (j == ahead) ? reported : filler_event(j - 1);
+          if (event_log[first + j] != expected) begin
+            fail($sformatf("%s: host event %0d of the trial is %h, expected %h", label, j, event_log[first + j],
+                           expected));
+            break;
+          end
+        end
+      end
+    endtask
+
+    // The event FIFO is full, so the NACK_RESERVED waits in the list scheduler with a fenced list and thirty
+    // nacks behind it. No header may leave and ack_ready falls, until the host takes events again.
+    task nack_against_full_event_fifo();
+      int    acks_before;
+      int    held_headers;
+      int    low_before;
+      string label;
+      label = "NACK_RESERVED against a full event FIFO";
+      issue_control(0, 0);
+      issue_set(182, 0);
+      issue_arm(182, 1, FENCE_LIST, 0);
+      issue_set(183, 0);
+      settle_commands(label);
+      wait_drained(label);
+      host_event_stall = 1'b1;
+      for (int i = 0; i < 13; i++) issue_filler(i % 10);
+      wait_cycles(400);
+      issue_nack(PLAIN_FIRST, 12, 3);
+      issue_nack(RESERVED_FIRST + 5, 77, 1);
+      wait_cycles(100);
+      held_headers = headers_taken;
+      low_before   = ack_ready_low_cycles;
+      issue_event(182, 1);
+      acks_before = acks_taken;
+      for (int i = 0; i < 30; i++) issue_nack(PLAIN_FIRST + i % 3, i, i);
+      for (int i = 0; i < 3; i++) issue_ack(183, 1);
+      wait_cycles(500);
+      if (headers_taken != held_headers)
+        fail($sformatf("%s: %0d headers left while the event waited in the list scheduler", label,
+                       headers_taken - held_headers));
+      if (ack_ready_low_cycles == low_before) fail({label, ": ack_ready never fell behind thirty waiting nacks"});
+      if (acks_taken - acks_before >= 33) fail({label, ": every nack and ack was taken while the event waited"});
+      host_event_stall = 1'b0;
+      wait_drained(label);
+      expect_value(183, 3, label);
+      probe_counters(label);
+    endtask
+
+    // Forty nacks back to back, a quarter of them reserved, into a resend FIFO of sixteen with a delay of 300.
+    // The NACK_RESERVED events keep the order of their nacks, because the resend reads do.
+    task nacks_back_to_back();
+      int          low_before;
+      int          reserved_before;
+      int          resends_before;
+      int          first;
+      int          address;
+      logic [63:0] reported [$];
+      logic [63:0] posted   [$];
+      string       label;
+      label = "nacks of every kind back to back";
+      set_back_pressure(100, 100, 60, 0, 0, 0);
+      issue_control(0, 300);
+      settle_commands(label);
+      low_before      = ack_ready_low_cycles;
+      reserved_before = reserved_reported;
+      resends_before  = resends_checked;
+      first           = event_log.size();
+      for (int i = 0; i < 40; i++) begin
+        address = (i % 4 == 3) ? RESERVED_FIRST + (i / 4) % RESERVED_COUNT : PLAIN_FIRST + i % 4;
+        issue_nack(address, (7 * i) % 512, (13 * i) % 512);
+        if (i % 4 == 3) reported.push_back(nack_reserved_event(address, (7 * i) % 512));
+      end
+      wait_drained(label, 8000);
+      for (int i = first; i < event_log.size(); i++)
+        if (event_log[i][3:0] == 4'(EVENT_NACK_RESERVED)) posted.push_back(event_log[i]);
+      if (posted != reported) fail({label, ": the NACK_RESERVED events left in another order than their nacks"});
+      if (ack_ready_low_cycles == low_before) fail({label, ": ack_ready never fell"});
+      if (reserved_reported - reserved_before != 10 || resends_checked - resends_before != 30)
+        fail($sformatf("%s: %0d resent headers and %0d NACK_RESERVED events, expected 30 and 10", label,
+                       resends_checked - resends_before, reserved_reported - reserved_before));
+      set_back_pressure(100, 100, 100, 0, 0, 0);
+    endtask
+
+    function logic [127:0] rewrite_explicit();
+      return with_entry(explicit_descriptor(1, 0, 1, 205, 'hA60, 40, 64, 4, ranks(1, 2, 3, 4)), 6);
+    endfunction
+
+    task write_rewrite_address(logic [127:0] descriptor);
+      list_scratch.push_back(descriptor);
+      issue_descriptors(REWRITE_ADDRESS);
+    endtask
+
+    // A DESCRIPTOR_WRITE settles while the nacks wait for a delay of 600, so the new descriptor decides
+    task rewrite_before_due(bit to_reserved);
+      string label;
+      label = to_reserved ? "descriptor rewritten reserved before the resend" :
+                            "descriptor rewritten plain before the resend";
+      write_rewrite_address(to_reserved ? rewrite_explicit() : loaded_reserved(1, 0, 12));
+      issue_control(0, 600);
+      settle_commands(label);
+      issue_nack(REWRITE_ADDRESS, 3, 2);
+      issue_nack(REWRITE_ADDRESS, 9, 0);
+      wait_cycles(10);
+      write_rewrite_address(to_reserved ? loaded_reserved(1, 1, 13) : rewrite_explicit());
+      settle_commands(label);
+      reread_waiting_nacks(label);
+      wait_drained(label, 3000);
+    endtask
+
+    // The resend read has been made and its header or event is held by the port. A write after it changes nothing.
+    task rewrite_after_read(bit to_reserved);
+      string label;
+      label = to_reserved ? "descriptor rewritten reserved after the resend read" :
+                            "descriptor rewritten plain after the resend read";
+      write_rewrite_address(to_reserved ? rewrite_explicit() : loaded_reserved(1, 0, 14));
+      issue_control(0, 100);
+      settle_commands(label);
+      if (to_reserved) tx_stall = '{1'b1, 1'b1};
+      else host_event_stall = 1'b1;
+      issue_nack(REWRITE_ADDRESS, 4, 3);
+      wait_cycles(400);
+      if (to_reserved && !tx0_valid && !tx1_valid) fail({label, ": no resent header held by the ports"});
+      if (!to_reserved && !host_event_tvalid) fail({label, ": no NACK_RESERVED held by the host event port"});
+      write_rewrite_address(to_reserved ? loaded_reserved(1, 0, 15) : rewrite_explicit());
+      settle_commands(label);
+      tx_stall         = '{1'b0, 1'b0};
+      host_event_stall = 1'b0;
+      wait_drained(label, 3000);
+    endtask
+
+    // The nack is taken offset cycles after the last beat of a DESCRIPTOR_WRITE of its address or, with a resend
+    // delay, the write is offered about that delay after the nack, which sweeps the write across the resend read.
+    // Each trial gives one header or one event, from the whole old or new word.
+    task rewrite_at_the_read(bit to_reserved, int delay);
+      logic [127:0] old_descriptor;
+      logic [127:0] new_descriptor;
+      logic [127:0] header;
+      logic [63:0]  reported;
+      int           start_beats;
+      int           outcome;
+      int           first_new;
+      int           last_old;
+      string        label;
+      label          = to_reserved ? "DESCRIPTOR_WRITE to reserved at the resend read" :
+                                     "DESCRIPTOR_WRITE to plain at the resend read";
+      old_descriptor = to_reserved ? rewrite_explicit() : loaded_reserved(1, 0, 16);
+      new_descriptor = to_reserved ? loaded_reserved(1, 1, 17) : rewrite_explicit();
+      header         = header_for_rank(rewrite_explicit(), REWRITE_ADDRESS, 5, 1, 1'b1);
+      reported       = nack_reserved_event(REWRITE_ADDRESS, 5);
+      first_new      = -1;
+      last_old       = -1;
+      if (delay > 0) label = $sformatf("%s, resend delay %0d", label, delay);
+      issue_control(0, delay);
+      for (int offset = 0; offset < 24; offset++) begin
+        write_rewrite_address(old_descriptor);
+        settle_commands(label);
+        capture_begin(label);
+        start_beats = beats_taken;
+        if (delay > 0) begin
+          issue_nack(REWRITE_ADDRESS, 5, 1);
+          wait_cycles(delay - offset);
+        end
+        write_rewrite_address(new_descriptor);
+        wait_beats(start_beats + 2, label);
+        if (delay == 0) begin
+          wait_cycles(offset);
+          issue_nack(REWRITE_ADDRESS, 5, 1);
+        end
+        capture_end(label, 200 + delay);
+        if (captured_headers.size() == 1 && captured_events.size() == 0 && captured_headers[0] == header)
+          outcome = to_reserved ? 0 : 1;
+        else if (captured_headers.size() == 0 && captured_events.size() == 1 && captured_events[0] == reported)
+          outcome = to_reserved ? 1 : 0;
+        else begin
+          fail($sformatf("%s: nack %0d cycles after the write gave %0d headers and %0d events, expected one of either",
+                         label, offset, captured_headers.size(), captured_events.size()));
+          continue;
+        end
+        if (outcome == 1 && first_new < 0) first_new = offset;
+        if (outcome == 0) last_old = offset;
+      end
+      if (first_new < 0 || last_old < 0 || first_new == 0)
+        fail($sformatf("%s: the sweep did not cross the resend read (first new word at offset %0d, last old at %0d)",
+                       label, first_new, last_old));
+      else note($sformatf("%s: old word up to offset %0d, new word from offset %0d", label, last_old, first_new));
+    endtask
+
+    // A list of one reserved descriptor posts LIST_DONE, and NOTIFY with it, while a NACK_RESERVED is raised, the
+    // nack offset cycles after the event that fires the list, so that one trial meets the list end in the
+    // scheduler's cycle. Then both wait together behind a full event FIFO, raised in either order.
+    task nack_against_list_done();
+      int    event_cycle;
+      int    nack_cycle;
+      string label;
+      issue_control(0, 0);
+      settle_commands("NACK_RESERVED against LIST_DONE");
+      for (int offset = -4; offset <= 16; offset++) begin
+        label       = $sformatf("NACK_RESERVED %0d cycles after the event that ends a list", offset);
+        event_cycle = (offset < 0) ? -offset : 0;
+        nack_cycle  = (offset < 0) ? 0 : offset;
+        issue_set(184, 0);
+        issue_arm(184, 1, DONE_LIST, offset % 2 == 0);
+        settle_commands(label);
+        for (int i = 0; i <= 20; i++) begin
+          add_pattern(0, (i == event_cycle) ? 184 : -1, 1);
+          ack_pattern.push_back((i == nack_cycle) ? {1'b1, nack_word(RESERVED_FIRST + 1, offset + 4, offset + 4,
+                                                                      STREAM_TEST)} : 33'b0);
+        end
+        play_pattern(-1, label);
+      end
+      for (int nack_first = 0; nack_first < 2; nack_first++) begin
+        label = nack_first ? "NACK_RESERVED, then LIST_DONE, behind a full event FIFO" :
+                             "LIST_DONE, then NACK_RESERVED, behind a full event FIFO";
+        issue_set(184, 0);
+        issue_arm(184, 1, DONE_LIST, 0);
+        settle_commands(label);
+        host_event_stall = 1'b1;
+        for (int i = 0; i < 13; i++) issue_filler(i % 10);
+        wait_cycles(400);
+        if (nack_first) issue_nack(RESERVED_FIRST + 1, 400, 0);
+        else issue_event(184, 1);
+        wait_cycles(100);
+        if (nack_first) issue_event(184, 1);
+        else issue_nack(RESERVED_FIRST + 1, 400, 0);
+        wait_cycles(100);
+        host_event_stall = 1'b0;
+        wait_drained(label);
+      end
+    endtask
+
+    // A fenced list fired around the resend read of a reserved descriptor, behind a plain resend
+    task fence_behind_reserved_resend();
+      string label;
+      issue_control(0, 30);
+      settle_commands("fence behind a reserved resend");
+      for (int offset = 20; offset <= 47; offset += 3) begin
+        label = $sformatf("fenced list %0d cycles after a reserved resend", offset);
+        issue_set(185, 0);
+        issue_arm(185, 1, FENCE_LIST, 0);
+        settle_commands(label);
+        for (int i = 0; i <= offset; i++) begin
+          add_pattern(0, (i == offset) ? 185 : -1, 1);
+          if (i == 0) ack_pattern.push_back({1'b1, nack_word(PLAIN_FIRST + 2, 7, 2, STREAM_TEST)});
+          else if (i == 1) ack_pattern.push_back({1'b1, nack_word(RESERVED_FIRST + 3, offset, 9, STREAM_TEST)});
+          else ack_pattern.push_back(33'b0);
+        end
+        play_pattern(-1, label);
+      end
+    endtask
+
+    // ==========================================================================
+    // Resets with a NACK_RESERVED on its way
+    // ==========================================================================
+
+    // A command and an ack, offered while the reset lasts, are taken in the first cycle that their ports allow
+    task core_reset_with_offers(int counter, string label);
+      core_reset_assert();
+      wait_cycles(OFFER_DELAY);
+      issue_ack(counter, 1);
+      issue_event(counter + 1, 1);
+      issue_set(counter + 2, 5);
+      wait_cycles(CORE_RESET_HOLD - OFFER_DELAY);
+      core_reset_release();
+      wait_ready(label);
+      check_first_transfers(label, 1, 1, 1);
+    endtask
+
+    // The ack port is not touched by a host reset, so an ack offered as it ends is taken at the next edge
+    task host_reset_with_offers(int counter, string label);
+      int acks_before;
+      host_reset_assert();
+      wait_host_cycles(HOST_RESET_HOLD);
+      issue_set(counter + 2, 5);
+      acks_before = acks_taken;
+      host_reset_release();
+      issue_ack(counter, 1);
+      wait_cycles(2);
+      if (acks_taken != acks_before + 1)
+        fail({label, ": the ack offered as the host reset ended was not taken at once"});
+      wait_ready(label);
+      check_first_transfers(label, 0, 0, 1);
+    endtask
+
+    task check_reset_counters(int counter, bit core_side, string label);
+      expect_value(counter, 1, label);
+      if (core_side) expect_value(counter + 1, 1, label);
+      expect_value(counter + 2, 5, label);
+      probe_counters(label);
+    endtask
+
+    task nack_at_core_reset();
+      logic [63:0] held;
+      string       label;
+
+      // Waiting in the resend FIFO: lost with it
+      label = "core reset with a NACK_RESERVED waiting in the resend FIFO";
+      issue_control(0, 3000);
+      settle_commands(label);
+      issue_nack(RESERVED_FIRST + 2, 21, 5);
+      issue_nack(PLAIN_FIRST, 3, 1);
+      wait_cycles(200);
+      core_reset_with_offers(186, label);
+      wait_cycles(3000);
+      wait_drained(label);
+      check_reset_counters(186, 1'b1, label);
+      issue_nack(RESERVED_FIRST + 2, 21, 5);
+      wait_drained({label, ", nack after it"});
+
+      // Held by the host event port: kept and posted once
+      label = "core reset with a NACK_RESERVED held by the host event port";
+      host_event_stall = 1'b1;
+      issue_nack(RESERVED_FIRST + 3, 99, 7);
+      wait_event_offered(label);
+      held = host_event_tdata;
+      if (held != nack_reserved_event(RESERVED_FIRST + 3, 99))
+        fail($sformatf("%s: host event %h offered, expected %h", label, held,
+                       nack_reserved_event(RESERVED_FIRST + 3, 99)));
+      captured_headers.delete();
+      captured_events.delete();
+      capture = 1'b1;
+      core_reset_with_offers(189, label);
+      wait_cycles(100);
+      host_event_stall = 1'b0;
+      capture_end(label);
+      if (captured_events.size() != 1 || count_captured_event(held) != 1)
+        fail($sformatf("%s: %0d events after the reset, %0d of them the held one, expected it alone", label,
+                       captured_events.size(), count_captured_event(held)));
+      check_reset_counters(189, 1'b1, label);
+
+      // Waiting in the scheduler behind a full event FIFO: lost, and only the port's two events are posted
+      label = "core reset with a NACK_RESERVED waiting in the list scheduler";
+      wait_drained(label);
+      host_event_stall = 1'b1;
+      captured_headers.delete();
+      captured_events.delete();
+      capture = 1'b1;
+      for (int i = 0; i < 13; i++) issue_filler(i % 10);
+      wait_cycles(400);
+      issue_nack(RESERVED_FIRST + 4, 123, 0);
+      wait_cycles(200);
+      if (host_queue.size() != 0 || host_cmd_tvalid) fail({label, ": bench: the commands were not all taken"});
+      core_reset_with_offers(192, label);
+      wait_cycles(100);
+      host_event_stall = 1'b0;
+      capture_end(label);
+      if (captured_events.size() != 2 || captured_events[0] != filler_event(0) || captured_events[1] != filler_event(1))
+        fail($sformatf("%s: %0d events after the reset, expected the two of the port, %h and %h", label,
+                       captured_events.size(), filler_event(0), filler_event(1)));
+      check_reset_counters(192, 1'b1, label);
+    endtask
+
+    task nack_at_host_reset();
+      logic [63:0] held;
+      logic [63:0] reported;
+      int          seen;
+      string       label;
+
+      // Waiting in the resend FIFO: kept and posted after the reset
+      label = "host reset with a NACK_RESERVED waiting in the resend FIFO";
+      issue_control(0, 400);
+      settle_commands(label);
+      issue_nack(RESERVED_FIRST + 6, 200, 9);
+      issue_nack(PLAIN_FIRST + 1, 6, 6);
+      wait_cycles(100);
+      host_reset_with_offers(206, label);
+      wait_drained(label, 3000);
+      check_reset_counters(206, 1'b0, label);
+
+      // Held by the host event port: emptied with it
+      label = "host reset with a NACK_RESERVED held by the host event port";
+      issue_control(0, 0);
+      settle_commands(label);
+      host_event_stall = 1'b1;
+      issue_nack(RESERVED_FIRST + 7, 5, 5);
+      wait_event_offered(label);
+      held = host_event_tdata;
+      captured_headers.delete();
+      captured_events.delete();
+      capture = 1'b1;
+      host_reset_with_offers(209, label);
+      wait_cycles(100);
+      host_event_stall = 1'b0;
+      capture_end(label);
+      if (held != nack_reserved_event(RESERVED_FIRST + 7, 5) || captured_events.size() != 0)
+        fail($sformatf("%s: %h held before the reset, %0d events after it, expected none", label, held,
+                       captured_events.size()));
+      check_reset_counters(209, 1'b0, label);
+
+      // Waiting in the scheduler behind a full event FIFO: kept and posted once both sides are out of reset
+      label    = "host reset with a NACK_RESERVED waiting in the list scheduler";
+      reported = nack_reserved_event(RESERVED_FIRST + 1, 300);
+      wait_drained(label);
+      host_event_stall = 1'b1;
+      captured_headers.delete();
+      captured_events.delete();
+      capture = 1'b1;
+      for (int i = 0; i < FILLERS; i++) issue_filler(i);
+      wait_cycles(600);
+      issue_nack(RESERVED_FIRST + 1, 300, 3);
+      wait_cycles(200);
+      host_reset_with_offers(212, label);
+      wait_cycles(100);
+      host_event_stall = 1'b0;
+      capture_end(label);
+      if (count_captured_event(reported) != 1)
+        fail($sformatf("%s: the NACK_RESERVED %h was posted %0d times, expected once", label, reported,
+                       count_captured_event(reported)));
+      for (int i = 0; i < FILLERS; i++) begin
+        seen = count_captured_event(filler_event(i));
+        if (seen > 1 || (i < 2 && seen > 0))
+          fail($sformatf("%s: DISCARD %h posted %0d times after the reset", label, filler_event(i), seen));
+      end
+      foreach (captured_events[e]) begin
+        seen = 0;
+        for (int i = 0; i < FILLERS; i++) if (captured_events[e] == filler_event(i)) seen = 1;
+        if (!seen && captured_events[e] != reported)
+          fail($sformatf("%s: host event %h was never raised", label, captured_events[e]));
+      end
+      check_reset_counters(212, 1'b0, label);
+    endtask
+
+    task test_nack_reserved();
+      start_up();
+      load_random_tables();
+      write_probe_lists();
+      write_nack_lists();
+      set_back_pressure(100, 100, 100, 0, 0, 0);
+      ack_mode = ACK_NONE;
+      play_cases("nack_reserved");
+      ack_mode = ACK_NONE;
+      nacks_in_traffic();
+      nack_in_each_fifo_entry();
+      nack_against_full_event_fifo();
+      nacks_back_to_back();
+      for (int direction = 0; direction < 2; direction++) begin
+        rewrite_before_due(direction == 1);
+        rewrite_after_read(direction == 1);
+        rewrite_at_the_read(direction == 1, 0);
+      end
+      nack_against_list_done();
+      fence_behind_reserved_resend();
+      nack_at_core_reset();
+      nack_at_host_reset();
     endtask
 
     // ==========================================================================
@@ -4436,6 +5155,237 @@ module scatter_engine_tb;
       end
     endtask
 
+    // Counterexamples and cases of the message model on reserved resends
+    function logic [127:0] as_reserved(logic [127:0] descriptor);
+      descriptor[1:0] = 2'(KIND_RESERVED);
+      return descriptor;
+    endfunction
+
+    task write_one(int address, logic [127:0] descriptor);
+      list_scratch.push_back(descriptor);
+      issue_descriptors(address);
+    endtask
+
+    // Rewrites that settle while nacks wait are read at the resend
+    task rewrite_one(int address, logic [127:0] descriptor, string label);
+      write_one(address, descriptor);
+      settle_commands(label);
+      reread_waiting_nacks(label);
+    endtask
+
+    task fire_once(int counter, int head, string label);
+      issue_set(counter, 0);
+      issue_arm(counter, 1, head, 0);
+      settle_commands(label);
+      issue_event(counter, 1);
+      wait_drained(label);
+    endtask
+
+    // Sixteen DISCARD events with host_event_tready low, more than the event path holds
+    task fill_event_path();
+      host_event_stall = 1'b1;
+      for (int i = 0; i < 16; i++) issue_raw(128'h0, 1);
+    endtask
+
+    task expect_no_header(int held, string label);
+      if (headers_taken != held)
+        fail($sformatf("%s: %0d headers left while the NACK_RESERVED waited", label, headers_taken - held));
+    endtask
+
+    task protocol_reserved();
+      logic [127:0] list_64;
+      logic [127:0] list_80;
+      logic [127:0] list_130;
+      logic [127:0] list_150;
+      logic [127:0] list_151;
+      int           held;
+      int           first;
+      logic [63:0]  posted [$];
+      string        label;
+      list_64  = explicit_descriptor(1, 0, 0, 17, 'h640, 0, 512, 2, ranks(30, 31));
+      list_80  = explicit_descriptor(1, 0, 0, 19, 'h800, 0, 512, 1, ranks(50));
+      list_130 = explicit_descriptor(1, 0, 0, 39, 'h820, 0, 512, 1, ranks(80));
+      list_150 = explicit_descriptor(0, 0, 0, 43, 'h960, 0, 512, 1, ranks(100));
+      list_151 = explicit_descriptor(1, 0, 1, 43, 'h970, 0, 512, 1, ranks(101));
+
+      // C1a, RESERVED_RESEND_HELD: a rewrite to reserved while the nack waits gives no header, and cuts the round
+      label = "C1a: nack of a sent header, rewritten reserved";
+      issue_control(0, 1000);
+      write_one(64, list_64);
+      write_one(72, explicit_descriptor(1, 0, 0, 18, 'h720, 0, 512, 1, ranks(40)));
+      issue_set(17, 0);
+      issue_arm(17, 2, 72, 0);
+      fire_once(16, 64, label);
+      issue_ack(17, 1);
+      issue_nack(64, 30, 0);
+      wait_cycles(100);
+      rewrite_one(64, as_reserved(list_64), label);
+      wait_drained(label, 3000);
+
+      // C8: the cut round stays cut through a new ARM, and a SET recovers it
+      label = "C8: round cut by a NACK_RESERVED";
+      issue_arm(17, 2, 72, 0);
+      settle_commands(label);
+      wait_cycles(500);
+      wait_drained(label);
+      issue_set(17, 2);
+      wait_drained(label);
+
+      // C1b, the model's own trace: the nacked header is still queued
+      label = "C1b: nack of a queued header, rewritten reserved";
+      write_one(64, list_64);
+      settle_commands(label);
+      tx_stall = '{1'b1, 1'b1};
+      issue_set(16, 0);
+      issue_arm(16, 1, 64, 0);
+      settle_commands(label);
+      issue_event(16, 1);
+      wait_cycles(200);
+      issue_nack(64, 30, 0);
+      wait_cycles(100);
+      rewrite_one(64, as_reserved(list_64), label);
+      wait_cycles(1500);
+      tx_stall = '{1'b0, 1'b0};
+      wait_drained(label);
+
+      // C2, NACK_EVENT_WAITS: the NACK_RESERVED meets sixteen LIST_DONE events in a full event path
+      label = "C2: NACK_RESERVED behind a full event path";
+      issue_control(0, 3000);
+      write_one(80, list_80);
+      for (int i = 0; i < 16; i++) list_scratch.push_back(reserved_descriptor(1, 0, 'h900 + i));
+      issue_descriptors(96);
+      for (int c = 20; c < 36; c++) begin
+        issue_set(c, 0);
+        issue_arm(c, 1, 96 + c - 20, 0);
+      end
+      fire_once(18, 80, label);
+      host_event_stall = 1'b1;
+      for (int c = 20; c < 36; c++) issue_event(c, 1);
+      issue_nack(80, 50, 0);
+      wait_cycles(100);
+      rewrite_one(80, as_reserved(list_80), label);
+      held = headers_taken;
+      wait_cycles(4000);
+      expect_no_header(held, label);
+      host_event_stall = 1'b0;
+      wait_drained(label);
+
+      // C3: rewritten reserved and back, then reserved again, while the nack waits
+      for (int rewrites = 2; rewrites <= 3; rewrites++) begin
+        label = $sformatf("C3: %0d rewrites while the nack waits", rewrites);
+        issue_control(0, 2000);
+        write_one(64, list_64);
+        fire_once(16, 64, label);
+        issue_ack(17, 1);
+        issue_nack(64, 30, 0);
+        wait_cycles(100);
+        rewrite_one(64, as_reserved(list_64), label);
+        wait_cycles(500);
+        rewrite_one(64, list_64, label);
+        if (rewrites == 3) begin
+          wait_cycles(500);
+          rewrite_one(64, as_reserved(list_64), label);
+        end
+        wait_drained(label, 3000);
+      end
+
+      // C4: the rewrite swept across the resend read, with a resend delay of 200
+      rewrite_at_the_read(1'b1, 200);
+
+      // C5: a fenced descriptor read behind a held reserved resend
+      label = "C5: fenced descriptor behind a held reserved resend";
+      issue_control(0, 3000);
+      write_one(130, list_130);
+      fire_once(38, 130, label);
+      list_scratch.push_back(explicit_descriptor(0, 0, 0, 41, 'h8C0, 0, 512, 8, ranks(0, 1, 2, 3, 4, 5, 6, 7)));
+      list_scratch.push_back(explicit_descriptor(1, 1, 1, 41, 'h8D0, 0, 512, 1, ranks(90)));
+      issue_descriptors(140);
+      issue_set(40, 0);
+      issue_arm(40, 1, 140, 0);
+      settle_commands(label);
+      issue_nack(130, 80, 0);
+      wait_cycles(100);
+      rewrite_one(130, as_reserved(list_130), label);
+      fill_event_path();
+      wait_cycles(3300);
+      held = headers_taken;
+      issue_event(40, 1);
+      wait_cycles(500);
+      expect_no_header(held, label);
+      host_event_stall = 1'b0;
+      wait_drained(label);
+
+      // C6: a held reserved resend ahead of an ordinary one, then both reserved, then the second alone
+      for (int trial = 0; trial < 3; trial++) begin
+        label = $sformatf("C6: two nacks, trial %0d", trial);
+        issue_control(0, 2000);
+        write_one(150, list_150);
+        write_one(151, list_151);
+        fire_once(42, 150, label);
+        first = event_log.size();
+        issue_nack(150, 100, 0);
+        wait_cycles(10);
+        issue_nack(151, 101, 0);
+        wait_cycles(100);
+        write_one(150, (trial == 2) ? list_150 : as_reserved(list_150));
+        rewrite_one(151, (trial == 0) ? list_151 : as_reserved(list_151), label);
+        fill_event_path();
+        held = headers_taken;
+        wait_cycles(3000);
+        if (trial == 2 && headers_taken != held + 1)
+          fail($sformatf("%s: %0d headers before the release, expected the resent header of rank 100", label,
+                         headers_taken - held));
+        if (trial < 2) expect_no_header(held, label);
+        host_event_stall = 1'b0;
+        wait_drained(label);
+        posted.delete();
+        for (int i = first; i < event_log.size(); i++)
+          if (event_log[i][3:0] == 4'(EVENT_NACK_RESERVED)) posted.push_back(event_log[i]);
+        if (trial == 1 && (posted.size() != 2 || posted[0] != nack_reserved_event(150, 100)
+                           || posted[1] != nack_reserved_event(151, 101)))
+          fail({label, ": the two NACK_RESERVED events left out of the order of their reads"});
+      end
+
+      // C7: two nacks of one descriptor, rewritten between their reads, and rewritten before and back
+      for (int trial = 0; trial < 2; trial++) begin
+        label = $sformatf("C7: two nacks of one descriptor, trial %0d", trial);
+        issue_control(0, 1000);
+        write_one(64, list_64);
+        fire_once(16, 64, label);
+        issue_nack(64, 30, 0);
+        if (trial == 1) begin
+          wait_cycles(100);
+          rewrite_one(64, as_reserved(list_64), label);
+          wait_cycles(400 - COMMAND_SETTLE);
+        end else begin
+          wait_cycles(500);
+        end
+        issue_nack(64, 31, 0);
+        wait_cycles(trial == 0 ? 750 : 600);
+        rewrite_one(64, trial == 0 ? as_reserved(list_64) : list_64, label);
+        wait_drained(label, 3000);
+      end
+
+      // C9: NACK_RESERVED due as a list that posts LIST_DONE fires, offsets -6 to +6
+      issue_control(0, 100);
+      write_one(64, as_reserved(list_64));
+      write_one(160, explicit_descriptor(1, 0, 0, 45, 'hA00, 0, 512, 1, ranks(110)));
+      settle_commands("C9");
+      for (int offset = -6; offset <= 6; offset++) begin
+        label = $sformatf("C9: LIST_DONE %0d cycles from the NACK_RESERVED's due time", offset);
+        issue_set(44, 0);
+        issue_arm(44, 1, 160, 0);
+        settle_commands(label);
+        for (int i = 0; i <= 110; i++) begin
+          add_pattern(0, (i == 100 + offset) ? 44 : -1, 1);
+          ack_pattern.push_back((i == 0) ? {1'b1, nack_word(64, 30, 0, STREAM_TEST)} : 33'b0);
+        end
+        play_pattern(-1, label);
+      end
+      issue_control(0, 0);
+      settle_commands("protocol cases of reserved resends");
+    endtask
+
     task test_protocol();
       start_up();
       for (int e = 0; e < 512; e++) node_plan[e] = 16'(e);
@@ -4447,6 +5397,7 @@ module scatter_engine_tb;
       ack_mode = ACK_NONE;
       protocol_fences();
       protocol_counters();
+      protocol_reserved();
 
       // A sum past 2^24 - 1 saturates instead of wrapping below the threshold
       issue_set(16, 'hFF_FFF0);
@@ -4482,27 +5433,41 @@ module scatter_engine_tb;
     $finish;
   end
 
+  // A run may name several tests, separated by commas, which then run one after another
   initial begin
-    int seed;
+    int    seed;
+    string tests [$];
+    int    first;
     sequences = new;
     if (!$value$plusargs("test=%s", test_name)) test_name = "none";
+    if (!$value$plusargs("cases=%s", case_folder)) case_folder = "tests/cases";
     if (!$value$plusargs("seed=%d", seed)) seed = 1;
     seed_random(seed);
     $display("TEST %s, seed %0d", test_name, seed);
-    case (test_name)
-      "workload":   sequences.test_workload();
-      "expansion":  sequences.test_expansion();
-      "rounds":     sequences.test_rounds();
-      "fences":     sequences.test_fences();
-      "resend":     sequences.test_resend();
-      "commands":   sequences.test_commands();
-      "counters":   sequences.test_counters();
-      "core_reset": sequences.test_core_reset();
-      "host_reset": sequences.test_host_reset();
-      "stress":     sequences.test_stress();
-      "protocol":   sequences.test_protocol();
-      default:      fail($sformatf("no test named %s", test_name));
-    endcase
+    first = 0;
+    for (int i = 0; i <= test_name.len(); i++) begin
+      if (i == test_name.len() || test_name[i] == ",") begin
+        tests.push_back(test_name.substr(first, i - 1));
+        first = i + 1;
+      end
+    end
+    foreach (tests[t]) begin
+      case (tests[t])
+        "workload":      sequences.test_workload();
+        "expansion":     sequences.test_expansion();
+        "rounds":        sequences.test_rounds();
+        "fences":        sequences.test_fences();
+        "resend":        sequences.test_resend();
+        "nack_reserved": sequences.test_nack_reserved();
+        "commands":      sequences.test_commands();
+        "counters":      sequences.test_counters();
+        "core_reset":    sequences.test_core_reset();
+        "host_reset":    sequences.test_host_reset();
+        "stress":        sequences.test_stress();
+        "protocol":      sequences.test_protocol();
+        default:         fail($sformatf("no test named %s", tests[t]));
+      endcase
+    end
     sequences.finish_run();
   end
 
