@@ -67,6 +67,8 @@ own valid outputs follow the same rule, except that a reset of the port's own cl
 Every data and handshake input is registered at the pin, and every output is driven from a flip-flop. Each reset
 input enters a two-stage synchronizer in its own domain. The registers are reset synchronously, so both clocks must
 run while either reset is asserted, and each reset must be held low for at least four ``host_clk`` cycles (8 ns).
+Only the frequencies of Table 1, and 100 MHz on both clocks in shift mode, are specified. The phase between the
+clocks is free.
 
 
 ==============
@@ -86,7 +88,8 @@ back.
    ======  ============  =====  =====  ===========================================================
 
 Bits [31:16] of the value written to register 0 are ignored, and so are writes to registers 1 to 255. The resend
-delay is cleared by a core reset and kept through a host reset. A new delay applies to nacks taken after the write.
+delay is cleared by a core reset and kept through a host reset. A new delay applies to nacks that enter the resend FIFO after the
+write.
 
 
 ==================
@@ -277,9 +280,10 @@ Each descriptor gives a sequence of destination ranks within a group of N ranks,
 
 The index of a destination is its position in this sequence, counted from 0, so it is j for the explicit and
 stride kinds and j - 1 for the dissemination kind. The node ID of destination rank r is rank-table entry
-(base + r) mod 512. Start, stride, own rank, distance and
-every explicit rank must be below N, N must lie between 1 and 512, and a stride count must not exceed 512. The
-headers of a descriptor that breaks these rules are not specified.
+(base + r) mod 512. Start, stride, own rank and distance
+must be below N, N must lie between 1 and 512, and a stride count must not exceed 512. Rank slots at and beyond the
+count are ignored, and only ranks below the count must be below N. The headers of a descriptor that breaks these
+rules are not specified.
 
 The dissemination kind gives one round of the k-way dissemination barrier of "Hardware Acceleration of Barrier
 Communication for Large Scale Parallel Computer", section II.A. In round r, counted from 0, each rank sends to the
@@ -408,9 +412,11 @@ specified. A resent header leaves at
 least one core cycle after its descriptor read, because the kind is decoded from a register before the job is
 offered to the lanes.
 
-Nacks wait in a resend FIFO of 16 entries, each with its own due time, computed from the delay in force when the
-nack was taken. Ack words are taken in order, so while the resend FIFO is full a nack holds the words behind it and
-``ack_ready`` falls.
+Nacks wait in a resend FIFO of 16 entries, each with its own due time, computed when the nack enters the FIFO from
+the delay then in force. A nack that waits at the port while the FIFO is full enters it when an entry frees. Ack
+words are taken in order, so while the resend FIFO is full a nack holds the words behind it and ``ack_ready``
+falls. Nacks leave the FIFO in the order in which they entered it, each once due, so a nack can wait past its due
+time behind an earlier one with a later due time.
 
 
 ================
@@ -479,13 +485,18 @@ events as a multiset.
 
 With both transmit ports ready, the block sustains two headers per core cycle, or 1.72 G headers/s at 860 MHz, for
 lists in one class or several, as long as each descriptor gives at least one header, no fence holds the queue and
-no nack falls due. A sustained workload of single-class lists of k = 1 dissemination descriptors must show at least
-1.98 headers per cycle. Each resend read takes the place of two list reads of a running list, so each nack that
-falls due while a list runs costs up to four descriptor slots (two in release 1.2).
+no nack falls due. A list is read two descriptors a cycle, and no two lists share a read cycle, so a stream of lists
+of an odd number L of k = 1 descriptors gives 2L / (L + 1) headers a cycle. The sustained workload, one list of 512
+k = 1 dissemination descriptors of one class fired sixteen times, must show at least 1.98 headers per cycle.
 
-An uncontended counter event that fires a list puts the list's first header on a transmit port within 20 core
-cycles. The count runs from the rising edge at which the event transfers to the rising edge at which the header
-transfers. Uncontended means that the block is otherwise idle and the transmit ports are held ready.
+Each resend read takes the place of two list reads of a running list, so each nack that falls due while a list
+runs costs up to four descriptor slots. With ``LANES`` = 3 resend jobs take lane 3 one at a time, for up to ten
+cycles each, and a running list waits while a resend job waits for it, so nacks that fall due closer together than
+that cost the list up to ten cycles each.
+
+An uncontended counter event or ack that fires a list puts the list's first header on a transmit port within 20
+core cycles. The count runs from the rising edge at which the event or ack transfers to the rising edge at which the
+header transfers. Uncontended means that the block is otherwise idle and the transmit ports are held ready.
 
 The counter-event and ack ports each take one word per cycle. A counter bank (bank = counter[1:0]) takes an update
 of the same counter every cycle, and updates of different counters of the bank every second cycle.
@@ -526,8 +537,11 @@ free, every order listed is correct.
    cycle                                     most once.
    Updates of one counter in consecutive     Each sees the result of the one before. The counter fires
    cycles                                    at most once for each ARM.
-   ARM or SET against an event on the        The result is that of one of the two serial orders.
-   same counter
+   ARM or SET against an event on the        The result is that of one of the two serial orders. An
+   same counter                              event or ack is applied when its bank takes it, which can
+                                             be long after its transfer while the banks stall or a nack
+                                             ahead of it waits for the resend FIFO, so it can meet an
+                                             ARM or SET sent after its transfer.
    Two counters firing the same list         The list is run once for each fire, in fire order.
    DESCRIPTOR_WRITE against a list read of   The read goes first. The write waits and is never lost. A
    the same address                          read returns the whole old or the whole new descriptor.
@@ -541,8 +555,8 @@ free, every order listed is correct.
    Fenced descriptor against a resend        A resent header handed to the lanes before the fenced
                                              descriptor leaves before its headers. Other resent headers
                                              ignore the fence.
-   CONTROL_WRITE of the resend delay         Nacks already taken keep their due times.
-   against waiting nacks
+   CONTROL_WRITE of the resend delay         Nacks in the resend FIFO keep their due times, and a nack
+   against waiting nacks                     still waiting at the ack port takes the new delay.
    DESCRIPTOR_WRITE of the address that a    The descriptor read at the resend decides, so a write
    waiting nack names                        before that read turns a header into a NACK_RESERVED or
                                              back. A write in the cycle of the read waits, and the read
@@ -595,8 +609,9 @@ synchronizer. The host event port's two registers, the port register and the ski
 After a core reset, the counters are cleared by a sweep of 128 core cycles, which starts when the synchronized
 reset is released. Headers that were queued, fires and nacks that were waiting, and counter values and arms are
 lost. A core reset alone keeps the event offered on ``host_event_tdata`` and the one in the skid register behind it,
-and both are posted normally. Other host events raised before either reset can be lost, while events raised in the
-core during a host reset wait and are posted afterwards.
+and both are posted normally. Other host events raised before either reset can be lost. Events raised in the core
+up to four host cycles plus four core cycles (12.7 ns) after ``host_rst_n`` goes low can be lost too, and later ones
+wait and are posted afterwards.
 
 12.2  Ports during and after a reset
 ------------------------------------

@@ -138,23 +138,19 @@ it, resend jobs included.
 
 Every word read from the list RAMs is written into the scheduler's four-entry skid buffer. A list word can also be
 offered straight from the RAM output, while a resend word is offered from the skid buffer only, one cycle after its
-read. Its kind is therefore decoded from a register, away from the RAM-output paths to the lanes, which had 9 to
-20 ps of setup slack in release 1.2. A resend whose descriptor is reserved is not offered to the crossbar. It stays
+read. Its kind is therefore decoded from a register, away from the RAM-output paths to the lanes, which are among
+the block's tightest paths. A resend whose descriptor is reserved is not offered to the crossbar. It stays
 at the skid head, where it withholds both job slots, and is offered as a NACK_RESERVED event on the scheduler's
 event port, which LIST_DONE events also use. A waiting LIST_DONE goes first. The resend cannot wait for ever behind
 LIST_DONE events, because no list end is taken while it holds the skid head. Once the event is taken, the entry is
-retired as a taken job would be. The host interface's arbiter between NOTIFY, LIST_DONE and DISCARD is unchanged.
+retired as a taken job would be. The host interface's arbiter takes NOTIFY, LIST_DONE and DISCARD events.
 
-The place and the encoding were chosen for release 2.0, which is an ECO on the routed layout of release 1.2. The
-scheduler already reads the descriptor for the resend and already posts events, so the change is a few gates there
-and adds no register. The event uses type 0 and bits [21:4], which release 1.2 registers in all twelve stages of
-the event path (the event data register and the eight event FIFO words on ``core_clk``, and the FIFO's read
-register, the port's skid register and the port register on ``host_clk``). A type of 4 would need bit 2 in each
-stage, twelve new registers under the stages' clock gates, three of them on ``host_clk``, and a change to the scan
-chains of both clocks. The nack's 9-bit index would need 108 more, so it is not reported. Type 0 costs one net
-from the scheduler to the host interface, because release 1.2 folded the constant type bit of LIST_DONE away and
-built ``event_data[0]`` from the arbiter's grants alone. It also makes a NACK_RESERVED for address 0 and rank 0 an
-all-zero beat, which a host must not take for an empty entry.
+The event uses type 0 and bits [21:4], which the other events already carry through all twelve stages of the event
+path (the event data register and the eight event FIFO words on ``core_clk``, and the FIFO's read register, the
+port's skid register and the port register on ``host_clk``), so NACK_RESERVED adds no register. A type of 4 would
+need bit 2 in each stage, twelve more registers, and the nack's 9-bit index would need 108, so the index is not
+reported. Type 0 makes a NACK_RESERVED for address 0 and rank 0 an all-zero beat, which a host must not take for an
+empty entry.
 
 2.4  Expansion lanes
 --------------------
@@ -190,8 +186,10 @@ The command and event FIFOs cross between the clock domains with Gray-coded poin
 command only with its last beat, and then advances its committed pointer by one entry per host cycle. A command of
 more than eight beats is never stored. The host side drops its beats up to the last one and stores a single entry
 that stands for it, from which the decoder posts the DISCARD event. The decoder executes one command at a time, in
-order. The resend unit holds up to 16 nacks, each with the due time given by the resend delay at the time it was
-taken, and passes them to the scheduler in order once due.
+order. The resend unit holds up to 16 nacks, each with a due time computed when the nack enters its FIFO from the
+resend delay then in force. A nack that waits at the ack port while the FIFO is full takes the delay in force when
+it enters. Nacks leave the FIFO in the order in which they entered it, each once due, so a nack can wait past its
+due time behind an earlier one with a later due time.
 
 2.7  First-header latency
 -------------------------
@@ -240,17 +238,21 @@ Every stage of the header path passes at least two headers a cycle, as shown in 
    Transmit ports          2 headers                     One header per port
    ======================  ============================  ====================================
 
-A k = 1 descriptor gives one header, so for such lists the two list reads set the rate at two headers a cycle.
+A k = 1 descriptor gives one header, so for such lists the two list reads set the rate at two headers a cycle. No
+two lists share a read cycle, so a stream of lists of an odd number L of k = 1 descriptors gives 2L / (L + 1)
+headers a cycle, 1.9375 for L = 31 and 1.0 for L = 1.
 Larger descriptors keep a lane busy for several cycles, and the lanes then deliver up to ``LANES`` headers a cycle,
 of which the queue takes two. A single class still reaches both ports, because either bank takes any class, and a
 single long stride reaches two a cycle because it is split between two lanes. Two headers a cycle at 860 MHz are
-1.72 G headers/s. The sustained workload must show at least 1.98 headers per cycle, which leaves 1% for the start
-and the end of the run.
+1.72 G headers/s. The sustained workload is one list of 512 k = 1 descriptors of one class, fired sixteen times. It
+must show at least 1.98 headers per cycle, which leaves 1% for the start and the end of the run.
 
-A resend read takes a list read cycle, and since release 2.0 the resend word waits one cycle in the skid buffer
-(section 2.3). The next list read then finds the skid buffer too full and is skipped, so each nack that falls due
-while a list runs costs the list up to four descriptor slots, against two in release 1.2. At one nack for every
-100 headers the rate falls by about 2%. The workload has no nacks and is not affected.
+A resend read takes a list read cycle, and the resend word waits one cycle in the skid buffer (section 2.3). The
+next list read then finds the skid buffer too full and is skipped, so each nack that falls due while a list runs
+costs the list up to four descriptor slots. At one nack for every 100 headers the rate falls by about 2%. With
+``LANES`` = 3 resend jobs take lane 3 one at a time, for up to ten cycles each (one, and one more for each index
+bit up to the highest one set), and a running list waits while a resend job waits for it, so nacks that fall due
+closer together than that cost the list up to ten cycles each. The workload has no nacks and is not affected.
 
 
 =============
@@ -709,7 +711,7 @@ after another in one simulation. The release 2.0 bench is part of eco/nack_reser
    +test=stress +seed=1    Random traffic and random back-pressure on every port
    +test=stress +seed=2    The same with another seed
    +test=protocol          Each counterexample of the protocol models, and the reserved-resend
-                           interleavings of the message model (release 2.0)
+                           interleavings of the message model
    ======================  ========================================================================
 
 Short scripts of the project cover what sign-off does not: a scan shift simulation through every chain, a
