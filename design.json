@@ -39,10 +39,10 @@
       "+test=workload",
       "+test=expansion",
       "+test=rounds",
-      "+test=fences",
+      "+test=fences,fence_rate",
       "+test=resend,nack_reserved",
       "+test=commands",
-      "+test=counters",
+      "+test=counters,counter_rate",
       "+test=core_reset",
       "+test=host_reset",
       "+test=stress +seed=1",

@@ -97,12 +97,13 @@ the specification, section 8, and the trial placement records are kept in runs/.
            the other. A 128-bit bus across an 84 um pin             trial congestion map.
            edge cannot be kept under 60 um.
 
-   DR-13   Counter A is read for a +1, a second +1         High     A word that reaches write-back in a read      Counter-bank model,
-           follows by forward, and counter B of the same            slot waits there, dirty and forwarded, for    +test=counters, +test=protocol
-           bank is read two cycles after A. The forwarded           the next write slot. Another counter is
-           A = 2 reaches write-back in a read slot, B               taken only into an empty request register
-           replaces it, and the RAM keeps A = 1.                    ahead of a read slot, so it cannot displace
-                                                                    the word. The RTL already held.
+   DR-13   Counter A is read for a +1, a second +1         High     A dirty word waits in write-back, forwarded,  Counter-bank model,
+           follows by forward, and counter B of the same            until an edge without a read. Another         +test=counters, +test=protocol
+           bank is read two cycles after A. The forwarded           counter is taken only into an empty request
+           A = 2 reaches write-back in a read slot, B               register and read only behind an empty
+           replaces it, and the RAM keeps A = 1.                    address stage, so two reads never fall on
+                                                                    consecutive edges and B cannot displace the
+                                                                    word.
 
    DR-14   A split stride steps by twice the stride,       High     Each half steps by twice the stride reduced   +test=expansion
            which can exceed N. With N = 10, start 8,                mod N, and the odd half starts at (start +
@@ -111,9 +112,9 @@ the specification, section 8, and the trial placement records are kept in runs/.
                                                                     already held.
 
    DR-15   Bank 1 holds ten class 1 headers. A fenced      High     Every header of a fenced descriptor is        +test=fences
-           class 0 descriptor with two destinations                 marked, opens its own fence epoch and waits
-           writes its second header into bank 1, where it           at the head of its class in either bank, as
-           heads class 0 and leaves ahead of headers that           in DR-6. The RTL already held.
+           class 0 descriptor with two destinations                 marked and waits at the head of its class in
+           writes its second header into bank 1, where it           either bank, as in DR-6. The RTL already
+           heads class 0 and leaves ahead of headers that           held.
            the fence should send first.
 
    DR-16   A core reset reaches the host side late. Beats  High     The FIFO sides exchange their resets and      +test=core_reset, +test=host_reset

@@ -6,11 +6,10 @@ The fences, the nack resend and the completion counters are the ordering and
 replay rules of the engine. They are checked in two Murphi models before their
 RTL is written. ``model/messages.m`` holds the messages between the counter
 unit, the list scheduler, the crossbar, the lanes, the header queue and the
-network, and from release 2.0 also the host event path, for the resend that
-finds its descriptor reserved, sends no header and posts a NACK_RESERVED
-event. ``model/counter_bank.m`` holds one counter bank pipeline cycle by
-cycle. Both are built and run by ``make model`` (``model/Makefile``), and
-release 2.0's patched copy by ``make model_2_0``, with rumur, whose generated C is compiled with ``-O2 -mcx16`` and run at 4 threads.
+network, and the host event path, for the resend that finds its descriptor
+reserved, sends no header and posts a NACK_RESERVED event. ``model/counter_bank.m`` holds one counter bank pipeline cycle by
+cycle. Both are built and run by ``make model`` (``model/Makefile``) with
+rumur, whose generated C is compiled with ``-O2 -mcx16`` and run at 4 threads.
 Idle fields are left undefined in both models, and every read of an undefined
 field is an error of the run.
 
@@ -47,14 +46,16 @@ Crossbar               descriptors in list order to an idle lane, fenced ones
                        held, and resend jobs to any idle lane, oldest first
 Lanes (2)              one job each, one header a step into either bank
 Header queue           two banks of two class FIFOs, each port sending the head
-                       of any class that no fence holds
+                       of any class that no fence holds, where a fenced head
+                       waits for every header that was queued when the first
+                       header of its descriptor was written
 Network                one ack or nack for every sent header, in any order, and
                        possibly a nack for a header that is still queued
 =====================  ==========================================================
 
 The scheduler event port, the event FIFO and the host are present only when
 ``HOST_EVENTS`` is set, which the second size does (section 1.2). Without them
-the model is that of release 1.2.
+the model has no host event path.
 
 The scenario is fixed and the start state chooses the class of every
 descriptor. Counter 0 is armed on list 0 with threshold 1, and one counter
@@ -84,9 +85,9 @@ messages_two_nacks  3            2      2      2        2      yes
 A run with four descriptors and two nacks was stopped after 24 minutes with
 over 227 million states explored, so the nack count and the third descriptor
 of list 0 are split between the two runs. Host events multiply the states by
-about three at the second size (7.5 to 21.1 million). A run of the first size
-with host events passed once outside ``make model``, with 39,114,576 states in
-251.7 s at 4 threads. That is too close to the 300 s limit, so ``make model``
+about three at the second size (4.3 to 12.7 million). A run of the first size
+with host events passed once outside ``make model``, with 25,525,152 states in
+241.6 s at 3 threads. That is too close to the 300 s limit, so ``make model``
 checks host events at the second size only.
 
 1.3 Left out
@@ -97,7 +98,9 @@ The model leaves out the following.
 - Timing. Every component takes its step at any time, so every relative speed
   is covered, but the resend delay and the latency bound are not checked.
 - Stride splitting over two lanes, descriptors with no destination, lanes that
-  take a second job while busy, and more than two lanes.
+  take a second job while busy, and more than two lanes. The first header of a
+  fenced descriptor is therefore the first that its one lane writes, where the
+  block takes the first written by either half of a split stride.
 - Queue and FIFO capacity. The queues are deeper than the model can fill, so
   back-pressure from a full bank is not covered, nor a resend FIFO that fills
   behind a held reserved resend until ``ack_ready`` falls.
@@ -184,8 +187,8 @@ the runs.
 
 One rule is one clock edge of one bank. At every edge the arbiter offers any
 update (add, ARM, SET or none), and the fire queue takes the pending fire or
-not. The model holds the RAM rows, the RAM output register, the slot phase and
-the four pipeline registers, and next to them a serial reference that applies
+not. The model holds the RAM rows, the RAM output register and the four
+pipeline registers, and next to them a serial reference that applies
 every accepted update in acceptance order. The pipeline stages are listed
 below, with t the edge that loads the request register (edge 1 of the latency
 table in the specification).
@@ -195,13 +198,13 @@ Edge   Register                    Content
 =====  ==========================  ==================================================
 t      request                     granted update, accepted as in section 5.2
 t+1    address, RAM output         update and registered forward selects, RAM read
-                                   in a read slot
+                                   if the address stage was empty
 t+2    sum                         word from the RAM output or a forward, after the
                                    saturating add, the SET value or the ARM fields
 t+3    write-back                  word with armed cleared if it fires, fire flag,
                                    dirty flag
-t+4    RAM, fire queue             write-back word written in the next write slot,
-                                   fire pushed
+t+4    RAM, fire queue             write-back word written at the first edge without
+                                   a read, fire pushed
 =====  ==========================  ==================================================
 
 2.2 Sizes and left out
@@ -241,27 +244,26 @@ RAM output                  the add never uses a RAM output that was not read fo
 3. Results
 ==========
 
-The runs of ``make model`` gave the figures below, at 4 threads with rumur
-2025.02.02. Each run must end within 300 s, or the make fails.
+The runs of ``make model`` gave the figures below with rumur 2025.02.02 at 4
+threads. Each run must end within 300 s, or the make fails.
 
 ==================  ===========  ========  ======
 Run                 States       Time (s)  Result
 ==================  ===========  ========  ======
-messages            16,690,688   98.5      pass
-messages_two_nacks  21,070,440   142.6     pass
-counter_bank        2,156,274    39.2      pass
+messages            10,651,768   70.2      pass
+messages_two_nacks  12,745,428   98.0      pass
+counter_bank        1,107,729    16.6      pass
 ==================  ===========  ========  ======
 
-The first size is unchanged from release 1.2 and gives the same state count.
 The times were taken on a shared machine and vary by about a third from run to
-run. Release 1.2 gave 7,508,884 states for the second size, before host events.
+run.
 
 Each rule that the checked models add to the first description of the
 architecture is a switch at the top of its model. ``make model`` also sets each
 switch false and fails unless the run then gives the counterexample of section
 4. The make was also seen to fail on a run stopped by a 5 s limit, on a checked
 model with a switch already set false, and without rumur installed. Each check
-added for release 2.0 was also seen to fail once on a copy of the model with a
+of the reserved resend was also seen to fail once on a copy of the model with a
 matching fault: a reserved resend posted twice, an event for a resend that read
 kind 0 to 2, a lost event with the every-state check removed, a resend of kind
 0 to 2 that sends no header, a list without LIST_DONE, and a host that never
@@ -361,44 +363,49 @@ the same cycles as the events, which must also give exactly one fire.
 ------------------------------------------------------------------
 
 The trace is an add of 1, an idle cycle and an add of 1 on one counter. The
-second update reads the RAM while the first is in the write-back register,
-before its write slot, and so it reads 0 and the counter ends at 1.
+second update reads the RAM before the first has been written back, and so it
+reads 0 and the counter ends at 1.
 
 Test. ARM counter 9 with threshold 2 on a one-header list. Send events of 1 on
 counter 9 with ``counter_event_valid`` at 1, 0, 1 in three cycles. Expected: one
 fire. Repeat with two and three idle cycles between the events, and with an
 event on counter 13 (same bank) in the gap.
 
-4.6 Write-back waits for a write slot (WRITE_BACK_WAITS_FOR_SLOT)
------------------------------------------------------------------
+4.6 Write-back waits for an edge without a read (WRITE_BACK_WAITS_FOR_SLOT)
+---------------------------------------------------------------------------
 
-The trace is two adds of 1 in consecutive cycles on one counter. The second is
-accepted without a read slot and reaches the write-back register one edge after
-the first, which is a read slot. If the write is dropped there, the RAM keeps 1
-while the counter must hold 2.
+The trace is an add of 1, two idle cycles and an add of 1 on one counter. The
+second update is read at the first edge at which the word of the first could
+be written, so that word must stay dirty in the write-back register. If it is
+dropped instead, the second update misses it and the counter ends at 1.
 
-Test. On unarmed counter 10, send two events of 1 in consecutive cycles, wait 20
-cycles, then ARM counter 10 with threshold 2 on a one-header list. Expected: the
-list fires at the ARM. Repeat with three and four consecutive events and
-thresholds 3 and 4.
+Test. On unarmed counter 10, send an event of 1, two idle cycles and an event
+of 1 on counter 14 (same bank). Wait 20 cycles, then ARM counter 10 with
+threshold 1 on a one-header list. Expected: the list fires at the ARM. Repeat
+with two and three consecutive events on counter 10 and thresholds 2 and 3.
+In the RTL the forward select is formed before that edge and still covers an
+update of the same counter, so the test follows the word with another counter,
+which leaves the RAM at the old value.
 
-4.7 A new counter only into a read slot (ACCEPT_ON_READ_PHASE)
---------------------------------------------------------------
+4.7 Reads only behind an idle cycle (READ_ONLY_AFTER_IDLE)
+----------------------------------------------------------
 
-The trace is one add accepted into the request register when the next edge is a
-write slot. The RAM cannot be read at that edge, and the add uses a RAM output
-that was never read for it.
+The trace is an add of 1 on one counter, an idle cycle and three adds of 1 on
+the other counter in consecutive cycles. If every update in the request
+register is read, the reads of the second counter take the port at each edge
+while the first counter's word waits in the write-back register, and the first
+sum of the second counter replaces that word before it is written.
 
-Test. ARM counters 0, 4 and 8 (all in bank 0) with threshold 1 on one-header
-lists. Send one event on each in consecutive cycles, starting once at an even
-and once at an odd cycle after ``counter_event_ready`` rises. Expected: three
-fires each time.
+Test. On unarmed counter 11, send an event of 1, one idle cycle and three
+events of 1 on counter 15 (same bank) in consecutive cycles. Wait 20 cycles,
+then ARM counter 11 with threshold 1 and counter 15 with threshold 3, each on a
+one-header list. Expected: two fires. Repeat with two events on counter 11 and
+threshold 2.
 
 4.8 A reserved resend sends no header (RESERVED_RESEND_HELD)
 ------------------------------------------------------------
 
-Without the hold, the resend job of a reserved descriptor goes to a lane as in
-release 1.2. Counter 0 fires list 0 and descriptor 0 writes its first header
+Without the hold, the resend job of a reserved descriptor goes to a lane. Counter 0 fires list 0 and descriptor 0 writes its first header
 into bank 0. The network nacks it while it is still queued, and the host
 rewrites descriptor 0 as reserved before the resend falls due. The resend
 reads the reserved kind, lane 1 writes a header into bank 1, and port 1 sends
@@ -453,11 +460,14 @@ choice.
   lane is idle (every header of every job it took is in the queue). Lanes that
   hold resend jobs count (section 4.3).
 - Every header of a fenced descriptor, not only the first, waits at the head of
-  its class until every header that entered either bank before it has left
-  (section 4.2). The lane sets ``header_fence`` on each of them. A queue can do
-  this with an entry stamp, letting a fenced head leave only when no class head
-  of either bank is older. A fenced descriptor then drains about one header a
-  cycle, and later descriptors are not held.
+  its class until every header that entered either bank before the first
+  header of its descriptor has left (section 4.2). The lane sets
+  ``header_fence`` on each of them. The queue gives all headers of the
+  descriptor one fence epoch, opened by the first of them written after all
+  lanes were idle, and lets a fenced head leave once its epoch is the oldest
+  in the block. The headers of a fenced descriptor do not wait for one
+  another, so it drains at up to two headers a cycle, and later descriptors
+  are not held.
 - A resend job is never held by a fence in the crossbar, and its header carries
   no fence. It joins the tail of its class and may wait there behind a fenced
   header, which cannot deadlock.
@@ -473,20 +483,25 @@ choice.
 The architecture did not fix the following, and the bank model checks each
 choice.
 
-- The RAM port alternates read and write slots. With the read at t+1 the
-  write-back is at t+4, because t+1 and t+3 fall into the same slot.
-- An update enters the request register if the register is empty and the next
-  edge is a read slot, or if the register holds the same counter. A different
-  counter therefore waits up to one cycle for its slot, which can add one edge
-  to the first-header latency.
+- The RAM port is scheduled by demand. An update in the request register is
+  read at the next edge if the address stage is empty, and every other edge
+  is free for the write-back. With the read at t+1 the write-back is at t+4
+  or later.
+- An update enters the request register if the register is empty, or if it
+  holds the same counter. A different counter therefore waits one cycle only
+  behind an update of another counter of the bank in the cycle before.
+- An update taken back to back on the same counter is not read. It takes its
+  word from the sum register, and its edge is free for the write-back.
 - The forward selects are formed while the update is in the request register
   and are registered, so the add starts from the RAM output, a 3:1 mux and the
   adder. The write-back forward covers a word that is still dirty.
 - The word forwarded from the sum register has armed cleared when it fires.
-- The write-back register keeps a dirty word until the next write slot.
+- The write-back register keeps a dirty word until an edge without a read.
+  Two reads never fall on consecutive edges, and another counter's sum comes
+  at least two edges after the word, so the word is written before it is
+  replaced.
 - A fire that the fire queue does not take stops the whole bank for that edge
-  (stage registers, slot phase and RAM port), and the arbiter grants nothing to
-  it.
+  (stage registers and RAM port), and the arbiter grants nothing to it.
 - ARM writes threshold, list head, notify and armed and keeps the value. SET
   writes the value. Both pass as updates that add 0 and fire at once when they
   leave the counter armed at or above threshold.
@@ -494,8 +509,8 @@ choice.
 5.3 Reserved resends
 --------------------
 
-The change to release 2.0 did not fix the following, and the message model
-checks each choice.
+The following choices of the reserved resend are fixed, and the message model
+checks each one.
 
 - The kind read for the resend decides, and a rewrite before that read turns
   a header into a NACK_RESERVED or back. The kind at the nack, or at the list

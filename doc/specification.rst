@@ -104,16 +104,18 @@ for at most four lanes.
 
 Counters are held in four banks, with bank = counter[1:0] and row = counter[8:2]. A counter word holds the value
 (24 bits, saturating), the threshold (24 bits), the list head (9 bits), armed and notify, in 59 of the RAM's 64
-bits. Each bank is a single-port RAM with a read, add and write-back pipeline, and its port alternates between a
-read slot and a write slot. An update needs a read slot unless its counter is in the sum or the write-back register,
-from which the whole word, armed bit included, is forwarded. A bank therefore takes the same counter every cycle
-and different counters every second cycle. The add takes its operand from the RAM's registered output or from a
-forward, and this loop closes in one cycle (section 5.2).
+bits. Each bank is a single-port RAM with a read, add and write-back pipeline. A bank takes the same counter every
+cycle and different counters every second cycle, in whichever cycle they arrive. Another counter is taken only into
+an empty request register, and the same counter also into a full one. The add takes its operand from the RAM's
+registered output, or from the sum or the write-back register while an earlier update of the same counter has not
+been written back. The whole word, armed bit included, is forwarded, and this loop closes in one cycle (section 5.2).
 
-An update taken back to back on the same counter can reach the write-back register in a read slot. Its word then
-stays there, marked dirty, until the next write slot, and is forwarded to any update of the same counter until
-then. Another counter is taken only into an empty request register and only when its read falls in the next read
-slot, so it reaches the write-back register after the waiting word has been written, and no update is lost.
+The RAM port is scheduled by demand. An update in the request register is read at the next edge if the address stage
+is empty. An update taken back to back on the same counter is not read, because it takes its word from the sum
+register. Every other edge is free for the write-back. A word in the write-back register stays there, marked dirty,
+until an edge without a read writes it, and is forwarded to any update of the same counter until then. Two reads
+never fall on consecutive edges, and the sum of another counter reaches the write-back register at least two edges
+after the word that it replaces, so one of those edges writes the word and no update is lost.
 
 Arms and sets from the host enter the same pipeline as updates that add 0. An arm on a counter already at its
 threshold therefore fires at once, and no update in flight is overwritten. A fire clears the armed bit in the word
@@ -169,11 +171,25 @@ lane-to-bank arbiter writes up to two headers a cycle, one into each bank, and p
 over the classes that are not held by a fence. Order within a class holds within a bank, and across banks it is free
 except at fences.
 
-A fenced descriptor reaches a lane only when every earlier header is in the queue (section 2.3). Each of its
-headers, not only the first, is marked as fenced, and a fenced header waits at the head of its class until every
-header that entered either bank before it has left. Marking only the first header would let a later header of the
-same descriptor, written into the other bank, leave ahead of earlier headers. A resent header joins its class
-queue at the tail and is never marked.
+A fenced descriptor reaches a lane only when every lane is idle, so every header handed before it is already in the
+queue (section 2.3). Each of its headers, not only the first, is marked as fenced. Marking only the first header
+would let a later header of the same descriptor, written into the other bank, leave ahead of earlier headers. A
+resent header joins its class queue at the tail and is never marked.
+
+The queue orders fenced headers by fence epoch. The first fenced header written after a cycle in which all lanes
+were idle opens a new epoch, and every other header joins the newest one, so all headers of one fenced descriptor
+share an epoch, from both halves of a split stride. A header written in the same cycle as an opening header joins
+the epoch before it. A fenced header waits at the head of its class until its epoch is the oldest with headers in
+the block, that is until every header that entered either bank before the first header of its descriptor has left.
+It does not wait for headers of its own descriptor, and headers of later descriptors are not held, so a fenced
+descriptor drains at up to two headers a cycle. Four epochs are kept in a ring, and an opening header waits at the
+arbiter while all four are in use, so at most three fenced descriptors wait in the queue at a time.
+
+Each epoch counts its headers in the block and keeps the class of its descriptor. For each bank it also keeps the
+number of headers ahead of its lead, the first of its fenced headers written into that bank, in that class queue,
+so the hold on a class head comes from registers. Fenced headers behind the lead wait behind it, and a fenced
+header written once its epoch is the oldest is not held. A class that takes a lead is held for the next cycle
+whatever its place, which delays a fenced descriptor by at most one cycle in each bank.
 
 Each port has a transmit register with a skid register behind it. The bank decides its read from registered
 state, and a header read in a cycle in which the port stalls moves from the RAM output into the skid register, so
@@ -195,9 +211,9 @@ due time behind an earlier one with a later due time.
 -------------------------
 
 The first-header latency is budgeted in Table 3, in clock edges after the edge at which the event is taken into the
-port register. The budget has the header valid on the port after edge 13. The sustained workload reports 15
-cycles from the event's transfer to the header's, and a request that waits one cycle for the bank's read slot takes
-16. The bound is 20, so at least 4 cycles are left for wire stages found at placement.
+port register. The budget has the header valid on the port after edge 13. The sustained workload reports 14
+cycles from the event's transfer to the header's, and an event that waits one cycle behind an update of another
+counter of its bank takes 15. The bound is 20, so at least 5 cycles are left for wire stages found at placement.
 
 .. table:: Table 3. First-header latency
 
@@ -420,6 +436,10 @@ budget at SS is given in Table 9. The delays are planning estimates, and the pla
 
 In RVT the adder alone is about 575 ps, which would leave about 250 ps. The adder is therefore mapped to LVT or
 SLVT, and each bank's RAM and sum register are placed together with low skew between them.
+
+The schedule adds nothing to the loop. The RAM's address, enable and write enable are selected by the request and
+address valid flags and the fire-queue stall, and a bank accepts another counter whenever its request register is
+empty and the bank is not stalled.
 
 
 ============================
@@ -663,7 +683,7 @@ A Python reference model in ``model/`` generates the cases in ``tests/cases/``, 
 compares as multisets of headers and host events. The self-checking testbench is written from this specification
 and the interface specification by an author other than the RTL's. Its runs are listed in Table 15, and each ends
 in BENCH PASS. The sign-off command takes at most twelve runs, so a run can name several tests, which play one
-after another in one simulation. The release 2.0 bench is part of eco/nack_reserved.patch.
+after another in one simulation.
 
 .. table:: Table 15. Testbench runs
 
@@ -680,8 +700,11 @@ after another in one simulation. The release 2.0 bench is part of eco/nack_reser
                            strides of up to 512 destinations
    +test=rounds            Multi-round collectives through completion counters, with NOTIFY and
                            LIST_DONE events, against the model's cases
-   +test=fences            Fences across lanes, a fence with a resend, and a fenced descriptor
-                           behind headers queued in the other bank with either port held
+   +test=fences,           Fences across lanes, a fence with a resend, and a fenced descriptor
+   fence_rate              behind headers queued in the other bank with either port held. A
+                           fenced stride of 200 destinations alone, drained within 260 cycles of
+                           its first header, and followed by strides in two other classes, all
+                           within 320 cycles
    +test=resend,           A nack resent after the programmed delay, a nack for a header still
    nack_reserved           queued, and a list rewritten after its NOTIFY with a nack in flight.
                            Nacks with indexes from 0 to 511, and a payload entry rewritten while
@@ -699,7 +722,10 @@ after another in one simulation. The release 2.0 bench is part of eco/nack_reser
    +test=counters          Back-to-back events across a threshold, an arm after the threshold, an
                            arm racing an event, SET, saturation, an event and an ack on one counter
                            in one cycle. Two or three updates of one counter with another counter
-                           of the same bank one to three cycles later, at both slot phases
+                           of the same bank one to three cycles later, starting at an even and an
+                           odd cycle. Bursts of 400 words with valid held on each port and both,
+                           to counters that change bank by bank and to banks 0 and 2 in turn, at
+                           most 2 stall cycles each, with every value read back
    +test=core_reset        Core reset alone in mid-traffic, in a multi-beat command, and with a port
                            stalled and its bank full, with an access in the first cycle after.
                            Commands offered as the reset arrives and held in the FIFO through it,
@@ -715,8 +741,9 @@ after another in one simulation. The release 2.0 bench is part of eco/nack_reser
    ======================  ========================================================================
 
 Short scripts of the project cover what sign-off does not: a scan shift simulation through every chain, a
-four-state simulation in which no control output is unknown after reset, and the check of the manufacturability
-rules on the routed block. The flow's runs, from the trial placement on, are recorded in runs/.
+four-state simulation in which no control output is unknown after reset, the fence rate runs with ``LANES`` = 3
+(``scripts/bench_lanes.sh``, which builds the bench on a copy of the top with that setting), and the check of the
+manufacturability rules on the routed block. The flow's runs, from the trial placement on, are recorded in runs/.
 
 The RTL was frozen again after the review of the 128-bit header (DR-19 to DR-26 of the design review), at the
 change that added the payload table. A later change of the RTL needs a reason from a report, a review or a failing test, and the

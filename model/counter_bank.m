@@ -13,7 +13,7 @@ const
   FORWARD_CLEARS_ARMED      : true;
   FORWARD_FROM_WRITE_BACK   : true;
   WRITE_BACK_WAITS_FOR_SLOT : true;
-  ACCEPT_ON_READ_PHASE      : true;
+  READ_ONLY_AFTER_IDLE      : true;
 
 type
   Row    : 0..ROW_COUNT-1;
@@ -41,7 +41,6 @@ type
 var
   ram         : array [Row] of Word;
   ram_out     : Word;
-  read_slot   : boolean;
 
   request     : Update;
   address     : record
@@ -125,25 +124,22 @@ begin
 end;
 
 -- ----------------------------------------------------------------------------
--- Start: after the clear sweep, either slot phase
+-- Start: after the clear sweep
 -- ----------------------------------------------------------------------------
 
-ruleset phase: boolean do
-  startstate "swept"
-  begin
-    for r: Row do
-      ram[r].value := 0;
-      ram[r].armed := false;
-      golden[r].value := 0;
-      golden[r].armed := false;
-    end;
-    read_slot := phase;
-    request.valid := false;
-    address.update.valid := false;
-    sum.valid := false;
-    write_back.dirty := false;
-    write_back.fire := false;
+startstate "swept"
+begin
+  for r: Row do
+    ram[r].value := 0;
+    ram[r].armed := false;
+    golden[r].value := 0;
+    golden[r].armed := false;
   end;
+  request.valid := false;
+  address.update.valid := false;
+  sum.valid := false;
+  write_back.dirty := false;
+  write_back.fire := false;
 end;
 
 -- ----------------------------------------------------------------------------
@@ -170,13 +166,11 @@ ruleset kind: Kind; row: Row; amount: Amount; head: Head; take: boolean do
     -- a fire that the queue does not take stalls the whole bank for this edge
     if !write_back.fire | take then
 
-      -- arbiter: same counter back to back, another counter only into a read slot
+      -- arbiter: same counter back to back, another counter behind an idle cycle
       if kind = NONE then
         accept := false;
       elsif request.valid then
         accept := request.row = row;
-      elsif ACCEPT_ON_READ_PHASE then
-        accept := !read_slot;
       else
         accept := true;
       end;
@@ -209,12 +203,16 @@ ruleset kind: Kind; row: Row; amount: Amount; head: Head; take: boolean do
         if fire != sum.expect_fire then error "fire decision differs from the serial order"; end;
       end;
 
-      -- single RAM port: reads in read slots, write-back in write slots
-      read := read_slot & request.valid;
+      -- single RAM port: read behind an idle cycle, write-back at any other edge
+      if READ_ONLY_AFTER_IDLE then
+        read := request.valid & !address.update.valid;
+      else
+        read := request.valid;
+      end;
       if read then
         ram_out := ram[request.row];
       end;
-      if !read_slot & write_back.dirty then
+      if !read & write_back.dirty then
         ram[write_back.row] := write_back.word;
         write_back.dirty := false;
       end;
@@ -282,8 +280,6 @@ ruleset kind: Kind; row: Row; amount: Amount; head: Head; take: boolean do
         undefine request.amount;
         undefine request.head;
       end;
-
-      read_slot := !read_slot;
     end;
   end;
 end;

@@ -608,11 +608,13 @@ ruleset l: Lane; b: Bank do
     j : JobId;
     r : Rank;
     i : Inst;
+    f : Inst;
     c : Class;
   begin
     j := lane[l].job;
     r := job[j].written;
     i := job_inst(j, r);
+    f := job_inst(j, 0);
     c := job_class(j);
 
     if header[i].state != H_NONE then error "header written twice"; end;
@@ -620,10 +622,19 @@ ruleset l: Lane; b: Bank do
 
     header[i].state := H_QUEUED;
     header[i].answered := false;
+    -- A fenced header waits for the headers that were queued when the first
+    -- header of its descriptor was written, as the queue's fence epoch
+    -- gives. Once that first header has left, they have all left.
     header[i].fence := !is_resend_job(j) & desc_fence(j) & (FENCE_EVERY_HEADER | r = 0);
     if header[i].fence then
       for x: Inst do
-        header[i].wait[x] := header[x].state = H_QUEUED & x != i;
+        if r = 0 then
+          header[i].wait[x] := header[x].state = H_QUEUED & x != i;
+        elsif header[f].state = H_QUEUED then
+          header[i].wait[x] := header[f].wait[x];
+        else
+          header[i].wait[x] := false;
+        end;
       end;
     end;
     queue[b][c].entry[queue[b][c].count] := i;

@@ -38,25 +38,16 @@ module counter_bank (
   } counter_word_t;
 
   // ==========================================================================
-  // Stall and slot phase
+  // Stall
   // ==========================================================================
 
   logic freeze;
   logic advance;
-  logic read_slot;
 
   // A fire that the fire queue does not take holds the whole bank, RAM port
-  // and slot phase included, so that the slot schedule is kept.
+  // included.
   assign freeze = fire_valid & ~fire_ready;
   assign advance = ~freeze;
-
-  always_ff @(posedge clk) begin
-    if (reset) begin
-      read_slot <= 1'b0;
-    end else if (advance) begin
-      read_slot <= ~read_slot;
-    end
-  end
 
   // ==========================================================================
   // Request register
@@ -69,8 +60,9 @@ module counter_bank (
   logic        request_notify;
   logic        request_clock;
 
-  // Another counter enters only when its read lands in the next read slot.
-  assign accept_any = advance & ~request_valid & ~read_slot;
+  // Another counter enters only behind a cycle without an update, so that
+  // the RAM port is free for a write-back at least every second cycle.
+  assign accept_any = advance & ~request_valid;
   assign accept_same = advance & request_valid;
 
   always_ff @(posedge clk) begin
@@ -230,12 +222,17 @@ module counter_bank (
   // ==========================================================================
 
   logic write_back_clock;
+  logic ram_read;
   logic ram_write;
 
-  assign ram_write = advance & ~read_slot & write_back_dirty;
+  // Only an update behind an empty address stage is read. One taken back to
+  // back is forwarded from the sum register instead.
+  assign ram_read = request_valid & ~address_valid;
+  assign ram_write = advance & ~ram_read & write_back_dirty;
 
-  // A dirty word waits here for the next write slot, because a counter taken
-  // back to back reaches this register on a read slot.
+  // A dirty word waits here for the next edge without a read. That edge comes
+  // before another counter's sum can replace the word, because another
+  // counter enters only behind a cycle without an update.
   always_ff @(posedge clk) begin
     if (reset) begin
       write_back_dirty <= 1'b0;
@@ -268,7 +265,7 @@ module counter_bank (
   assign fire_notify = write_back_word.notify;
 
   // ==========================================================================
-  // RAM port: sweep, read slot, write slot
+  // RAM port: sweep, read, write-back
   // ==========================================================================
 
   logic        ram_enable;
@@ -276,9 +273,9 @@ module counter_bank (
   logic [6:0]  ram_address;
   logic [63:0] ram_write_data;
 
-  assign ram_enable = sweep_active | ram_write | (advance & read_slot & request_valid);
-  assign ram_write_enable = sweep_active | ~read_slot;
-  assign ram_address = sweep_active ? sweep_row : (read_slot ? request_row : write_back_row);
+  assign ram_enable = sweep_active | ram_write | (advance & ram_read);
+  assign ram_write_enable = sweep_active | ~ram_read;
+  assign ram_address = sweep_active ? sweep_row : (ram_read ? request_row : write_back_row);
   assign ram_write_data = sweep_active ? 64'd0 : {5'd0, write_back_word};
 
   counter_ram u_ram (

@@ -12,6 +12,7 @@ module header_queue (
   input  logic [3:0][127:0] header_data,
   input  logic [3:0]        header_fence,
   output logic [3:0]        header_ready,
+  input  logic [3:0]        lane_idle,
 
   output logic [127:0]      tx0_data,
   output logic              tx0_valid,
@@ -43,24 +44,32 @@ module header_queue (
   // ---------------------------------------------------------------------------
   // Fence epochs
   // ---------------------------------------------------------------------------
-  // Every fenced header opens a new epoch and every other header joins the
-  // newest one, so a fenced header may leave once its epoch is the oldest
-  // with headers still in the block. A header written in the same cycle as a
-  // fenced one joins the epoch before it. Four epochs are kept in a ring, and
-  // a fenced header waits at the arbiter while all four are in use.
-  logic [1:0]       epoch_now;
-  logic [1:0]       epoch_oldest;
-  logic [1:0]       epoch_next;
-  logic             epoch_free;
-  logic [8:0]       epoch_count [4];
-  logic [3:0]       opener_pending;
-  logic [3:0]       opener_bank;
-  logic [3:0][1:0]  opener_class;
-  logic [3:0][6:0]  opener_ahead;
-  logic [3:0]       opener_at_head;
-  logic             oldest_done;
-  logic             fence_write;
-  logic             fence_bank;
+  // The first fenced header of a descriptor opens a new epoch and every
+  // other header joins the newest one, so the fenced descriptor's own headers
+  // share its epoch. A fenced header may leave once its epoch is the oldest
+  // with headers still in the block. A header written in the same cycle as an
+  // opening one joins the epoch before it. Four epochs are kept in a ring,
+  // and an opening header waits at the arbiter while all four are in use.
+  //
+  // The crossbar hands a fenced descriptor to the lanes only when every lane
+  // is idle, and the lanes are not idle again until all of its headers are
+  // written. The first fenced header after all lanes were idle therefore
+  // opens the epoch, and the rest of its descriptor, from either half of a
+  // split stride, joins it.
+  logic [1:0]           epoch_now;
+  logic [1:0]           epoch_oldest;
+  logic [1:0]           epoch_next;
+  logic                 fence_opens;
+  logic                 fence_room;
+  logic [8:0]           epoch_count [4];
+  logic [3:0][1:0]      epoch_class;
+  logic [3:0]           released;
+  logic [3:0][1:0]      lead_pending;
+  logic [3:0][1:0][6:0] lead_ahead;
+  logic [3:0][1:0]      lead_at_head;
+  logic                 oldest_done;
+  logic [1:0]           bank_opening;
+  logic                 epoch_open;
 
   assign epoch_next  = epoch_now + 2'd1;
   assign oldest_done = epoch_count[epoch_oldest] == 9'd0 && epoch_oldest != epoch_now;
@@ -68,9 +77,9 @@ module header_queue (
   // ---------------------------------------------------------------------------
   // Lane arbitration
   // ---------------------------------------------------------------------------
-  // Round robin picks up to two lanes a cycle, one for each bank. At most one
-  // fenced header is taken in a cycle. A single header goes to the bank with
-  // fewer entries.
+  // Round robin picks up to two lanes a cycle, one for each bank. A single
+  // header goes to the bank with fewer entries. Two fenced headers taken in
+  // one cycle always belong to the same descriptor.
   logic [3:0]      request;
   logic [3:0]      priority_mask;
   logic [3:0]      first_pool;
@@ -96,10 +105,10 @@ module header_queue (
   endfunction
 
   // priority_mask marks the lanes after the last one granted
-  assign request        = header_valid & (~header_fence | {4{epoch_free}});
+  assign request        = header_valid & (~header_fence | {4{fence_room}});
   assign first_pool     = (request & priority_mask) != 4'b0000 ? request & priority_mask : request;
   assign first_pick     = lowest(first_pool);
-  assign second_request = request & ~first_pick & ~(header_fence & {4{(first_pick & header_fence) != 4'b0000}});
+  assign second_request = request & ~first_pick;
   assign second_pool    = (second_request & priority_mask) != 4'b0000 ? second_request & priority_mask : second_request;
   assign second_pick    = lowest(second_pool);
 
@@ -150,51 +159,57 @@ module header_queue (
 
     assign bank_write_valid[bank] = bank_pick[bank] != 4'b0000;
     assign bank_fenced[bank]      = (bank_pick[bank] & header_fence) != 4'b0000;
-    assign bank_write_epoch[bank] = bank_fenced[bank] ? epoch_next : epoch_now;
+    assign bank_opening[bank]     = bank_fenced[bank] && fence_opens;
+    assign bank_write_epoch[bank] = bank_opening[bank] ? epoch_next : epoch_now;
   end
 
-  assign fence_write = bank_fenced != 2'b00;
-  assign fence_bank  = !bank_fenced[0];
+  assign epoch_open = bank_opening != 2'b00;
 
   // ---------------------------------------------------------------------------
   // Epoch bookkeeping
   // ---------------------------------------------------------------------------
   logic [1:0] now_next;
   logic [1:0] oldest_next;
+  logic       opens_next;
 
-  assign now_next    = fence_write ? epoch_next : epoch_now;
+  assign now_next    = epoch_open ? epoch_next : epoch_now;
   assign oldest_next = oldest_done ? epoch_oldest + 2'd1 : epoch_oldest;
+  assign opens_next  = lane_idle == 4'b1111 || (fence_opens && !epoch_open);
 
   // Ring space is registered from the next state, so the arbiter sees it
-  // without the epoch compare.
+  // without the epoch compare. Only an opening header needs it.
   always_ff @(posedge clk) begin
     if (reset) begin
       epoch_now <= 2'd0;
       epoch_oldest <= 2'd0;
-      epoch_free <= 1'b1;
+      fence_opens <= 1'b1;
+      fence_room <= 1'b1;
     end else begin
       epoch_now <= now_next;
       epoch_oldest <= oldest_next;
-      epoch_free <= now_next + 2'd1 != oldest_next;
+      fence_opens <= opens_next;
+      fence_room <= !opens_next || now_next + 2'd1 != oldest_next;
     end
   end
 
   // ---------------------------------------------------------------------------
-  // Opening headers
+  // Lead headers
   // ---------------------------------------------------------------------------
-  // Each epoch keeps the bank and class of its opening header and the number
-  // of headers ahead of it in that class queue, so the hold on a class head
-  // comes from registers. The banks choose their class a cycle ahead, so the
-  // holds are given for the next cycle. A class that takes an opening header
-  // is held for that next cycle whatever its place, which costs at most one
-  // cycle and keeps the entry count off this path.
-  logic [1:0] fence_class;
-  logic [6:0] fence_ahead;
-  logic       fence_at_head;
-  logic [6:0] class_ahead [8];
-  logic [7:0] class_clear;
-  logic [3:0] opener_held_after_read;
-  logic [3:0] opener_held_after_idle;
+  // The first fenced header of an epoch in each bank is its lead there. The
+  // epoch keeps its class, and for each bank the number of headers ahead of
+  // the lead in that class queue, so the hold on a class head comes from
+  // registers. Fenced headers behind a lead wait behind it, and one written
+  // once its epoch is the oldest needs no hold. The banks choose their class
+  // a cycle ahead, so the holds are given for the next cycle. A class that
+  // takes a lead is held for that next cycle whatever its place, which costs
+  // at most one cycle and keeps the entry count off this path.
+  logic [1:0]      opening_class;
+  logic [6:0]      class_ahead [8];
+  logic [7:0]      class_clear;
+  logic [3:0][1:0] lead_taken;
+  logic [1:0]      bank_lead;
+  logic [7:0]      lead_held_after_read;
+  logic [7:0]      lead_held_after_idle;
 
   // Headers ahead of one written now, by bank and class
   for (genvar bank = 0; bank < 2; bank++) begin : gen_class_state
@@ -208,46 +223,58 @@ module header_queue (
     end
   end
 
-  assign fence_class   = fence_bank ? bank_write_class[1] : bank_write_class[0];
-  assign fence_ahead   = class_ahead[{fence_bank, fence_class}];
-  assign fence_at_head = class_clear[{fence_bank, fence_class}];
+  assign opening_class = bank_opening[0] ? bank_write_class[0] : bank_write_class[1];
 
-  for (genvar epoch = 0; epoch < 4; epoch++) begin : gen_opener
-    logic       opening;
-    logic       released;
-    logic [1:0] bank_class;
-    logic       advance;
+  for (genvar epoch = 0; epoch < 4; epoch++) begin : gen_lead
+    logic opening;
+    logic waiting;
 
-    assign opening    = fence_write && epoch_next == 2'(epoch);
-    assign released   = oldest_done && epoch_oldest + 2'd1 == 2'(epoch);
-    assign bank_class = opener_bank[epoch] ? bank_read_class[1] : bank_read_class[0];
-    assign advance    = bank_read_valid[opener_bank[epoch]] && bank_class == opener_class[epoch] && !opener_at_head[epoch];
-
-    assign opener_held_after_idle[epoch] = opener_pending[epoch] && !released && opener_at_head[epoch];
-    assign opener_held_after_read[epoch] = opener_pending[epoch] && !released && (bank_class == opener_class[epoch] ? opener_ahead[epoch] <= 7'd1 : opener_at_head[epoch]);
-
-    always_ff @(posedge clk) begin
-      if (reset) begin
-        opener_pending[epoch] <= 1'b0;
-      end else if (opening) begin
-        opener_pending[epoch] <= 1'b1;
-      end else if (released) begin
-        opener_pending[epoch] <= 1'b0;
-      end
-    end
+    assign opening         = epoch_open && epoch_next == 2'(epoch);
+    assign released[epoch] = oldest_done && epoch_oldest + 2'd1 == 2'(epoch);
+    assign waiting         = epoch_now == 2'(epoch) && epoch_oldest != 2'(epoch) && !released[epoch];
 
     always_ff @(posedge clk) begin
       if (opening) begin
-        opener_bank[epoch] <= fence_bank;
-        opener_class[epoch] <= fence_class;
-        opener_ahead[epoch] <= fence_ahead;
-        opener_at_head[epoch] <= fence_at_head;
-      end else if (advance) begin
-        opener_ahead[epoch] <= opener_ahead[epoch] - 7'd1;
-        opener_at_head[epoch] <= opener_ahead[epoch] == 7'd1;
+        epoch_class[epoch] <= opening_class;
+      end
+    end
+
+    for (genvar bank = 0; bank < 2; bank++) begin : gen_bank_lead
+      logic advance;
+
+      // The opening epoch is never the oldest and has no lead yet
+      assign lead_taken[epoch][bank] = bank_fenced[bank] &&
+                                       (fence_opens ? epoch_next == 2'(epoch) : waiting && !lead_pending[epoch][bank]);
+
+      assign advance = bank_read_valid[bank] && bank_read_class[bank] == epoch_class[epoch] && !lead_at_head[epoch][bank];
+
+      assign lead_held_after_idle[epoch * 2 + bank] = lead_pending[epoch][bank] && !released[epoch] && lead_at_head[epoch][bank];
+      assign lead_held_after_read[epoch * 2 + bank] = lead_pending[epoch][bank] && !released[epoch] &&
+                                                      (bank_read_class[bank] == epoch_class[epoch] ? lead_ahead[epoch][bank] <= 7'd1 : lead_at_head[epoch][bank]);
+
+      always_ff @(posedge clk) begin
+        if (reset) begin
+          lead_pending[epoch][bank] <= 1'b0;
+        end else if (lead_taken[epoch][bank]) begin
+          lead_pending[epoch][bank] <= 1'b1;
+        end else if (released[epoch]) begin
+          lead_pending[epoch][bank] <= 1'b0;
+        end
+      end
+
+      always_ff @(posedge clk) begin
+        if (lead_taken[epoch][bank]) begin
+          lead_ahead[epoch][bank] <= class_ahead[{1'(bank), bank_write_class[bank]}];
+          lead_at_head[epoch][bank] <= class_clear[{1'(bank), bank_write_class[bank]}];
+        end else if (advance) begin
+          lead_ahead[epoch][bank] <= lead_ahead[epoch][bank] - 7'd1;
+          lead_at_head[epoch][bank] <= lead_ahead[epoch][bank] == 7'd1;
+        end
       end
     end
   end
+
+  assign bank_lead = lead_taken[0] | lead_taken[1] | lead_taken[2] | lead_taken[3];
 
   // Headers of each epoch still in the block
   for (genvar epoch = 0; epoch < 4; epoch++) begin : gen_epoch
@@ -276,9 +303,9 @@ module header_queue (
     end
   end
 
-  // A class head is held while it opens an epoch that is not yet the oldest.
-  // Each bank gets its holds for a read in this cycle and for none, indexed
-  // here by bank and class.
+  // A class head is held while it is the lead of an epoch that is not yet
+  // the oldest. Each bank gets its holds for a read in this cycle and for
+  // none, indexed here by bank and class.
   logic [7:0] held_after_read;
   logic [7:0] held_after_idle;
 
@@ -286,16 +313,20 @@ module header_queue (
     held_after_read = 8'd0;
     held_after_idle = 8'd0;
     for (int epoch = 0; epoch < 4; epoch++) begin
-      if (opener_held_after_read[epoch]) begin
-        held_after_read[{opener_bank[epoch], opener_class[epoch]}] = 1'b1;
-      end
-      if (opener_held_after_idle[epoch]) begin
-        held_after_idle[{opener_bank[epoch], opener_class[epoch]}] = 1'b1;
+      for (int bank = 0; bank < 2; bank++) begin
+        if (lead_held_after_read[epoch * 2 + bank]) begin
+          held_after_read[{1'(bank), epoch_class[epoch]}] = 1'b1;
+        end
+        if (lead_held_after_idle[epoch * 2 + bank]) begin
+          held_after_idle[{1'(bank), epoch_class[epoch]}] = 1'b1;
+        end
       end
     end
-    if (fence_write) begin
-      held_after_read[{fence_bank, fence_class}] = 1'b1;
-      held_after_idle[{fence_bank, fence_class}] = 1'b1;
+    for (int bank = 0; bank < 2; bank++) begin
+      if (bank_lead[bank]) begin
+        held_after_read[{1'(bank), bank_write_class[bank]}] = 1'b1;
+        held_after_idle[{1'(bank), bank_write_class[bank]}] = 1'b1;
+      end
     end
   end
 

@@ -393,6 +393,7 @@ module scatter_engine #(
     .header_data  (header_data),
     .header_fence (header_fence),
     .header_ready (header_ready),
+    .lane_idle    (lane_idle),
     .tx0_data     (tx0_data),
     .tx0_valid    (tx0_valid),
     .tx0_ready    (tx0_ready),

@@ -50,6 +50,7 @@ signoff_step() {
 # =============================================================================
 signoff_step function --only lock,design,bench,coverage,mutants
 step model python3 -m pytest -q model/
+step bench_lanes_3 scripts/bench_lanes.sh 3 +test=fence_rate
 
 # =============================================================================
 # Flow through global placement

@@ -26,6 +26,10 @@ module scatter_engine_tb;
   localparam int  FIRST_HEADER_BOUND    = 20;
   localparam real HEADERS_PER_CYCLE_MIN = 1.98;
   localparam int  MAX_ERRORS            = 5;
+  localparam int  BURST_WORDS           = 400;
+  localparam int  BURST_STALL_BOUND     = 2;
+  localparam int  FENCE_DRAIN_BOUND     = 260;
+  localparam int  FENCE_LIST_BOUND      = 320;
   localparam int  NEVER                 = 32'h7FFF_FFFF;
   localparam int  COMMAND_SETTLE        = 100;
   localparam int  CASE_LINES            = 16384;
@@ -53,6 +57,9 @@ module scatter_engine_tb;
   localparam int  DONE_LIST             = 160;
   localparam int  REWRITE_ADDRESS       = 170;
   localparam int  FILLERS               = 15;
+  localparam int  FENCE_RATE_LIST       = 200;
+  localparam int  FENCE_MIXED_LIST      = 210;
+  localparam int  FENCE_BEHIND_LIST     = 220;
 
   localparam int OP_DESCRIPTOR_WRITE = 1;
   localparam int OP_ARM              = 2;
@@ -222,6 +229,10 @@ module scatter_engine_tb;
 
   string test_name   = "none";
   string case_folder = "tests/cases";
+
+  // LANES of the design under test, for messages only, since the bench keeps the top's default. A build with
+  // another setting passes +lanes.
+  int    lanes       = 4;
   int    error_count = 0;
 
   function automatic void fail(string reason);
@@ -822,6 +833,8 @@ module scatter_engine_tb;
   int          last_move_cycle     = 0;
   int          event_first_edge    = -1;
   int          ack_first_edge      = -1;
+  int          event_stall_edges   = 0;
+  int          ack_stall_edges     = 0;
 
   // Cycle-exact offers: one entry a cycle, {valid, word}, begun at a set parity of edges after ready rose
   logic [32:0] event_pattern [$];
@@ -1044,6 +1057,8 @@ module scatter_engine_tb;
       last_move_cycle = core_cycle;
       if (event_first_edge < 0) event_first_edge = edge_number;
       model_counter_event(counter_event_data, edge_number);
+    end else if (counter_event_valid) begin
+      event_stall_edges++;
     end
     if (ack_valid && ack_ready) begin
       ack_taken       = 1'b1;
@@ -1052,6 +1067,8 @@ module scatter_engine_tb;
       last_move_cycle = core_cycle;
       if (ack_first_edge < 0) ack_first_edge = edge_number;
       model_ack(ack_data, edge_number);
+    end else if (ack_valid) begin
+      ack_stall_edges++;
     end
 
     monitor_transmit(edge_number);
@@ -2518,6 +2535,125 @@ module scatter_engine_tb;
       fence_across_banks(1, 1'b1, 114, 46, "both ports held, port 0 released first, twenty fenced destinations");
       fence_across_banks(0, 1'b1, 114, 48, "both ports held, port 1 released first, twenty fenced destinations");
       fence_across_banks(0, 1'b0, 110, 50, "port 0 held, two fenced destinations");
+    endtask
+
+    // ==========================================================================
+    // Run fence_rate
+    // ==========================================================================
+
+    // Edges of the first and the last logged header of descriptors low to high, and their count
+    function void logged_edges(int low, int high, output int first, output int last, output int count);
+      int address;
+      first = NEVER;
+      last  = -1;
+      count = 0;
+      foreach (logged_header[i]) begin
+        address = int'(logged_header[i][44:36]);
+        if (address < low || address > high) continue;
+        count++;
+        if (logged_edge[i] < first) first = logged_edge[i];
+        if (logged_edge[i] > last) last = logged_edge[i];
+      end
+    endfunction
+
+    // One event fires the list on the idle block, with both ports ready, and every header is logged
+    task fire_logged(int counter, int head, string label);
+      issue_set(counter, 0);
+      issue_arm(counter, 1, head, 0);
+      settle_commands(label);
+      wait_drained(label);
+      logged_header.delete();
+      logged_edge.delete();
+      logged_port.delete();
+      log_headers = 1'b1;
+      issue_event(counter, 1);
+      wait_drained(label, 10000);
+      log_headers = 1'b0;
+    endtask
+
+    task test_fence_rate();
+      int    first;
+      int    last;
+      int    count;
+      int    later_first;
+      int    later_last;
+      int    later_count;
+      int    fenced_first;
+      int    fenced_last;
+      int    span;
+      string label;
+      start_up();
+      load_random_tables();
+      set_back_pressure(100, 100, 100, 0, 0, 0);
+      tx_stall          = '{1'b0, 1'b0};
+      host_event_stall  = 1'b0;
+      ack_mode          = ACK_NONE;
+      fence_rule_online = 1'b1;
+
+      // One fenced stride of 200 destinations
+      list_scratch.push_back(stride_descriptor(1, 1, 0, 350, 'h0A00, 0, 512, 0, 1, 200));
+      issue_descriptors(FENCE_RATE_LIST);
+
+      // A fenced stride, then two strides in other classes that it must not hold
+      list_scratch.push_back(stride_descriptor(0, 1, 0, 351, 'h0A10, 0, 512, 0, 1, 200));
+      list_scratch.push_back(stride_descriptor(0, 0, 1, 352, 'h0A11, 0, 512, 200, 1, 200));
+      list_scratch.push_back(stride_descriptor(1, 0, 2, 353, 'h0A12, 0, 512, 400, 1, 200));
+      issue_descriptors(FENCE_MIXED_LIST);
+
+      // A fenced stride between two strides of other classes
+      list_scratch.push_back(stride_descriptor(0, 0, 1, 354, 'h0A20, 0, 512, 0, 1, 200));
+      list_scratch.push_back(stride_descriptor(0, 1, 0, 355, 'h0A21, 0, 512, 200, 1, 200));
+      list_scratch.push_back(stride_descriptor(1, 0, 2, 356, 'h0A22, 0, 512, 400, 1, 200));
+      issue_descriptors(FENCE_BEHIND_LIST);
+      settle_commands("fence rate lists");
+
+      // A fenced descriptor alone drains at about one header a cycle
+      label = $sformatf("fenced stride of 200 destinations alone, LANES = %0d", lanes);
+      fire_logged(310, FENCE_RATE_LIST, label);
+      logged_edges(FENCE_RATE_LIST, FENCE_RATE_LIST, first, last, count);
+      span = last - first + 1;
+      if (count != 200)
+        fail($sformatf("fence rate, %s: %0d of 200 headers seen", label, count));
+      else if (span > FENCE_DRAIN_BOUND)
+        fail($sformatf("fence rate, %s: 200 headers took %0d cycles from the first (%0.3f headers a cycle), bound %0d cycles",
+                       label, span, 200.0 / real'(span), FENCE_DRAIN_BOUND));
+      else
+        note($sformatf("fence rate, %s: 200 headers in %0d cycles from the first (%0.3f headers a cycle)", label, span,
+                       200.0 / real'(span)));
+
+      // Later descriptors pass the fenced one
+      label = $sformatf("fenced stride in class 0, then strides in classes 1 and 2, LANES = %0d", lanes);
+      fire_logged(311, FENCE_MIXED_LIST, label);
+      logged_edges(FENCE_MIXED_LIST, FENCE_MIXED_LIST + 2, first, last, count);
+      logged_edges(FENCE_MIXED_LIST + 1, FENCE_MIXED_LIST + 2, later_first, later_last, later_count);
+      if (count != 600 || later_count != 400) begin
+        fail($sformatf("fence rate, %s: %0d of 600 headers seen, %0d of 400 of the later strides", label, count,
+                       later_count));
+      end else begin
+        if (later_last - first + 1 > FENCE_LIST_BOUND)
+          fail($sformatf("fence rate, %s: the later strides' last header left %0d cycles from the list's first, bound %0d cycles",
+                         label, later_last - first + 1, FENCE_LIST_BOUND));
+        if (last - first + 1 > FENCE_LIST_BOUND)
+          fail($sformatf("fence rate, %s: 600 headers took %0d cycles from the first, bound %0d cycles", label,
+                         last - first + 1, FENCE_LIST_BOUND));
+        note($sformatf("fence rate, %s: later strides done %0d cycles and the whole list %0d cycles from the first header",
+                       label, later_last - first + 1, last - first + 1));
+      end
+
+      // The fenced stride waits for every header of the stride before it
+      label = $sformatf("fenced stride between strides of classes 1 and 2, LANES = %0d", lanes);
+      fire_logged(312, FENCE_BEHIND_LIST, label);
+      logged_edges(FENCE_BEHIND_LIST, FENCE_BEHIND_LIST, first, last, count);
+      logged_edges(FENCE_BEHIND_LIST + 1, FENCE_BEHIND_LIST + 1, fenced_first, fenced_last, later_count);
+      if (count != 200 || later_count != 200)
+        fail($sformatf("fence rate, %s: %0d and %0d of 200 headers of the first two strides seen", label, count,
+                       later_count));
+      else if (fenced_first < last)
+        fail($sformatf("fence rate, %s: a fenced header left at edge %0d, before the last earlier header at edge %0d",
+                       label, fenced_first, last));
+      else
+        note($sformatf("fence rate, %s: earlier stride done at edge %0d, fenced headers from edge %0d to %0d", label,
+                       last, fenced_first, fenced_last));
     endtask
 
     // ==========================================================================
@@ -4016,6 +4152,104 @@ module scatter_engine_tb;
     endtask
 
     // ==========================================================================
+    // Run counter_rate
+    // ==========================================================================
+
+    int burst_value [512];
+
+    // BURST_WORDS words offered one a cycle on each port whose first counter is not negative, each adding 1, the
+    // counter stepping by the given step modulo 512. A stall is an edge at which a word was offered and not taken.
+    task counter_burst(int event_first, int event_step, int ack_first, int ack_step, string label);
+      int    event_stalls;
+      int    ack_stalls;
+      int    event_start;
+      int    ack_start;
+      int    event_span;
+      int    ack_span;
+      int    counter;
+      bit    late;
+      string report;
+      late   = 1'b0;
+      report = "";
+      for (int i = 0; i < BURST_WORDS; i++) begin
+        if (event_first >= 0) begin
+          counter = (event_first + i * event_step) % 512;
+          add_pattern(0, counter, 1);
+          burst_value[counter]++;
+        end
+        if (ack_first >= 0) begin
+          counter = (ack_first + i * ack_step) % 512;
+          add_pattern(1, counter, 1);
+          burst_value[counter]++;
+        end
+      end
+
+      event_stalls     = event_stall_edges;
+      ack_stalls       = ack_stall_edges;
+      event_start      = events_taken;
+      ack_start        = acks_taken;
+      event_first_edge = -1;
+      ack_first_edge   = -1;
+      play_pattern(-1, label);
+      event_stalls = event_stall_edges - event_stalls;
+      ack_stalls   = ack_stall_edges - ack_stalls;
+      event_span   = last_event_edge - event_first_edge + 1;
+      ack_span     = last_ack_edge - ack_first_edge + 1;
+
+      if (event_first >= 0) begin
+        if (events_taken - event_start != BURST_WORDS)
+          report = {report, $sformatf(", %0d of %0d counter events taken", events_taken - event_start, BURST_WORDS)};
+        else
+          report = {report, $sformatf(", %0d counter events in %0d cycles with %0d stall cycles", BURST_WORDS,
+                                      event_span, event_stalls)};
+        late = late || events_taken - event_start != BURST_WORDS || event_stalls > BURST_STALL_BOUND;
+      end
+      if (ack_first >= 0) begin
+        if (acks_taken - ack_start != BURST_WORDS)
+          report = {report, $sformatf(", %0d of %0d acks taken", acks_taken - ack_start, BURST_WORDS)};
+        else
+          report = {report, $sformatf(", %0d acks in %0d cycles with %0d stall cycles", BURST_WORDS, ack_span,
+                                      ack_stalls)};
+        late = late || acks_taken - ack_start != BURST_WORDS || ack_stalls > BURST_STALL_BOUND;
+      end
+      if (late) fail($sformatf("counter rate, %s%s, at most %0d allowed on each port", label, report,
+                               BURST_STALL_BOUND));
+      else note($sformatf("counter rate, %s%s", label, report));
+    endtask
+
+    // Every counter is cleared and armed out of reach, so that no burst fires a list. Each value is read back
+    // at the end by an ARM one above it, which must not fire, and an ARM at it, which must.
+    task test_counter_rate();
+      start_up();
+      load_random_tables();
+      write_probe_lists();
+      set_back_pressure(100, 100, 100, 0, 0, 0);
+      tx_stall         = '{1'b0, 1'b0};
+      host_event_stall = 1'b0;
+      ack_mode         = ACK_NONE;
+      for (int c = 0; c < 512; c++) begin
+        issue_set(c, 0);
+        issue_arm(c, 'hFF_FFFF, PROBE_LIST, 0);
+        burst_value[c] = 0;
+      end
+      settle_commands("counter rate set-up");
+      wait_drained("counter rate set-up");
+
+      // One counter every cycle
+      counter_burst(300, 0, -1, 0, "events to counter 300 every cycle");
+      counter_burst(-1, 0, 301, 0, "acks to counter 301 every cycle");
+
+      // New counters in turn over the four banks
+      counter_burst(256, 1, -1, 0, "events to counters 256, 257, 258 and so on");
+      counter_burst(-1, 0, 256, 1, "acks to counters 256, 257, 258 and so on");
+      counter_burst(64, 1, 130, 1, "events to counters 64, 65 and so on with acks to 130, 131 and so on");
+      counter_burst(0, 2, -1, 0, "events to counters 0, 2, 4 and so on (banks 0 and 2)");
+
+      for (int c = 0; c < 512; c++) expect_value(c, burst_value[c], "counter rate");
+      probe_counters("counter rate values");
+    endtask
+
+    // ==========================================================================
     // Runs core_reset and host_reset
     // ==========================================================================
 
@@ -5442,6 +5676,7 @@ module scatter_engine_tb;
     if (!$value$plusargs("test=%s", test_name)) test_name = "none";
     if (!$value$plusargs("cases=%s", case_folder)) case_folder = "tests/cases";
     if (!$value$plusargs("seed=%d", seed)) seed = 1;
+    if (!$value$plusargs("lanes=%d", lanes)) lanes = 4;
     seed_random(seed);
     $display("TEST %s, seed %0d", test_name, seed);
     first = 0;
@@ -5457,10 +5692,12 @@ module scatter_engine_tb;
         "expansion":     sequences.test_expansion();
         "rounds":        sequences.test_rounds();
         "fences":        sequences.test_fences();
+        "fence_rate":    sequences.test_fence_rate();
         "resend":        sequences.test_resend();
         "nack_reserved": sequences.test_nack_reserved();
         "commands":      sequences.test_commands();
         "counters":      sequences.test_counters();
+        "counter_rate":  sequences.test_counter_rate();
         "core_reset":    sequences.test_core_reset();
         "host_reset":    sequences.test_host_reset();
         "stress":        sequences.test_stress();

@@ -220,7 +220,6 @@ module counter_unit_sweep (
   for (genvar b = 0; b < 4; b++) begin : gen_bank_check
     assign same_bank[b] =
          gold.gen_bank[b].priority_pointer == mutant.gen_bank[b].priority_pointer
-      && gold.gen_bank[b].u_bank.read_slot == mutant.gen_bank[b].u_bank.read_slot
       && gold.gen_bank[b].u_bank.request_valid == mutant.gen_bank[b].u_bank.request_valid
       && gold.gen_bank[b].u_bank.request_kind == mutant.gen_bank[b].u_bank.request_kind
       && gold.gen_bank[b].u_bank.request_row == mutant.gen_bank[b].u_bank.request_row
