@@ -243,12 +243,12 @@ $(BUILD)/views/$(DESIGN).lef: $(BUILD)/views/inputs.sha
 	done
 
 # =============================================================================
-# Release 2.0: functional ECO on release 1.2's layout
+# Release 2.0 as a functional ECO on release 1.2's layout
 # =============================================================================
-# Release 1.2's files and stages above stay as they are, so `make signoff`
-# still builds and signs off release 1.2. The change is eco/nack_reserved.patch,
-# applied to a copy of the released design files, synthesized as release 1.2
-# was, and brought into release 1.2's final database by the ECO stage.
+# Outside the build and CI. These targets run at commit 8ba7b9d, whose rtl/ is
+# release 1.2's: they apply eco/nack_reserved.patch to a copy of the design
+# files, synthesize it and bring it into release 1.2's final database. The
+# change is now part of rtl/ and is laid out by the stages above.
 ECO_BUILD  := build/$(DESIGN)_2_0
 ECO_PATCH  := eco/nack_reserved.patch
 START_DB   := $(BUILD)/final/$(DESIGN).odb

@@ -325,43 +325,45 @@ runs/, and the figures of open items are kept in signoff/pending.
    ======  ==============================================  =======  ============================================  ==================================
 
 
-==================================
-4  Findings on the Release 2.0 ECO
-==================================
+=====================================
+4  Findings on the Release 2.0 Change
+=====================================
 
-Release 2.0 changes the function of release 1.2 by an ECO on its routed layout: a nack whose descriptor is
-reserved sends no header and posts a NACK_RESERVED event (interface specification, sections 6.4 and 7). The change
-was reviewed before its RTL patch. E-1 to E-4 were found in the release 1.2 project before the design of the
+Release 2.0 changes the function of release 1.2: a nack whose descriptor is reserved sends no header and posts a
+NACK_RESERVED event (interface specification, sections 6.4 and 7). The change was planned as an ECO on release
+1.2's routed layout and reviewed before its RTL patch. It is laid out by the whole flow instead, together with the
+repairs of the counter ports and the fence drain rate. E-1 to E-4 were found in the release 1.2 project before the design of the
 change, and E-5 to E-11 by a reviewer who had no part in the change and worked it through cycle by cycle, partly in
 a scheduler-only simulation of the proposal. The findings are listed in Table 4.
 
-.. table:: Table 4. Findings on the release 2.0 ECO
+.. table:: Table 4. Findings on the release 2.0 change
 
    ======  ==============================================  =======  ============================================  ==================================
    ID      Failing case                                    Sev.     Fix                                           Covered by
    ======  ==============================================  =======  ============================================  ==================================
    E-1     A new event field beyond bits [1:0] and         High     The event uses type 0 and bits [21:4], which  Equivalence, crossings and the
-           [21:4] needs a register in each of twelve                every stage already registers, so no          scan flush of the ECO's sign-off;
+           [21:4] needs a register in each of twelve                every stage already registers, so no          scan flush of release 2.0;
            stages under their clock gates on two clocks.            register is added. The index is not           +test=nack_reserved with the event
            One hung on the wrong gate copy or domain                reported.                                     in each FIFO entry
            loads at the wrong time or makes an untimed
            shift path.
 
-   E-2     Editing rtl/ in place changes the synthesis     High     rtl/, tb/, model/ and tests/cases/ stay as    The release run, which rebuilds
-           stamp, so a clean clone places and routes a              released. make applies eco/nack_reserved.     release 1.2's databases before the
-           new netlist, the frozen start is no longer               patch to a copy, and the ECO has its own      ECO stage
-           release 1.2's layout, and release 1.2 no                 sign-off configuration.
+   E-2     Editing rtl/ in place changes the synthesis     High     Withdrawn with the ECO. The change is in      None needed
+           stamp, so a clean clone places and routes a              rtl/, and the whole flow lays it out. The
+           new netlist, the frozen start is no longer               patch and the ECO stages run at commit
+           release 1.2's layout, and release 1.2 no                 8ba7b9d.
            longer builds.
 
-   E-3     The message model has no descriptor kind, no    Medium   The model gains a nacked descriptor that a    make model_2_0
+   E-3     The message model has no descriptor kind, no    Medium   The model gains a nacked descriptor that a    make model
            event path and no host hold-off, so it passes            host rewrite makes reserved or not, and a
            an RTL that drops the new event while the                one-entry event queue drained by a host that
            event FIFO is full.                                      may hold off, with properties for no header,
                                                                     one event, no lost event and no deadlock.
 
-   E-4     An incremental route of a new scan flop's SE    Medium   No flop is added. The ECO stage routes every  Open: runs 36 and 37 still met
-           pin, the 1.02 um M2 bar, stopped release                 touched net that joins an SE bar with the     DRT-1231 on D and SI pins of
-           1.1's build with DRT-1231.                               reroute stage's long-pin rule.                untouched flops beside new cells
+   E-4     An incremental route of a new scan flop's SE    Medium   No flop is added. The ECO was withdrawn       None needed
+           pin, the 1.02 um M2 bar, stopped release                 after runs 36 and 37 met DRT-1231 at D and
+           1.1's build with DRT-1231.                               SI pins of untouched flops, and the whole
+                                                                    flow routes the block.
 
    E-5     With the resend word held a cycle in the skid   Medium   Kept, because the other place for the kind    Specification, section 2.8;
            buffer, the list read after it finds no room,            decode is the RAM-output path to the lanes    interface specification,
@@ -370,9 +372,9 @@ a scheduler-only simulation of the proposal. The findings are listed in Table 4.
            (1.94 instead of 1.98 headers a cycle at one             has no nacks and is not affected.
            nack per 100 headers).
 
-   E-6     Release 1.2 built event_data[0] from the        Low      The ECO carries one net from the scheduler    The ECO's change report
-           arbiter's grants alone, so type 0 needs a new            into the host interface's event_data[0]
-           net from the scheduler into the host band.               cone, listed with the change.
+   E-6     Release 1.2 built event_data[0] from the        Low      Synthesis carries one net from the            Sign-off's rtl and equiv checks
+           arbiter's grants alone, so type 0 needs a new            scheduler into the host interface's
+           net from the scheduler into the host band.               event_data[0] cone.
 
    E-7     The cost given for type 4 said five stages on   Low      Corrected: twelve registers under the         Specification, section 2.3
            host_clk and new clock gates. Three stages are           stages' gates, three on host_clk, and a
@@ -386,13 +388,13 @@ a scheduler-only simulation of the proposal. The findings are listed in Table 4.
            give an event instead of a header, since the             a header or a NACK_RESERVED.                  6.4
            kind bits of an unwritten word are unknown.
 
-   E-10    The kind decode loads the skid registers that   Low      The decode has its own per-entry term and     The ECO stage's timing report and
-           start a 2.5 ps path into the lanes, lengthens            multiplexer. The ECO stage repairs the        sign-off's slack check
-           the event valid into the event clock gate's              touched paths, and their slacks are given
-           enable, and adds a ready path into the skid              before and after.
+   E-10    The kind decode loads the skid registers that   Low      The decode has its own per-entry term and     Sign-off's slack check
+           start a 2.5 ps path into the lanes, lengthens            multiplexer. The flow repairs the paths.
+           the event valid into the event clock gate's
+           enable, and adds a ready path into the skid
            head and count.
 
-   E-11    The protocol checking document said nothing of  Low      The message model and the protocol checking   make model_2_0, protocol checking
+   E-11    The protocol checking document said nothing of  Low      The message model and the protocol checking   make model, protocol checking
            resends that end without a header or of event            document cover the new rule (E-3).            document
            back-pressure on the scheduler.
    ======  ==============================================  =======  ============================================  ==================================

@@ -60,6 +60,7 @@ module scatter_engine_tb;
   localparam int  FENCE_RATE_LIST       = 200;
   localparam int  FENCE_MIXED_LIST      = 210;
   localparam int  FENCE_BEHIND_LIST     = 220;
+  localparam int  FENCE_PAIR_LIST       = 230;
 
   localparam int OP_DESCRIPTOR_WRITE = 1;
   localparam int OP_ARM              = 2;
@@ -2415,6 +2416,93 @@ module scatter_engine_tb;
                        label, earlier_logged, last_earlier, fenced_logged, first_fenced));
     endtask
 
+    // Every header of descriptors head to head + count - 1 was logged, and no header of a fenced one left before
+    // the last header of every descriptor before it
+    function void check_fence_order(int head, int count, string label);
+      int first [$];
+      int last  [$];
+      int seen  [$];
+      int index;
+      int expected;
+      int earlier_last;
+      int fenced;
+      bit passed;
+      for (int d = 0; d < count; d++) begin
+        first.push_back(NEVER);
+        last.push_back(-1);
+        seen.push_back(0);
+      end
+      foreach (logged_header[i]) begin
+        index = int'(logged_header[i][44:36]) - head;
+        if (logged_header[i][61] || index < 0 || index >= count) continue;
+        seen[index]++;
+        if (logged_edge[i] < first[index]) first[index] = logged_edge[i];
+        if (logged_edge[i] > last[index]) last[index] = logged_edge[i];
+      end
+
+      earlier_last = -1;
+      fenced       = 0;
+      passed       = 1'b1;
+      for (int d = 0; d < count; d++) begin
+        expected = header_count(model_list[head + d]);
+        if (seen[d] != expected) begin
+          fail($sformatf("%s: %0d of %0d headers of descriptor %0d seen", label, seen[d], expected, head + d));
+          passed = 1'b0;
+        end else if (model_list[head + d][3] && expected > 0) begin
+          fenced++;
+          if (first[d] < earlier_last) begin
+            fail($sformatf("%s: a header of fenced descriptor %0d left at edge %0d, before the last earlier header at edge %0d",
+                           label, head + d, first[d], earlier_last));
+            passed = 1'b0;
+          end
+        end
+        if (last[d] > earlier_last) earlier_last = last[d];
+      end
+      if (passed)
+        note($sformatf("%s: %0d headers, fence order held for %0d fenced descriptors, last header at edge %0d", label,
+                       logged_header.size(), fenced, earlier_last));
+    endfunction
+
+    // The list fires with both ports held. One port is released hold cycles later and the other gap cycles after it.
+    task fire_held(int counter, int head, int count, int first_port, int hold, int gap, string label);
+      tx_stall = '{1'b1, 1'b1};
+      logged_header.delete();
+      logged_edge.delete();
+      logged_port.delete();
+      log_headers = 1'b1;
+      issue_arm(counter, 0, head, 0);
+      settle_commands(label);
+      wait_cycles(hold);
+      tx_stall[first_port] = 1'b0;
+      wait_cycles(gap);
+      tx_stall[1 - first_port] = 1'b0;
+      wait_drained(label);
+      log_headers = 1'b0;
+      check_fence_order(head, count, label);
+    endtask
+
+    // Strides of classes 0 and 1 queue in both banks, and the fenced stride behind them lands in both banks too.
+    // Its headers in the bank of the port released first must wait for the other bank.
+    task fence_in_both_banks(int counter, int head, int first_port, string label);
+      int earlier [2][2];
+      int fenced  [2];
+      int port;
+      fire_held(counter, head, 3, first_port, 200, 100, label);
+      for (int p = 0; p < 2; p++) begin
+        fenced[p] = 0;
+        for (int c = 0; c < 2; c++) earlier[p][c] = 0;
+      end
+      foreach (logged_header[i]) begin
+        port = logged_port[i];
+        if (int'(logged_header[i][44:36]) == head + 2) fenced[port]++;
+        else earlier[port][logged_header[i][25]]++;
+      end
+      if (earlier[0][0] == 0 || earlier[0][1] == 0 || earlier[1][0] == 0 || earlier[1][1] == 0 || fenced[0] == 0
+          || fenced[1] == 0)
+        fail($sformatf("%s: earlier headers of classes 0 and 1 on port 0 %0d and %0d, on port 1 %0d and %0d, fenced headers %0d and %0d, so the case was not reached",
+                       label, earlier[0][0], earlier[0][1], earlier[1][0], earlier[1][1], fenced[0], fenced[1]));
+    endtask
+
     task test_fences();
       int          fire;
       logic [71:0] rank_fields;
@@ -2535,6 +2623,39 @@ module scatter_engine_tb;
       fence_across_banks(1, 1'b1, 114, 46, "both ports held, port 0 released first, twenty fenced destinations");
       fence_across_banks(0, 1'b1, 114, 48, "both ports held, port 1 released first, twenty fenced destinations");
       fence_across_banks(0, 1'b0, 110, 50, "port 0 held, two fenced destinations");
+
+      // Fenced strides in both banks behind strides of their own class and another
+      list_scratch.push_back(stride_descriptor(0, 0, 0, 327, 'h0100, 0, 64, 0, 1, 16));
+      list_scratch.push_back(stride_descriptor(0, 0, 1, 327, 'h0101, 0, 64, 16, 1, 16));
+      list_scratch.push_back(stride_descriptor(1, 1, 0, 327, 'h0102, 0, 64, 32, 1, 12));
+      issue_descriptors(120);
+      list_scratch.push_back(stride_descriptor(0, 0, 0, 328, 'h0104, 0, 64, 0, 1, 16));
+      list_scratch.push_back(stride_descriptor(0, 0, 1, 328, 'h0105, 0, 64, 16, 1, 16));
+      list_scratch.push_back(stride_descriptor(1, 1, 1, 328, 'h0106, 0, 64, 32, 1, 12));
+      issue_descriptors(124);
+
+      // Five fenced descriptors behind a long stride, more than the four fence epochs can hold at once
+      list_scratch.push_back(stride_descriptor(0, 0, 0, 329, 'h0110, 0, 128, 0, 1, 64));
+      list_scratch.push_back(explicit_descriptor(0, 1, 1, 329, 'h0111, 0, 128, 3, ranks(64, 65, 66)));
+      list_scratch.push_back(stride_descriptor(0, 1, 2, 329, 'h0112, 0, 128, 70, 1, 10));
+      list_scratch.push_back(explicit_descriptor(0, 1, 3, 329, 'h0113, 0, 128, 4, ranks(80, 81, 82, 83)));
+      list_scratch.push_back(explicit_descriptor(0, 1, 0, 329, 'h0114, 0, 128, 2, ranks(90, 91)));
+      list_scratch.push_back(stride_descriptor(1, 1, 1, 329, 'h0115, 0, 128, 100, 1, 12));
+      issue_descriptors(130);
+
+      // Two fenced strides back to back
+      list_scratch.push_back(stride_descriptor(0, 1, 0, 330, 'h0120, 0, 128, 0, 1, 40));
+      list_scratch.push_back(stride_descriptor(1, 1, 1, 330, 'h0121, 0, 128, 40, 1, 40));
+      issue_descriptors(140);
+      settle_commands("fence lists in both banks, of five fences and of two");
+
+      fence_in_both_banks(52, 120, 0, "fenced class 0 stride in both banks, port 0 released first");
+      fence_in_both_banks(53, 120, 1, "fenced class 0 stride in both banks, port 1 released first");
+      fence_in_both_banks(54, 124, 0, "fenced class 1 stride in both banks, port 0 released first");
+      fence_in_both_banks(55, 124, 1, "fenced class 1 stride in both banks, port 1 released first");
+      fire_held(56, 130, 6, 0, 300, 0, "five fenced descriptors behind a stride, both ports released together");
+      fire_held(57, 130, 6, 1, 300, 60, "five fenced descriptors behind a stride, port 1 released first");
+      fire_held(58, 140, 2, 0, 100, 40, "two fenced strides back to back, port 0 released first");
     endtask
 
     // ==========================================================================
@@ -2605,6 +2726,11 @@ module scatter_engine_tb;
       list_scratch.push_back(stride_descriptor(0, 1, 0, 355, 'h0A21, 0, 512, 200, 1, 200));
       list_scratch.push_back(stride_descriptor(1, 0, 2, 356, 'h0A22, 0, 512, 400, 1, 200));
       issue_descriptors(FENCE_BEHIND_LIST);
+
+      // Two fenced strides back to back
+      list_scratch.push_back(stride_descriptor(0, 1, 0, 357, 'h0A30, 0, 512, 0, 1, 100));
+      list_scratch.push_back(stride_descriptor(1, 1, 1, 357, 'h0A31, 0, 512, 100, 1, 100));
+      issue_descriptors(FENCE_PAIR_LIST);
       settle_commands("fence rate lists");
 
       // A fenced descriptor alone drains at about one header a cycle
@@ -2654,6 +2780,14 @@ module scatter_engine_tb;
       else
         note($sformatf("fence rate, %s: earlier stride done at edge %0d, fenced headers from edge %0d to %0d", label,
                        last, fenced_first, fenced_last));
+
+      // The second fenced stride waits for the first
+      label = $sformatf("fenced stride right behind a fenced stride, LANES = %0d", lanes);
+      fire_logged(313, FENCE_PAIR_LIST, label);
+      check_fence_order(FENCE_PAIR_LIST, 2, $sformatf("fence rate, %s", label));
+      logged_edges(FENCE_PAIR_LIST, FENCE_PAIR_LIST + 1, first, last, count);
+      if (count == 200)
+        note($sformatf("fence rate, %s: 200 headers in %0d cycles from the first", label, last - first + 1));
     endtask
 
     // ==========================================================================
@@ -5368,24 +5502,34 @@ module scatter_engine_tb;
         play_pattern(-1, "forward from the write-back register");
       end
 
-      // The write-back waits for a write slot
-      for (int count = 2; count <= 4; count++) begin
+      // Dirty write-back held across a read: one to three events, two idle cycles, counter 14 of the same bank
+      for (int count = 1; count <= 3; count++) begin
         issue_set(10, 0);
-        settle_commands("write-back slot");
+        issue_set(14, 0);
+        settle_commands("write-back held dirty");
         for (int i = 0; i < count; i++) add_pattern(0, 10, 1);
-        play_pattern(-1, "write-back slot");
+        add_pattern(0, -1, 0);
+        add_pattern(0, -1, 0);
+        add_pattern(0, 14, 1);
+        play_pattern(-1, "write-back held dirty");
         wait_cycles(20);
         issue_arm(10, count, 52, 0);
-        wait_drained("write-back slot");
+        wait_drained("write-back held dirty");
       end
 
-      // A new counter only into a read slot, starting at an even and an odd edge after ready rose
-      for (int parity = 0; parity < 2; parity++) begin
-        for (int c = 0; c <= 8; c += 4) issue_set(c, 0);
-        for (int c = 0; c <= 8; c += 4) issue_arm(c, 1, 52, 0);
-        settle_commands("read slot");
-        for (int c = 0; c <= 8; c += 4) add_pattern(0, c, 1);
-        play_pattern(parity, "read slot");
+      // Read only behind an empty address stage: counter 11, one idle cycle, three events on counter 15
+      for (int count = 1; count <= 2; count++) begin
+        issue_set(11, 0);
+        issue_set(15, 0);
+        settle_commands("read behind an empty address stage");
+        for (int i = 0; i < count; i++) add_pattern(0, 11, 1);
+        add_pattern(0, -1, 0);
+        for (int i = 0; i < 3; i++) add_pattern(0, 15, 1);
+        play_pattern(-1, "read behind an empty address stage");
+        wait_cycles(20);
+        issue_arm(11, count, 52, 0);
+        issue_arm(15, 3, 52, 0);
+        wait_drained("read behind an empty address stage");
       end
     endtask
 
