@@ -12,8 +12,9 @@
 # violation, and each signal net of the standard cells within reroute_reach_um
 # of it, loses its wires and is routed again with every other wire kept.
 # Clock nets above the leaves keep theirs, since they were routed on M6 and M7
-# with the lower layers closed. A database with no violation and no slew miss
-# is written as it was read.
+# with the lower layers closed, unless the signal routes pushed them below M6
+# (section below). A database with no violation, no slew miss and no such
+# clock net is written as it was read.
 
 source [file dirname [info script]]/common.tcl
 source [file dirname [info script]]/checks.tcl
@@ -86,9 +87,83 @@ foreach line [split [read $slew_file] "\n"] {
 close $slew_file
 puts "reroute: [dict size $slew_loads] signal nets with loads over the slew limit"
 
+# =============================================================================
+# Clock nets above the leaves pushed below M6
+# =============================================================================
+# The routes of the signal nets can move a clock wire. On the first build of
+# the mended counter bank, clknet_leaf_62_clock_trunk_net_1 left the routing
+# stage with 1.5 um of M5 up to 1.18 um from its pins, and another build's
+# ECO round put 5.4 um of M3 to M5 on clknet_4_14_0_clock_trunk_net_1. Each
+# such net loses its wires, and M3 to M5 are closed round its stray wire by
+# clock_block_um, away from macros, so that it is routed again on M6 and M7.
+# Signal wires in those boxes are routed again too. M2 stays open for the
+# cells' pin access.
+set clock_reach_um 1.0
+set clock_block_um 1.0
+
+# A wire box below M6 strays when it reaches farther than clock_reach_um
+# beyond the nearest pin of its net, the measure of the rule check
+proc stray_clock_boxes {net reach_um} {
+    set block [ord::get_db_block]
+    set reach [expr {round($reach_um * [$block getDbUnitsPerMicron])}]
+    set pins {}
+    foreach iterm [$net getITerms] {
+        lappend pins [$iterm getBBox]
+    }
+    foreach bterm [$net getBTerms] {
+        foreach bpin [$bterm getBPins] {
+            lappend pins [$bpin getBBox]
+        }
+    }
+    set found {}
+    foreach box [lower_wire_boxes $net 0] {
+        lassign $box x0 y0 x1 y1
+        set best 1e12
+        foreach pin $pins {
+            set beyond [expr {max(0, [$pin xMin] - $x0, $x1 - [$pin xMax], [$pin yMin] - $y0, $y1 - [$pin yMax])}]
+            set best [expr {min($best, $beyond)}]
+        }
+        if {$best > $reach} {
+            lappend found $box
+        }
+    }
+    return $found
+}
+
+set macros {}
+foreach inst [$block getInsts] {
+    if {[[$inst getMaster] isBlock]} {
+        lappend macros [$inst getBBox]
+    }
+}
+set grow [expr {round($clock_block_um * $units)}]
+set stray_clock {}
+set clock_boxes {}
+foreach net [upper_clock_nets] {
+    set found [stray_clock_boxes $net $clock_reach_um]
+    if {[llength $found] == 0} continue
+    lappend stray_clock $net
+    puts "reroute: [$net getName] has [llength $found] wire boxes below M6 beyond $clock_reach_um um of its pins"
+    foreach box $found {
+        lassign $box x0 y0 x1 y1
+        set grown [list [expr {$x0 - $grow}] [expr {$y0 - $grow}] [expr {$x1 + $grow}] [expr {$y1 + $grow}]]
+        set on_macro 0
+        foreach macro $macros {
+            if {[lindex $grown 2] > [$macro xMin] && [lindex $grown 0] < [$macro xMax] \
+                && [lindex $grown 3] > [$macro yMin] && [lindex $grown 1] < [$macro yMax]} {
+                set on_macro 1
+            }
+        }
+        if {!$on_macro} {
+            lappend clock_boxes $grown
+        }
+    }
+}
+puts "reroute: [llength $stray_clock] clock nets above the leaves with wire below M6 away from their pins"
+
 # The stage runs as openroad's main script, where return is an error (run 25,
 # the first ECO round to end without a violation)
-if {[llength $boxes] == 0 && [dict size $slew_loads] == 0} {
+if {[llength $boxes] == 0 && [dict size $slew_loads] == 0 && [llength $stray_clock] == 0} {
     write_db $out/$design.odb
     exit 0
 }
@@ -167,6 +242,11 @@ foreach inst [$block getInsts] {
     }
 }
 
+foreach net $stray_clock {
+    dict unset held [$net getName]
+    dict set nets [$net getName] $net
+}
+
 set rerouted 0
 dict for {name net} $nets {
     if {[dict exists $held $name]} continue
@@ -178,6 +258,9 @@ dict for {name net} $nets {
 }
 puts "reroute: $rerouted nets routed again"
 global_route -end_incremental
+if {[llength $stray_clock] > 0} {
+    hold_clock_guides $stray_clock
+}
 
 set_routing_layers -signal $signal_layers
 
@@ -305,5 +388,50 @@ foreach net [$block getNets] {
 }
 puts "reroute: $upper_joins signal nets joined a long pin shape above M1, routed again"
 
+# Boxes closed round the stray clock wires, and the signal wires in them
+set tech [ord::get_db_tech]
+set closed {}
+set boxed 0
+foreach box $clock_boxes {
+    foreach name {M3 M4 M5} {
+        lappend closed [odb::dbObstruction_create $block [$tech findLayer $name] {*}$box]
+    }
+}
+if {[llength $clock_boxes] > 0} {
+    foreach net [$block getNets] {
+        if {[$net isSpecial] || [$net getSigType] eq "CLOCK" || [$net getWire] eq "NULL"} continue
+        set hit 0
+        foreach wire_box [wire_boxes [$net getWire]] {
+            lassign $wire_box level x0 y0 x1 y1
+            if {$level < 3 || $level > 5} continue
+            foreach box $clock_boxes {
+                lassign $box bx0 by0 bx1 by1
+                if {$x1 > $bx0 && $x0 < $bx1 && $y1 > $by0 && $y0 < $by1} {
+                    set hit 1
+                    break
+                }
+            }
+            if {$hit} break
+        }
+        if {$hit} {
+            odb::dbWire_destroy [$net getWire]
+            incr boxed
+        }
+    }
+}
+puts "reroute: [llength $clock_boxes] boxes closed on M3 to M5 round stray clock wires, $boxed signal nets in them routed again"
+
 detailed_route -output_drc $out/drc_reroute.rpt -verbose 1
+foreach obstruction $closed {
+    odb::dbObstruction_destroy $obstruction
+}
+
+set left 0
+foreach net $stray_clock {
+    if {[$net getWire] eq "NULL" || [llength [stray_clock_boxes $net $clock_reach_um]] > 0} {
+        incr left
+        puts "reroute: [$net getName] still reaches below M6 away from its pins, or has no wire"
+    }
+}
+puts "reroute: $left of [llength $stray_clock] clock nets routed again still below M6 away from their pins"
 write_db $out/$design.odb
