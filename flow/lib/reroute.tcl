@@ -421,7 +421,48 @@ if {[llength $clock_boxes] > 0} {
 }
 puts "reroute: [llength $clock_boxes] boxes closed on M3 to M5 round stray clock wires, $boxed signal nets in them routed again"
 
-detailed_route -output_drc $out/drc_reroute.rpt -verbose 1
+# Detailed routing, again after a stop on DRT-1231
+# The router can stop on a pin without an access point of a net that this
+# stage did not touch: on the first build of the mended counter bank, the D
+# pin of a command FIFO flop 100 um from every box and net routed again here.
+# That net then loses its wires too and the router runs again, as often as
+# route_attempts allows. Each attempt's router log is kept in its own file,
+# since a caught stop would otherwise leave an error line in the step's log.
+set route_attempts 4
+
+proc route_in_attempts {drc_report} {
+    global route_attempts
+    set block [ord::get_db_block]
+    for {set attempt 1} {$attempt <= $route_attempts} {incr attempt} {
+        set log [file rootname $drc_report]_attempt$attempt.log
+        utl::redirectFileBegin $log
+        set failed [catch {detailed_route -output_drc $drc_report -verbose 1} message]
+        utl::redirectFileEnd
+        set channel [open $log]
+        set text [read $channel]
+        close $channel
+        foreach line [regexp -all -inline -line {^\[INFO DRT-0199\].*$} $text] {
+            puts "reroute: attempt $attempt, $line"
+        }
+        if {!$failed} {
+            return
+        }
+        if {![regexp {DRT-1231\] Pin (\S+) does not have access point} $text -> pin]} {
+            error "reroute: the router stopped with $message, see $log"
+        }
+        set slash [string last / $pin]
+        set inst [$block findInst [string range $pin 0 [expr {$slash - 1}]]]
+        set iterm [expr {$inst eq "NULL" ? "NULL" : [$inst findITerm [string range $pin [expr {$slash + 1}] end]]}]
+        if {$iterm eq "NULL" || [$iterm getNet] eq "NULL" || [[$iterm getNet] getWire] eq "NULL"} {
+            error "reroute: the router found no access point on $pin, whose net has no wires to remove"
+        }
+        puts "reroute: attempt $attempt stopped on DRT-1231 at $pin, [[$iterm getNet] getName] routed again"
+        odb::dbWire_destroy [[$iterm getNet] getWire]
+    }
+    error "reroute: the router stopped in all $route_attempts attempts"
+}
+
+route_in_attempts $out/drc_reroute.rpt
 foreach obstruction $closed {
     odb::dbObstruction_destroy $obstruction
 }
