@@ -94,12 +94,12 @@ puts "reroute: [dict size $slew_loads] signal nets with loads over the slew limi
 # the mended counter bank, clknet_leaf_62_clock_trunk_net_1 left the routing
 # stage with 1.5 um of M5 up to 1.18 um from its pins, and another build's
 # ECO round put 5.4 um of M3 to M5 on clknet_4_14_0_clock_trunk_net_1. Each
-# such net loses its wires, and M3 to M5 are closed round its stray wire by
-# clock_block_um, away from macros, so that it is routed again on M6 and M7.
-# Signal wires in those boxes are routed again too. M2 stays open for the
-# cells' pin access.
+# such net loses its wires and is routed again with its guides lifted to M6
+# and M7. Obstructions on M3 to M5 round the stray wires were tried first and
+# were not used: they lie on the supply stripes and via stacks, and a route
+# of the release 2.0 build with 13 such boxes still had 608 violations after
+# eleven iterations.
 set clock_reach_um 1.0
-set clock_block_um 1.0
 
 # A wire box below M6 strays when it reaches farther than clock_reach_um
 # beyond the nearest pin of its net, the measure of the rule check
@@ -130,34 +130,12 @@ proc stray_clock_boxes {net reach_um} {
     return $found
 }
 
-set macros {}
-foreach inst [$block getInsts] {
-    if {[[$inst getMaster] isBlock]} {
-        lappend macros [$inst getBBox]
-    }
-}
-set grow [expr {round($clock_block_um * $units)}]
 set stray_clock {}
-set clock_boxes {}
 foreach net [upper_clock_nets] {
     set found [stray_clock_boxes $net $clock_reach_um]
     if {[llength $found] == 0} continue
     lappend stray_clock $net
     puts "reroute: [$net getName] has [llength $found] wire boxes below M6 beyond $clock_reach_um um of its pins"
-    foreach box $found {
-        lassign $box x0 y0 x1 y1
-        set grown [list [expr {$x0 - $grow}] [expr {$y0 - $grow}] [expr {$x1 + $grow}] [expr {$y1 + $grow}]]
-        set on_macro 0
-        foreach macro $macros {
-            if {[lindex $grown 2] > [$macro xMin] && [lindex $grown 0] < [$macro xMax] \
-                && [lindex $grown 3] > [$macro yMin] && [lindex $grown 1] < [$macro yMax]} {
-                set on_macro 1
-            }
-        }
-        if {!$on_macro} {
-            lappend clock_boxes $grown
-        }
-    }
 }
 puts "reroute: [llength $stray_clock] clock nets above the leaves with wire below M6 away from their pins"
 
@@ -388,38 +366,22 @@ foreach net [$block getNets] {
 }
 puts "reroute: $upper_joins signal nets joined a long pin shape above M1, routed again"
 
-# Boxes closed round the stray clock wires, and the signal wires in them
-set tech [ord::get_db_tech]
-set closed {}
-set boxed 0
-foreach box $clock_boxes {
-    foreach name {M3 M4 M5} {
-        lappend closed [odb::dbObstruction_create $block [$tech findLayer $name] {*}$box]
-    }
+# =============================================================================
+# Every signal net
+# =============================================================================
+# Routed incrementally, the first build of the mended counter bank stopped
+# three times on DRT-1231 at D pins of flops that no net or box of this stage
+# came near (a command FIFO flop, a lane's offset flop), each time after 8 to
+# 13 minutes. Every signal net therefore loses its wires and is routed again
+# on its guides, with the clock nets kept, which costs about as much as one
+# incremental attempt.
+set unrouted 0
+foreach net [$block getNets] {
+    if {[$net isSpecial] || [$net getSigType] eq "CLOCK" || [$net getWire] eq "NULL"} continue
+    odb::dbWire_destroy [$net getWire]
+    incr unrouted
 }
-if {[llength $clock_boxes] > 0} {
-    foreach net [$block getNets] {
-        if {[$net isSpecial] || [$net getSigType] eq "CLOCK" || [$net getWire] eq "NULL"} continue
-        set hit 0
-        foreach wire_box [wire_boxes [$net getWire]] {
-            lassign $wire_box level x0 y0 x1 y1
-            if {$level < 3 || $level > 5} continue
-            foreach box $clock_boxes {
-                lassign $box bx0 by0 bx1 by1
-                if {$x1 > $bx0 && $x0 < $bx1 && $y1 > $by0 && $y0 < $by1} {
-                    set hit 1
-                    break
-                }
-            }
-            if {$hit} break
-        }
-        if {$hit} {
-            odb::dbWire_destroy [$net getWire]
-            incr boxed
-        }
-    }
-}
-puts "reroute: [llength $clock_boxes] boxes closed on M3 to M5 round stray clock wires, $boxed signal nets in them routed again"
+puts "reroute: $unrouted more signal nets routed again"
 
 # Detailed routing, again after a stop on DRT-1231
 # The router can stop on a pin without an access point of a net that this
@@ -463,9 +425,6 @@ proc route_in_attempts {drc_report} {
 }
 
 route_in_attempts $out/drc_reroute.rpt
-foreach obstruction $closed {
-    odb::dbObstruction_destroy $obstruction
-}
 
 set left 0
 foreach net $stray_clock {
