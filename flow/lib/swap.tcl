@@ -181,6 +181,66 @@ proc swap_slew {} {
     }
 }
 
+# =============================================================================
+# Core clock skew
+# =============================================================================
+# The leaf drivers are SLVT cells placed by the clock script. On the first
+# build of the mended RTL the core clock's late arrivals spread over 85.2 ps
+# on the ECO round's wires, against the 80 ps of the specification, with the
+# earliest sinks on a few leaf drivers of the counter banks and the header
+# queue, 262 to 268 ps against 347 ps in the lanes. The leaf driver of every
+# sink more than skew_target_ps ahead of the latest one is swapped to the
+# next slower flavour, and the timing swaps below then mend what that costs.
+# skew_target_ps leaves room for sign-off's own extraction.
+set skew_target_ps 75.0
+set skew_rounds    3
+
+proc core_clock_arrivals {} {
+    set arrivals {}
+    foreach pin [all_registers -clock [get_clocks core_clk] -clock_pins] {
+        set cell [get_cells -of_objects $pin]
+        if {[string match ICG* [get_property $cell ref_name]]} continue
+        set arrival [get_property $pin arrival_max_rise]
+        if {![string is double -strict $arrival] || abs($arrival) > 1e6} continue
+        lappend arrivals [list $arrival [get_full_name $pin]]
+    }
+    return [lsort -real -index 0 $arrivals]
+}
+
+proc swap_skew {} {
+    global skew_target_ps skew_rounds swap_count
+    read_checked_sdc func
+    for {set round 1} {$round <= $skew_rounds} {incr round} {
+        set arrivals [core_clock_arrivals]
+        set latest [lindex $arrivals end 0]
+        set drivers [dict create]
+        foreach entry $arrivals {
+            lassign $entry arrival name
+            if {$latest - $arrival <= $skew_target_ps} break
+            set net [[sta::sta_to_db_pin [sta::find_pin $name]] getNet]
+            foreach iterm [$net getITerms] {
+                if {[$iterm isOutputSignal]} {
+                    dict set drivers [[$iterm getInst] getName] [$iterm getInst]
+                }
+            }
+        }
+        set swapped 0
+        dict for {name inst} $drivers {
+            set other [swap_master $inst -1]
+            if {$other eq "NULL"} continue
+            replace_cell $name [$other getName]
+            incr swapped
+            incr swap_count
+        }
+        puts [format "swap: core clock round %d, sinks %.1f to %.1f ps, %d leaf drivers ahead by more than %.1f ps, %d swapped" \
+            $round [lindex $arrivals 0 0] $latest [dict size $drivers] $skew_target_ps $swapped]
+        if {$swapped == 0} break
+    }
+    set arrivals [core_clock_arrivals]
+    puts [format "swap: core clock sinks %.1f to %.1f ps after the swaps, spread %.1f ps" \
+        [lindex $arrivals 0 0] [lindex $arrivals end 0] [expr {[lindex $arrivals end 0] - [lindex $arrivals 0 0]}]]
+}
+
 proc report_modes {prefix title} {
     foreach mode {func shift} {
         read_checked_sdc $mode
@@ -200,6 +260,7 @@ proc report_modes {prefix title} {
 # Swaps
 # =============================================================================
 report_modes before "before the swaps"
+swap_skew
 swap_slew
 swap_mode func
 swap_mode shift
