@@ -10,10 +10,10 @@ Scatter Engine Integration
 The scatter engine is handed to chip integration as one hardened block on the ASAP7 kit, placed in R0 under the
 NIC's top level. It has two asynchronous clock domains, core_clk at 860 MHz and host_clk at 500 MHz, fourteen
 kit SRAM macros inside, supply pins on M9 and signal pins on M4 and M5. A quarter of its M6 and M7 tracks is left
-free for the NIC's datapath, which crosses the block. The block is signed off. Release 1.2 is commit 37e5260,
-built from a clean clone by ``make signoff SIGNOFF_ARGS=--release`` in run 34, whose views were read by
-``scripts/read_views.sh`` (section 11). Every figure below comes from run 34 and that reading unless another run
-is named. Run 34's layout equals that of release 1.1 (run 29), and the earlier runs are recorded in runs/.
+free for the NIC's datapath, which crosses the block. These notes describe release 2.0, a new layout of the
+block by the whole flow, which is signed off and passes the block's own checks. Every figure below comes from the
+sign-off run and the own checks of that build and from the reading of its views by ``scripts/read_views.sh``
+(section 11), unless another source is named. Section 12 gives what changes for the top against release 1.2.
 
 
 ===========
@@ -53,8 +53,8 @@ late, whatever it sets elsewhere.
 1.1  Parasitics and cells without timing
 ------------------------------------------
 
-Every driver whose net has a load has parasitics in the SPEF. The 128 drivers without them are drivers whose
-net has no load, given in Table 2. The netlist also holds 92,286 physical cells without a Liberty view and
+Every driver whose net has a load has parasitics in the SPEF. The 127 drivers without them are drivers whose
+net has no load, given in Table 2. The netlist also holds 92,371 physical cells without a Liberty view and
 without connections, given in Table 3, which a timer takes as black boxes. The view reading fails on a driver
 without parasitics that has a load, and on a cell without a Liberty view that is not an unconnected fill, decap
 or tap cell.
@@ -64,7 +64,7 @@ or tap cell.
    =====  ==================================================================================================
    Count  Drivers
    =====  ==================================================================================================
-   93     Outputs of the clock tree's dummy load cells (``clkload0`` to ``clkload92``), which load the tree
+   92     Outputs of the clock tree's dummy load cells (``clkload0`` to ``clkload91``), which load the tree
    20     Memory read bits 59 to 63 of the four counter RAMs, which nothing reads (the counter word has 59 bits)
    4      Memory read bits 126 and 127 of the two list RAMs, which nothing reads
    11     Unread input bits ``ack_data[30:27]`` and ``counter_event_data[31:25]``
@@ -75,8 +75,8 @@ or tap cell.
    ======  =========================================================
    Count   Kind
    ======  =========================================================
-   39,065  Fill (``FILLER*``)
-   47,710  Decap (``DECAP*``)
+   39,025  Fill (``FILLER*``)
+   47,835  Decap (``DECAP*``)
    5,511   Well tap (``TAPCELL*``)
    ======  =========================================================
 
@@ -122,8 +122,8 @@ asynchronous FIFO inside the block.
    ========  ==============  =============  =================  ================
 
 The core clock's insertion delay, which the NIC balances with the MAC, is limited to 350 ps at SS. On sign-off's
-parasitics at SS it is 338.0 ps to the latest sink, with a mean over all sinks of 290.8 ps and the earliest sink at
-258.0 ps, and the skew is 80.0 ps.
+parasitics at SS it is 347.7 ps to the latest sink, with a mean over all sinks of 301.7 ps and the earliest sink at
+271.5 ps, and the skew is 76.2 ps.
 
 The port budgets of section 5 count from a reference register of each clock, the register whose clock arrival
 lies nearest the mean of all the clock's registers, at its late arrival in setup checks and its early arrival in
@@ -135,12 +135,12 @@ views' parasitics. The timing models give the spread of arrivals as clock-tree p
    ======  ========  ============  =============  ==============  ===================
    Corner  Clock     Mean arrival  Early, late    Model's tree    Reference register
    ======  ========  ============  =============  ==============  ===================
-   SS      core_clk  269.8         248.2, 291.4   217.7 to 331.8  ``u_payload_table.entry_data[311]``
-   SS      host_clk  120.7         109.5, 132.0   65.9 to 130.3   ``u_host_interface.u_command_fifo.gen_entry[0].word[124]``
-   TT      core_clk  212.8         196.7, 228.9   171.2 to 267.8  ``gen_lane[1].u_lane.header_build[56]``
-   TT      host_clk  91.5          83.6, 99.5     51.6 to 102.9   ``u_host_interface.u_command_fifo.gen_entry[5].word[10]``
-   FF      core_clk  183.5         170.0, 197.0   146.9 to 235.1  ``gen_lane[2].u_lane.gen_header_entry[1].entry[63]``
-   FF      host_clk  76.8          70.0, 83.5     44.4 to 89.0    ``u_host_interface.u_command_fifo.gen_entry[1].word[1]``
+   SS      core_clk  279.9         257.9, 301.8   228.3 to 341.6  ``gen_lane[3].u_lane.current_explicit_ranks[33]``
+   SS      host_clk  115.9         105.0, 126.8   65.0 to 129.4   ``u_host_interface.u_command_fifo.gen_entry[2].word[6]``
+   TT      core_clk  222.0         205.1, 239.0   178.8 to 275.9  ``u_list_scheduler.done_entry[11]``
+   TT      host_clk  88.2          80.4, 96.0     50.8 to 100.9   ``u_host_interface.u_command_fifo.gen_entry[4].word[103]``
+   FF      core_clk  192.5         178.0, 206.9   152.8 to 242.7  ``gen_lane[0].u_lane.current_explicit_ranks[25]``
+   FF      host_clk  74.1          67.8, 80.4     43.6 to 86.8    ``u_host_interface.beat_data[3]``
    ======  ========  ============  =============  ==============  ===================
 
 
@@ -194,13 +194,12 @@ are 0 ps, every input is driven by BUFx4_ASAP7_75t_R and every output drives 10 
 
 Every data and handshake port is registered at the pin. Read through the timing models under a one-instance top,
 as section 1 gives them and with the outside registers clocked at the arrivals of Table 6, each port group's worst
-slack is within 2.0 ps of the block's own timing of its netlist and parasitics at SS, TT and FF, in setup and
-hold. The model is at most 2.0 ps optimistic in setup (host and host scan outputs) and 1.0 ps in hold, and at most
-1.3 ps pessimistic in hold (host scan outputs). These residues were not traced path by path. The model takes the
-wire from each port to its first cell without the port driver's slew, and adds an output's load through its
-driver's table, and either can account for differences of this size. The reading fails where a model is more
-than 5 ps optimistic. Models written without the derates, as release 1.1's were, are up to 78.8 ps optimistic in
-setup and 34.8 ps in hold at SS under the same reading (core scan outputs), and fail it.
+slack is within 1.4 ps of the block's own timing of its netlist and parasitics at SS, TT and FF, in setup and
+hold. The model is at most 1.4 ps optimistic in setup (host scan outputs at FF) and 1.3 ps in hold (core scan
+inputs at TT), and at most 0.6 ps pessimistic in hold (host and host scan outputs at FF). It is nowhere
+pessimistic in setup. These residues were not traced path by path. The model takes the wire from each port to its
+first cell without the port driver's slew, and adds an output's load through its driver's table, and either can
+account for differences of this size. The reading fails where a model is more than 5 ps optimistic.
 
 
 ====================
@@ -214,7 +213,7 @@ and in shift (1) both run at 100 MHz. The constraints of each mode are in ``cons
 Scan is full, in 16 chains on the south edge. Chains 0 to 13 (``scan_in[0]`` to ``scan_in[13]``) are on core_clk
 and chains 14 and 15 on host_clk. Each chain is clocked by one domain, and within a domain the chains differ in
 length by at most one flop. A bit taken from ``scan_in[N]`` leaves ``scan_out[N]`` uninverted after as many shift
-clocks as the chain has flops. The final netlist has 11,597 flops on its chains. The tester holds both resets
+clocks as the chain has flops. The final netlist has 11,626 flops on its chains. The tester holds both resets
 inactive while the chains shift.
 
 
@@ -232,20 +231,20 @@ against the netlist.
    =====  ===========  ============  ========  ======  ==============
    Chain  Scan-in      Scan-out      Clock     Length  Flush polarity
    =====  ===========  ============  ========  ======  ==============
-   0      scan_in[0]   scan_out[0]   core_clk  736     0
-   1      scan_in[1]   scan_out[1]   core_clk  736     0
-   2      scan_in[2]   scan_out[2]   core_clk  736     0
-   3      scan_in[3]   scan_out[3]   core_clk  736     0
-   4      scan_in[4]   scan_out[4]   core_clk  736     0
-   5      scan_in[5]   scan_out[5]   core_clk  736     0
-   6      scan_in[6]   scan_out[6]   core_clk  736     0
-   7      scan_in[7]   scan_out[7]   core_clk  736     0
-   8      scan_in[8]   scan_out[8]   core_clk  736     0
-   9      scan_in[9]   scan_out[9]   core_clk  736     0
-   10     scan_in[10]  scan_out[10]  core_clk  736     0
-   11     scan_in[11]  scan_out[11]  core_clk  736     0
-   12     scan_in[12]  scan_out[12]  core_clk  735     0
-   13     scan_in[13]  scan_out[13]  core_clk  735     0
+   0      scan_in[0]   scan_out[0]   core_clk  738     0
+   1      scan_in[1]   scan_out[1]   core_clk  738     0
+   2      scan_in[2]   scan_out[2]   core_clk  738     0
+   3      scan_in[3]   scan_out[3]   core_clk  738     0
+   4      scan_in[4]   scan_out[4]   core_clk  738     0
+   5      scan_in[5]   scan_out[5]   core_clk  738     0
+   6      scan_in[6]   scan_out[6]   core_clk  738     0
+   7      scan_in[7]   scan_out[7]   core_clk  738     0
+   8      scan_in[8]   scan_out[8]   core_clk  738     0
+   9      scan_in[9]   scan_out[9]   core_clk  738     0
+   10     scan_in[10]  scan_out[10]  core_clk  738     0
+   11     scan_in[11]  scan_out[11]  core_clk  738     0
+   12     scan_in[12]  scan_out[12]  core_clk  738     0
+   13     scan_in[13]  scan_out[13]  core_clk  737     0
    14     scan_in[14]  scan_out[14]  host_clk  648     0
    15     scan_in[15]  scan_out[15]  host_clk  647     0
    =====  ===========  ============  ========  ======  ==============
@@ -271,7 +270,7 @@ reserved track of the finished block.
 Core clock nets above the last buffer level route on M6 and M7, apart from pin access.
 ``flow/scatter_engine/clock_routes.tcl`` holds their guides to M6 and M7 before detailed routing, and the routing
 stage routes them first with M2 to M5 closed away from their pins, then again any net that strays below M6 away
-from its own pins. On the finished block none of the 59 such nets is off M6 and M7.
+from its own pins. On the finished block none of the 58 such nets is off M6 and M7.
 
 
 =================
@@ -354,10 +353,87 @@ and report. A step that cannot run ends it with a FAIL line and a nonzero exit.
 12  Release 2.0
 =================
 
-Release 2.0, which is not made yet, changes one thing that the top sees. A nack whose descriptor is reserved sends
-no header, and the block posts a NACK_RESERVED host event instead, with type 0, the descriptor address in bits
-[12:4] and the rank in bits [21:13] (interface specification, sections 6.4 and 7). A NACK_RESERVED for address 0
-and rank 0 is a beat with every bit 0, so a host driver must not take a zero word for an empty entry. The event
-path keeps release 1.2's registers, and no port, pin or scan chain changes. Release 2.0 is an ECO on release 1.2's
-layout with its placement, pins and outline kept, and its views will be compared with release 1.2's when it is
-made. Everything above describes release 1.2.
+Against release 1.2, release 2.0 changes the function of the block and every view, because the block was laid
+out again. No port, port width, clock, mode or scan port changes.
+
+
+12.1  Function
+--------------
+
+A nack whose descriptor is reserved sends no header, and the block posts a NACK_RESERVED host event instead, with
+type 0, the descriptor address in bits [12:4] and the rank in bits [21:13] (interface specification, sections 6.4
+and 7). A NACK_RESERVED for address 0 and rank 0 is a beat with every bit 0, so a host driver must not take a zero
+word for an empty entry.
+
+The counter-event and ack ports each take one word a cycle when successive words name counters of different
+banks (interface specification, section 9). A fenced descriptor drains at up to two headers a cycle, and the
+descriptors after it are not held (interface specification, section 8.2). In the testbench's workload run the
+first header of a list leaves 14 core cycles after the event that fires it, within the 20 cycles of the interface
+specification, section 9.
+
+
+12.2  Views
+-----------
+
+Every pin keeps its edge, layer and size, and most signal pins move along their edge, as given in Table 11. The
+top must place its connections to the block again. The moves are measured between the global-placement databases
+of the two releases, where the pins are placed, and no pin moves after that stage in release 2.0. The supply pins
+do not move.
+
+.. table:: Table 11. Pin moves against release 1.2
+
+   =========================  ====  =====  =================
+   Port group                 Pins  Moved  Largest move (um)
+   =========================  ====  =====  =================
+   ``ack_data``               32    10     0.864
+   ``ack_ready``              1     0      0.000
+   ``ack_valid``              1     0      0.000
+   ``core_clk``               1     0      0.000
+   ``core_rst_n``             1     0      0.000
+   ``counter_event_data``     32    0      0.000
+   ``counter_event_ready``    1     0      0.000
+   ``counter_event_valid``    1     0      0.000
+   ``host_clk``               1     0      0.000
+   ``host_cmd_tdata``         128   127    46.176
+   ``host_cmd_tlast``         1     1      3.744
+   ``host_cmd_tready``        1     1      2.784
+   ``host_cmd_tvalid``        1     1      3.072
+   ``host_event_tdata``       64    61     52.032
+   ``host_event_tready``      1     1      30.624
+   ``host_event_tvalid``      1     1      30.816
+   ``host_rst_n``             1     0      0.000
+   ``scan_enable``            1     1      0.096
+   ``scan_in``                16    8      1.920
+   ``scan_out``               16    11     43.296
+   ``tx0_data``               128   125    39.552
+   ``tx0_ready``              1     1      4.704
+   ``tx0_valid``              1     1      4.128
+   ``tx1_data``               128   126    38.304
+   ``tx1_ready``              1     1      6.336
+   ``tx1_valid``              1     1      6.336
+   =========================  ====  =====  =================
+
+The chain lengths are given in Table 9. Chains 0 to 11 and chain 13 are two flops longer than in release 1.2 and
+chain 12 three flops longer, and chains 14 and 15 keep their lengths, so the chains hold 11,626 flops against
+11,597. Release 1.2 had 736 flops on chains 0 to 11, 735 on chains 12 and 13, 648 on chain 14 and 647 on chain 15.
+The flops and their order on each chain are those of the new scan view, and the flush polarity stays 0 on every
+chain.
+
+The timing models changed with the layout, and the top must read the new ones with the new arrivals of Table 6.
+The worst slack through the models of release 1.2 and release 2.0 is given in Table 12 for the port groups at SS
+whose release 1.2 figures are known. The other port groups at SS and every port group at TT and FF were not
+compared figure by figure.
+
+.. table:: Table 12. Worst slack through the timing models at SS (ps)
+
+   ==========================  =============  =============  ============  ============
+   Ports                       Setup, 1.2     Setup, 2.0     Hold, 1.2     Hold, 2.0
+   ==========================  =============  =============  ============  ============
+   Host inputs                 769.6          871.8          63.2          67.2
+   Host outputs                795.8          970.6          103.9         78.7
+   Counter-event inputs        184.4          189.0          47.7          66.7
+   Counter-event outputs       388.1          379.7          119.0         126.3
+   Ack inputs                  122.8          119.7          60.5          65.6
+   Transmit outputs            479.9          471.7          93.0          87.7
+   Core scan outputs           358.5          390.5          102.6         123.5
+   ==========================  =============  =============  ============  ============

@@ -90,6 +90,13 @@ Run    Stage       WNS place       TNS place    WNS route       Hold      Overfl
 36     eco route   --              --           -1,474 (ext.)   +4.2      --        1,360  --          35_release_2_0_eco
 36     eco repair  --              --           -337.9 (ext.)   +4.1      --        0      --          35_release_2_0_eco
 37     eco route   --              --           --              --        --        1,310  --          35_release_2_0_eco
+38     place       +26.4           0            -11.0           --        0         --     --          38_release_2_0
+38     sign-off    --              --           +3.4 (ext.)     +2.8      --        0      9,032.6     38_release_2_0
+39     place       +23.2           0            -29.6           --        0         --     --          38_release_2_0
+39     eco         --              --           -5.5 (ext.)     +3.9      --        0      --          38_release_2_0
+40     sign-off    --              --           +3.0 (ext.)     +4.1      --        0      9,072.2     38_release_2_0
+41     sign-off    --              --           +3.0 (ext.)     +4.1      --        0      9,072.2     38_release_2_0
+42     sign-off    --              --           +3.0 (ext.)     +4.1      --        0      9,072.2     38_release_2_0
 =====  ==========  ==============  ===========  ==============  ========  ========  =====  ==========  ====================
 
 Run 06 took run 04's placement through the thin clock-tree stage with
@@ -153,3 +160,13 @@ start, through the incremental route and the repair; its DRC is the
 router's count, its slack the extracted one (hold at FF after repair). Run
 37 is ``make repair_2_0`` of commit 50d13a8 with the proved change, which
 stopped in the route step.
+Run 38 is a copy of commit 931be25, the NACK_RESERVED change alone, built
+by ``make views`` in an empty build folder and judged by a sign-off run and
+the own checks outside make. Run 39 is a clean clone of commit 4446f0b, with
+the counter port and fence repairs too, by ``make signoff
+SIGNOFF_ARGS=--record`` in an empty build folder; its reroute stage stopped.
+Run 40 is run 39's build folder up to the ECO round taken on by make from
+the reroute stage at commit 58d0a0b, and run 41 that folder taken on from
+the swap stage at commit cb439a5, which recorded ``runs/signoff.csv``. Run
+42 is the release run of release 2.0, a clean clone of commit 84c5a25 with
+run 41's build folder, in which make rebuilt no stage.
