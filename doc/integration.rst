@@ -365,11 +365,11 @@ type 0, the descriptor address in bits [12:4] and the rank in bits [21:13] (inte
 and 7). A NACK_RESERVED for address 0 and rank 0 is a beat with every bit 0, so a host driver must not take a zero
 word for an empty entry.
 
-The counter-event and ack ports each take one word a cycle when successive words name counters of different
-banks (interface specification, section 9). A fenced descriptor drains at up to two headers a cycle, and the
-descriptors after it are not held (interface specification, section 8.2). In the testbench's workload run the
-first header of a list leaves 14 core cycles after the event that fires it, within the 20 cycles of the interface
-specification, section 9.
+The counter-event and ack ports each take one word a cycle when successive words name counters of different banks
+(interface specification, section 9). A fenced descriptor drains at up to two headers a cycle, and the descriptors
+after it are not held while fewer than three fenced descriptors wait in the queue (interface specification, section
+8.2). In the testbench's workload run the first header of a list leaves 14 core cycles after the event that fires
+it, within the 20 cycles of the interface specification, section 9.
 
 
 12.2  Views

@@ -465,11 +465,13 @@ which headers leave is therefore free except at fences, and a testbench compares
 8.2  Fences
 -----------
 
-No header of a descriptor with fence = 1 leaves on either port before every header of every descriptor handed to
-the lanes before it, resent headers included, has left. A fence holds only the fenced descriptor's own headers,
-and headers of later descriptors can leave before them. A resent header is never marked as fenced and is never held
-by the crossbar, even when its descriptor is fenced. It joins the tail of its class in the queue, so it can still
-wait behind a fenced header that entered that bank's class before it.
+No header of a descriptor with fence = 1 leaves on either port before every header of every descriptor handed to the
+lanes before it, resent headers included, has left. A fence holds only the fenced descriptor's own headers, and
+headers of later descriptors can leave before them. While three fenced descriptors wait in the queue, a fourth holds
+its lanes, and later descriptors can then wait for lanes until every header ahead of the first of the three has
+left. A resent header is never marked as fenced and is never held by the crossbar, even when its descriptor is
+fenced. It joins the tail of its class in the queue, so it can still wait behind a fenced header that entered that
+bank's class before it.
 
 8.3  Host events
 ----------------
@@ -486,8 +488,13 @@ events as a multiset.
 With both transmit ports ready, the block sustains two headers per core cycle, or 1.72 G headers/s at 860 MHz, for
 lists in one class or several, as long as each descriptor gives at least one header, no fence holds the queue and
 no nack falls due. A list is read two descriptors a cycle, and no two lists share a read cycle, so a stream of lists
-of an odd number L of k = 1 descriptors gives 2L / (L + 1) headers a cycle. The sustained workload, one list of 512
-k = 1 dissemination descriptors of one class fired sixteen times, must show at least 1.98 headers per cycle.
+of an odd number L of k = 1 descriptors gives 2L / (L + 1) headers a cycle. Every list also posts a LIST_DONE
+event, and every fire with notify a NOTIFY event, and the host event port posts at most one event per host cycle.
+Once the event FIFO has filled, lists therefore start at most once per host cycle (0.58 times per core cycle at 860
+and 500 MHz), and at most once in two host cycles when every fire also posts a NOTIFY event, so a long stream of
+lists of one or two k = 1 descriptors fired without notify gives 0.58 or 1.16 headers a cycle from then on. The
+sustained workload, one list of 512 k = 1 dissemination descriptors of one class fired sixteen times, must show at
+least 1.98 headers per cycle.
 
 Each resend read takes the place of two list reads of a running list, so each nack that falls due while a list
 runs costs up to four descriptor slots. With ``LANES`` = 3 resend jobs take lane 3 one at a time, for up to ten

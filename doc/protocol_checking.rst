@@ -467,7 +467,9 @@ choice.
   lanes were idle, and lets a fenced head leave once its epoch is the oldest
   in the block. The headers of a fenced descriptor do not wait for one
   another, so it drains at up to two headers a cycle, and later descriptors
-  are not held.
+  are not held. While all four epochs are in use, the next fenced descriptor
+  waits at the arbiter with its lanes busy, so later descriptors can wait for
+  lanes until the oldest epoch drains.
 - A resend job is never held by a fence in the crossbar, and its header carries
   no fence. It joins the tail of its class and may wait there behind a fenced
   header, which cannot deadlock.

@@ -183,7 +183,9 @@ the epoch before it. A fenced header waits at the head of its class until its ep
 the block, that is until every header that entered either bank before the first header of its descriptor has left.
 It does not wait for headers of its own descriptor, and headers of later descriptors are not held, so a fenced
 descriptor drains at up to two headers a cycle. Four epochs are kept in a ring, and an opening header waits at the
-arbiter while all four are in use, so at most three fenced descriptors wait in the queue at a time.
+arbiter while all four are in use, so at most three fenced descriptors wait in the queue at a time. While all
+four epochs are in use, the next fenced descriptor waits at the arbiter with its lanes busy, so later descriptors
+can wait for lanes until the oldest epoch drains.
 
 Each epoch counts its headers in the block and keeps the class of its descriptor. For each bank it also keeps the
 number of headers ahead of its lead, the first of its fenced headers written into that bank, in that class queue,
@@ -256,7 +258,11 @@ Every stage of the header path passes at least two headers a cycle, as shown in 
 
 A k = 1 descriptor gives one header, so for such lists the two list reads set the rate at two headers a cycle. No
 two lists share a read cycle, so a stream of lists of an odd number L of k = 1 descriptors gives 2L / (L + 1)
-headers a cycle, 1.9375 for L = 31 and 1.0 for L = 1.
+headers a cycle, 1.9375 for L = 31. Every list also posts a LIST_DONE event, and every fire with notify a NOTIFY
+event, and the host event port posts at most one event per host cycle. Once the event FIFO has filled, lists
+therefore start at most once per host cycle (0.58 times per core cycle at 860 and 500 MHz), and at most once in two
+host cycles when every fire also posts a NOTIFY event. A long stream of lists of one or two k = 1 descriptors
+fired without notify then gives 0.58 or 1.16 headers a cycle.
 Larger descriptors keep a lane busy for several cycles, and the lanes then deliver up to ``LANES`` headers a cycle,
 of which the queue takes two. A single class still reaches both ports, because either bank takes any class, and a
 single long stride reaches two a cycle because it is split between two lanes. Two headers a cycle at 860 MHz are
