@@ -97,6 +97,9 @@ Run    Stage       WNS place       TNS place    WNS route       Hold      Overfl
 40     sign-off    --              --           +3.0 (ext.)     +4.1      --        0      9,072.2     38_release_2_0
 41     sign-off    --              --           +3.0 (ext.)     +4.1      --        0      9,072.2     38_release_2_0
 42     sign-off    --              --           +3.0 (ext.)     +4.1      --        0      9,072.2     38_release_2_0
+43     sign-off    --              --           +3.0 (ext.)     +4.1      --        0      9,072.2     43_clean_build
+44     route       --              --           --              --        --        0      --          43_clean_build
+45     route       --              --           --              --        --        0      --          43_clean_build
 =====  ==========  ==============  ===========  ==============  ========  ========  =====  ==========  ====================
 
 Run 06 took run 04's placement through the thin clock-tree stage with
@@ -170,3 +173,9 @@ the reroute stage at commit 58d0a0b, and run 41 that folder taken on from
 the swap stage at commit cb439a5, which recorded ``runs/signoff.csv``. Run
 42 is the release run of release 2.0, a clean clone of commit 84c5a25 with
 run 41's build folder, in which make rebuilt no stage.
+Run 43 is a clean clone of commit 5601bad, with the stage inputs of release
+2.0, built by ``make signoff SIGNOFF_ARGS=--release`` in an empty build
+folder; its databases equal runs 39 to 41's. Runs 44 and 45 are the clock
+pass alone on run 41's global route database by
+``scripts/clock_guides_trial.tcl``, with the global router's guides and with
+guides on the pin tree of four detoured nets; their DRC is the router's.

@@ -17,20 +17,23 @@ commit by `make signoff SIGNOFF_ARGS=--release` at 8 threads with the locked lim
 with 29 checks passing, lock and record among them, and every one of the project's own checks passed. The figures
 below come from run 41, the `--record` run of the same build folder, whose layout stages ran in runs 39 to 41 from
 an empty build folder at commits with the same stage inputs as 84c5a25 (runs 39 and 40 were taken on by make after
-fixes of the reroute and swap stages). No stage was built again from an empty folder at the release commit itself.
+fixes of the reroute and swap stages). Run 43 (`runs/43_clean_build.rst`), a clean clone of commit 5601bad, whose
+stage inputs are those of 84c5a25, built every stage from an empty build folder by
+`make signoff SIGNOFF_ARGS=--release` and gave SIGNOFF PASS with 29 checks and every own check passing. Its
+databases and views equal those of runs 39 to 41 byte for byte, apart from the dates in the GDS and the SPEF view.
 Timing is at SS (0.63 V, 100 C), TT and FF with 5% derates, the 10% memory derate and the clock uncertainties, on
 sign-off's extracted parasitics. Figures that include the memories rest on their typical-only view and are
 estimates.
 
 The releases are listed below. Releases 1.0 to 1.2 were each built from a clean clone by
-`make signoff SIGNOFF_ARGS=--release` in an empty build folder, and release 2.0 as the first paragraph says.
+`make signoff SIGNOFF_ARGS=--release` in an empty build folder, and release 2.0 by runs 42 and 43 as given above.
 
 | Release | Commit | Run | Verdict | Content |
 |---|---|---|---|---|
 | 1.0 | 0cc4389 | 16 | SIGNOFF FAIL, not signed off | First full pass; clock skew, insertion delay, clock slew and clock layers missed |
 | 1.1 | c3a4a4a | 29 | SIGNOFF PASS, signed off | Clock structure with one leaf driver per sink; every target met |
 | 1.2 | 37e5260 | 34 | SIGNOFF PASS, signed off | Release 1.1's layout; derated late and early timing models, scan view, itemized parasitics, unit picture |
-| 2.0 | 84c5a25 | 42 | SIGNOFF PASS, signed off | A nack of a reserved descriptor posts NACK_RESERVED instead of a header; counter ports at one word a cycle for counters that change bank by bank; fenced descriptors drained at up to two headers a cycle; a new layout by the whole flow |
+| 2.0 | 84c5a25 | 42, 43 | SIGNOFF PASS, signed off | A nack of a reserved descriptor posts NACK_RESERVED instead of a header; counter ports at one word a cycle for counters that change bank by bank; fenced descriptors drained at up to two headers a cycle; a new layout by the whole flow |
 
 Release 2.0 was first planned as an ECO on release 1.2's routed layout. Its ECO stages (`make design_2_0` to
 `make signoff_2_0`, `eco/nack_reserved.patch`, `signoff/scatter_engine_2_0.toml` and the `flow/lib/eco_*` scripts
@@ -73,6 +76,13 @@ and 7), the rate of the counter-event and ack ports (section 9) and the drain ra
 8.2). The changes are in `rtl/list_scheduler.sv`, `rtl/counter_bank.sv` and `rtl/header_queue.sv`, with their
 findings in design review Table 4 (E-1 to E-11) and their repairs described in `runs/38_release_2_0.rst`.
 
+After the release, the documents were corrected where they stated more than the design does, with no change to the
+RTL or the layout. Every list posts a LIST_DONE event and the host event port posts one event per host cycle, so
+lists start at most once per host cycle (interface specification, section 9, and specification, section 2.8). A
+fenced descriptor that finds all four fence epochs in use waits with its lanes busy, and later descriptors can then
+wait for lanes (interface specification, section 8.2, specification, section 2.5, protocol checking, section 5.1,
+and integration notes, section 12.1).
+
 Closed: the 128-bit header with its review, reference model, cases and testbench checks of every header bit; the
 specification, the interface specification and the integration notes (`doc/`); the two Murphi protocol models
 with the reserved resend and the counter bank's schedule by demand; the four unit proofs of surviving mutants; the
@@ -87,13 +97,15 @@ rules in force, and `signoff/pending` is empty. The view reading on run 41's vie
 port group's worst slack through the timing models is within 1.4 ps of the block's own timing at SS, TT and FF,
 and the scan view matches the netlist's 16 chains.
 
-Open, and listed in `runs/38_release_2_0.rst`:
+Open, and listed in `runs/38_release_2_0.rst` and `runs/43_clean_build.rst`:
 
-- The release run reused the build folder of runs 39 to 41 and rebuilt no stage. A clean clone of the release
-  commit has not been built from an empty build folder.
 - The core skew is met with 3.8 ps (76.2 ps) only after the swap stage slowed 64 leaf drivers of the earliest
-  sinks by one flavour, and the insertion delay with 2.3 ps (347.7 ps). Why the lanes are clocked about 30 ps
-  later than in run 38 was not traced.
+  sinks by one flavour, and the insertion delay with 2.3 ps (347.7 ps). The lanes are clocked later than in run 38
+  because the global router took four upper clock nets on long routes, one of them round the column of rank RAMs
+  at 2.4 times its pin tree's length, which costs the latest subtrees 37.5 ps (`runs/43_clean_build.rst`). A trial
+  of the clock pass with guides on each such net's pin tree cut the spread of the leaf buffers' input arrivals from
+  45.7 to 12.2 ps and the latest from 249.0 to 200.4 ps. It is not in the flow, and a whole build with it was not
+  run. Why the global router took those routes was not read.
 - The signal routes can push a clock net above the leaves below M6. The reroute stage routes such a net again on
   guides lifted to M6 and M7 and reports one that strays again, which the rule check then fails. A form with
   obstructions on M3 to M5 did not converge, and where its violations lay was not read.
@@ -122,6 +134,8 @@ under `$FLOW_HOME/platforms/asap7` (`flow/lib/platform.sh`), and the flow stops 
 | `make design_2_0` to `make signoff_2_0` | Release 2.0 as an ECO on release 1.2's final database; outside the build and CI, and run at commit 8ba7b9d only |
 | `scripts/bench_lanes.sh` | Builds the bench on a copy of the top with another LANES setting and runs one test (the fence rate runs with LANES = 3 by default) |
 | `scripts/read_views.sh` | Reads the views as chip integration would (`doc/integration.rst`), and fails where a timing model is more than 5 ps optimistic, on a driver with loads and no parasitics, or on a scan chain that differs from the scan view |
+| `scripts/clock_nets.tcl` | Each upper clock net's routed length against its pins' spanning tree, and its wire delay at SS on a given SPEF; marks nets over 1.5 times their tree |
+| `scripts/clock_guides_trial.tcl` | The routing stage's clock pass alone on a global route database, with the global router's guides or (`TRIAL_STRAIGHTEN=1`) guides on the pin tree of each detoured net, and the leaf buffers' input arrivals on its own extraction |
 | `scripts/report_paths.tcl`, `scripts/path_excerpts.py` | The worst paths of a final database on sign-off's parasitics, and their excerpts by `runs/paths.spec` |
 
 ## Contents
@@ -136,6 +150,6 @@ under `$FLOW_HOME/platforms/asap7` (`flow/lib/platform.sh`), and the flow stops 
 | `flow/` | Flow library (`lib/`) and the block's setup, floorplan, clock, clock routing, rule and ECO round files; the `eco_*` scripts belong to the release 2.0 ECO at commit 8ba7b9d |
 | `signoff/` | The block's sign-off configuration, the specification's limits and the pending items; `scatter_engine_2_0.toml` is the configuration of the release 2.0 ECO, run at commit 8ba7b9d |
 | `eco/` | The release 2.0 change as a patch on release 1.2's files, used by the ECO at commit 8ba7b9d |
-| `scripts/` | The project's own checks and the view reading |
+| `scripts/` | The project's own checks, the view reading and the clock reports |
 | `doc/` | Specification, interface, integration notes, design review and protocol checking |
 | `runs/` | Run table, run records, report excerpts and pictures |
