@@ -5,7 +5,8 @@
 -------
 
 Release 2.0 was signed off by run 42 on a build folder whose stages had run in runs 39 to 41. Run 43 builds the
-release again from nothing, and runs 44 and 45 try the routing stage's clock pass with two kinds of guides. The
+release again from nothing, runs 44 and 45 try the routing stage's clock pass with two kinds of guides, and run 46
+builds the layout with the second kind. The
 late lanes of run 41's tree were traced on the databases of runs 38 and 41. The runs are listed in Table 1.
 
 .. table:: Table 1. Runs
@@ -17,6 +18,9 @@ late lanes of run 41's tree were traced on the databases of runs 38 and 41. The 
           84c5a25) by ``make signoff SIGNOFF_ARGS=--release`` at 8 threads in an empty build folder
    44     ``scripts/clock_guides_trial.tcl`` on run 41's global route database, stock guides, 3 threads
    45     The same with ``TRIAL_STRAIGHTEN=1``, guides on the pin tree of each detoured net, 3 threads
+   46     A clone of commit 2ce41bc with ``runs/46_clock_guides.patch`` applied (the same guides in the
+          routing stage's ``hold_clock_guides``), run 43's build folder through the global route, and
+          ``make signoff`` at 8 threads from the routing stage on
    =====  ===========================================================================================
 
 2. Clean build
@@ -119,16 +123,46 @@ in Table 4.
    Spread at leaf buffer inputs    45.7 ps          12.2 ps
    ==============================  ===============  ===============
 
-The arrivals are on the trial's own extraction of the clock nets alone. The other nets, the leaf nets and the
-stages after the clock pass were not run, so the skew and insertion delay that the change would give were not
-measured. The change is not in the flow: release 2.0's layout stands as signed off, and the guides on the pin tree
-are for the next layout change.
+The arrivals are on the trial's own extraction of the clock nets alone.
+
+5. Whole build with guides on the pin tree
+------------------------------------------
+
+Run 46 took the change into the routing stage (``runs/46_clock_guides.patch``, which marks the same four nets) and
+built the rest of the flow on it. The second clock pass found no stray net and took 7 s. Sign-off passed with 29
+checks, and the figures are compared with run 43's in Table 5.
+
+.. table:: Table 5. Release 2.0 flow against guides on the pin tree
+
+   =======================================  ==============  ==============
+   Figure                                   Run 43          Run 46
+   =======================================  ==============  ==============
+   Core skew after routing (extracted)      86.7 ps         40.3 ps
+   Setup slack after routing, func          -53.2 ps        -25.9 ps
+   Setup slack after the ECO round          -5.5 ps         -3.1 ps
+   Core skew (clock check)                  76.2 ps         40.0 ps
+   Core insertion delay (clock check)       347.7 ps        279.6 ps
+   Leaf drivers slowed for skew             64              0
+   Setup slack, func (sign-off)             +3.0 ps         +0.4 ps
+   Hold slack, FF (sign-off)                +4.1 ps         +3.5 ps
+   Routed wire                              455,008 um      454,030 um
+   Power (workload)                         74.61 mW        74.57 mW
+   Sign-off                                 PASS, 29        PASS, 29
+   Own checks failed                        0 of 6          1 of 6 (rules)
+   =======================================  ==============  ==============
+
+The rule check of run 46 fails on ``clknet_leaf_62_clock_trunk_net_1``, 0.34 um of M5 up to 1.74 um from its pins,
+which the reroute stage had routed again on lifted guides and which strayed again, as ``runs/38_release_2_0.rst``
+foresaw. The same net strayed in run 40, where the guide lift mended it. The change is not in the flow: release
+2.0's layout stands as signed off, and the guides on the pin tree, with a mend for that stray net, are for the next
+layout change. The timing models of such a layout would carry about 68 ps less clock insertion delay, which a top
+balanced to release 2.0 would have to take up.
 
 5. Not done
 -----------
 
-- The guides on the pin tree were tried on the clock pass alone (runs 44 and 45). Skew, insertion delay, slack
-  and the rule checks of a whole build with them were not measured, and they are not in the flow.
+- The guides on the pin tree are not in the flow. Their whole build (run 46) fails the rule check on one stray
+  leaf net, whose mend was not tried, and its setup margin is 0.4 ps.
 - Why the global router took the long routes of Table 3 was not read.
 - The stray clock wires after signal routes, the obstruction form's violations, the DRT-1231 stops and the
   comparison of the timing models with release 1.2's stay as ``runs/38_release_2_0.rst`` lists them.

@@ -100,6 +100,7 @@ Run    Stage       WNS place       TNS place    WNS route       Hold      Overfl
 43     sign-off    --              --           +3.0 (ext.)     +4.1      --        0      9,072.2     43_clean_build
 44     route       --              --           --              --        --        0      --          43_clean_build
 45     route       --              --           --              --        --        0      --          43_clean_build
+46     sign-off    --              --           +0.4 (ext.)     +3.5      --        0      9,051.8     43_clean_build
 =====  ==========  ==============  ===========  ==============  ========  ========  =====  ==========  ====================
 
 Run 06 took run 04's placement through the thin clock-tree stage with
@@ -179,3 +180,5 @@ folder; its databases equal runs 39 to 41's. Runs 44 and 45 are the clock
 pass alone on run 41's global route database by
 ``scripts/clock_guides_trial.tcl``, with the global router's guides and with
 guides on the pin tree of four detoured nets; their DRC is the router's.
+Run 46 is run 43's build folder through the global route taken on by
+``make signoff`` with ``runs/46_clock_guides.patch`` applied.

@@ -104,8 +104,10 @@ Open, and listed in `runs/38_release_2_0.rst` and `runs/43_clean_build.rst`:
   because the global router took four upper clock nets on long routes, one of them round the column of rank RAMs
   at 2.4 times its pin tree's length, which costs the latest subtrees 37.5 ps (`runs/43_clean_build.rst`). A trial
   of the clock pass with guides on each such net's pin tree cut the spread of the leaf buffers' input arrivals from
-  45.7 to 12.2 ps and the latest from 249.0 to 200.4 ps. It is not in the flow, and a whole build with it was not
-  run. Why the global router took those routes was not read.
+  45.7 to 12.2 ps and the latest from 249.0 to 200.4 ps. A whole build with it (run 46,
+  `runs/46_clock_guides.patch`) gave SIGNOFF PASS with 40.0 ps of skew, 279.6 ps of insertion delay and +0.4 ps
+  of setup slack, but failed the rule check on one stray leaf net. It is not in the flow, since release 2.0 stands
+  as signed off and its views would change. Why the global router took those routes was not read.
 - The signal routes can push a clock net above the leaves below M6. The reroute stage routes such a net again on
   guides lifted to M6 and M7 and reports one that strays again, which the rule check then fails. A form with
   obstructions on M3 to M5 did not converge, and where its violations lay was not read.
